@@ -1,0 +1,57 @@
+// Port input queue
+
+module ashlar_input_queue
+  import ashlar_core_pkg::*;
+(
+  input  logic     clk,
+  input  logic     rst_n,
+  input  logic     arrival_valid,
+  input  request_t arrival,
+  output logic     head_valid,
+  output request_t head,
+  input  logic     head_taken
+);
+
+  request_t   entries [4];
+  logic [1:0] read_pointer;
+  logic [1:0] write_pointer;
+  logic [2:0] count;
+  logic       stored_empty;
+  logic       push;
+  logic       pop;
+
+  // present the oldest request, the boundary register when nothing is stored
+  assign stored_empty = (count == 3'd0);
+  assign head_valid = !stored_empty || arrival_valid;
+  assign head = stored_empty ? arrival : entries[read_pointer];
+
+  // store an arrival unless it leaves at once
+  assign pop = head_taken && !stored_empty;
+  assign push = arrival_valid && !(head_taken && stored_empty);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= arrival;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + {2'b00, push} - {2'b00, pop};
+    end
+  end
+
+  // port holds four credits, so the queue never overflows
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 3'd4));
+
+endmodule

@@ -1,0 +1,185 @@
+// Inverted table bank
+
+module ashlar_inverted_bank
+  import ashlar_core_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  // crossbar side
+  input  logic        hop_valid,
+  input  probe_t      hop,
+  input  logic        start_valid,
+  input  probe_t      start,
+  // update engine
+  input  logic        engine_enable,
+  input  logic        engine_write,
+  input  logic [10:0] engine_row,
+  input  logic [38:0] engine_write_data,
+  output logic        report_valid,
+  output logic [13:0] report_entry,
+  output logic [38:0] report_word,
+  // result side
+  output logic        result_valid,
+  output result_t     result,
+  input  logic        result_taken
+);
+
+  typedef struct packed {
+    logic   valid;
+    logic   direct;
+    probe_t probe;
+  } entry_read_t;
+
+  probe_t      queue [8];
+  logic [2:0]  read_pointer;
+  logic [2:0]  write_pointer;
+  logic [3:0]  queue_count;
+  logic        queue_busy;
+  logic        can_probe;
+  logic        issue_queue;
+  logic        issue_hop;
+  logic        issue_start;
+  logic        issue;
+  logic        push_hop;
+  logic        push_start;
+  probe_t      issued;
+  entry_read_t read_stage;
+  logic [38:0] read_data;
+  entry_t      word;
+  logic        match;
+  logic        last_hop;
+  result_t     arriving;
+  logic [1:0]  skid_count;
+  logic        skids_empty;
+
+  // choose this cycle's read: engine, then queue, then a hop, then a chain start
+  assign queue_busy = (queue_count != 4'd0);
+  assign can_probe = !engine_enable && skids_empty;
+  assign issue_queue = can_probe && queue_busy;
+  assign issue_hop = can_probe && !queue_busy && hop_valid;
+  assign issue_start = can_probe && !queue_busy && !hop_valid && start_valid;
+  assign issue = issue_queue || issue_hop || issue_start;
+  assign push_hop = hop_valid && !issue_hop;
+  assign push_start = start_valid && !issue_start;
+
+  always_comb begin
+    if (issue_queue) begin
+      issued = queue[read_pointer];
+    end else if (issue_hop) begin
+      issued = hop;
+    end else begin
+      issued = start;
+    end
+  end
+
+  // queue what could not read at once; credits leave room for every probe
+  always_ff @(posedge clk) begin
+    if (push_hop) begin
+      queue[write_pointer] <= hop;
+    end
+    if (push_start) begin
+      queue[write_pointer + {2'b00, push_hop}] <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      queue_count <= '0;
+    end else begin
+      write_pointer <= write_pointer + {2'b00, push_hop} + {2'b00, push_start};
+      if (issue_queue) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      queue_count <= queue_count + {3'b000, push_hop} + {3'b000, push_start} - {3'b000, issue_queue};
+    end
+  end
+
+  // drive the SRAM; a pass-through probe takes its slot without reading
+  ashlar_sram_entry u_sram (
+    .clk          (clk),
+    .chip_enable  (engine_enable || (issue && !issued.pass)),
+    .write_enable (engine_write),
+    .address      (engine_enable ? engine_row : issued.row),
+    .write_data   (engine_write_data),
+    .read_data    (read_data)
+  );
+
+  // carry the read's probe beside the SRAM
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stage.valid <= 1'b0;
+      read_stage.direct <= 1'b0;
+    end else begin
+      read_stage.valid <= issue;
+      read_stage.direct <= engine_enable && !engine_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_stage.probe <= issued;
+    if (engine_enable) begin
+      read_stage.probe.row <= engine_row;
+    end
+  end
+
+  // compare the entry with the probe
+  assign word = read_data;
+  assign match = word.valid && (word.owner == read_stage.probe.port) && (word.tag == read_stage.probe.tag);
+  assign last_hop = (read_stage.probe.hops == 4'(HOP_LIMIT - 1));
+
+  always_comb begin
+    arriving.port = read_stage.probe.port;
+    arriving.id = read_stage.probe.id;
+    arriving.tag = read_stage.probe.tag;
+    arriving.hops = read_stage.probe.hops + 1'b1;
+    arriving.epoch = read_stage.probe.epoch;
+    arriving.engine = read_stage.probe.engine;
+    arriving.done = 1'b1;
+    arriving.status = STATUS_UNMAPPED;
+    arriving.pointer = '0;
+    arriving.writable = 1'b0;
+    arriving.attr = '0;
+    if (read_stage.probe.pass) begin
+      arriving.status = STATUS_UNMAPPED;
+    end else if (match) begin
+      arriving.status = STATUS_FOUND;
+      arriving.pointer = {read_stage.probe.row, BANK[2:0]};
+      arriving.writable = word.writable;
+      arriving.attr = word.attr;
+    end else if (!word.valid || word.chain_end) begin
+      arriving.status = STATUS_UNMAPPED;
+    end else if (last_hop) begin
+      arriving.status = STATUS_HOP_LIMIT;
+    end else begin
+      arriving.done = 1'b0;
+      arriving.pointer = word.next;
+    end
+  end
+
+  ashlar_skid_queue #(.WIDTH(RESULT_BITS)) u_result (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (read_stage.valid),
+    .push_data   (arriving),
+    .pop         (result_taken),
+    .head        (result),
+    .count       (skid_count)
+  );
+
+  assign result_valid = (skid_count != 2'd0);
+  assign skids_empty = (skid_count <= 2'd1);
+
+  // report engine reads and every read of an engine walk
+  assign report_valid = read_stage.direct || (read_stage.valid && read_stage.probe.engine && !read_stage.probe.pass);
+  assign report_entry = {read_stage.probe.row, BANK[2:0]};
+  assign report_word = read_data;
+
+  // eight credits keep a queue from overflowing
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ({1'b0, queue_count} + {4'b0000, push_hop} + {4'b0000, push_start}) <= 5'd8 + {4'b0000, issue_queue});
+
+endmodule

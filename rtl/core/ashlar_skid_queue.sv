@@ -1,0 +1,59 @@
+// Result register with two skids
+
+module ashlar_skid_queue #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic [1:0]       count
+);
+
+  logic [WIDTH-1:0] skid_one;
+  logic [WIDTH-1:0] skid_two;
+
+  // shift toward the head, the new entry lands behind the last one kept
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (count >= 2'd2) begin
+        head <= skid_one;
+      end else if (push) begin
+        head <= push_data;
+      end
+      if (count == 2'd3) begin
+        skid_one <= skid_two;
+      end else if (push) begin
+        skid_one <= push_data;
+      end
+      if (push) begin
+        skid_two <= push_data;
+      end
+    end else if (push) begin
+      if (count == 2'd0) begin
+        head <= push_data;
+      end
+      if (count == 2'd1) begin
+        skid_one <= push_data;
+      end
+      if (count == 2'd2) begin
+        skid_two <= push_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + {1'b0, push} - {1'b0, pop};
+    end
+  end
+
+  // issue rule keeps three places enough
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 2'd3));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 2'd0));
+
+endmodule
