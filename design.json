@@ -143,7 +143,22 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ashlar_tb",
+    "files": [
+      "tests/models/fakeram_256x64.sv",
+      "tests/models/fakeram7_2048x39.sv",
+      "tb/ashlar_tb_pkg.sv",
+      "tb/ashlar_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=smoke"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
   "model": "model/ashlar_model.py",
   "macros": [

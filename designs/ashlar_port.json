@@ -36,7 +36,45 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ashlar_tb",
+    "files": [
+      "rtl/core/ashlar_core_pkg.sv",
+      "rtl/core/ashlar_anchor_bank.sv",
+      "rtl/core/ashlar_core.sv",
+      "rtl/core/ashlar_credit_pool.sv",
+      "rtl/core/ashlar_crossbar.sv",
+      "rtl/core/ashlar_epoch_tracker.sv",
+      "rtl/core/ashlar_event_counters.sv",
+      "rtl/core/ashlar_input_queue.sv",
+      "rtl/core/ashlar_inverted_bank.sv",
+      "rtl/core/ashlar_request_router.sv",
+      "rtl/core/ashlar_response_network.sv",
+      "rtl/core/ashlar_round_robin.sv",
+      "rtl/core/ashlar_skid_queue.sv",
+      "rtl/core/ashlar_sram_anchor.sv",
+      "rtl/core/ashlar_sram_entry.sv",
+      "rtl/core/ashlar_update_engine.sv",
+      "rtl/top/ashlar_ahb_slave.sv",
+      "rtl/top/ashlar_clock_mux.sv",
+      "rtl/top/ashlar_command_sync.sv",
+      "rtl/top/ashlar_ipt.sv",
+      "rtl/top/ashlar_pass_stage.sv",
+      "rtl/top/ashlar_reset_sync.sv",
+      "tests/models/fakeram_256x64.sv",
+      "tests/models/fakeram7_2048x39.sv",
+      "tb/ashlar_tb_pkg.sv",
+      "tb/ashlar_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=smoke"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
   "model": "model/ashlar_model.py",
   "macros": [],

@@ -401,7 +401,7 @@ The slave answers with the two-cycle AHB-Lite ERROR response
 (``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then ``ahb_hreadyout`` 1 and
 ``ahb_hresp`` 1) in exactly these cases, and changes no register:
 
-* any transfer whose ``ahb_hsize`` is not 2,
+* any decoded transfer whose ``ahb_hsize`` is not 2,
 * a write of a nonzero command to CMD while STATUS.busy is 1.
 
 A master may cancel the transfer that follows an ERROR response, as AHB-Lite

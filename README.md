@@ -15,7 +15,7 @@ The design is not signed off, and no layout exists yet. There is no layout pictu
 |---|---|---|
 | RTL, both levels, full size | every unit of the plan | present; Verilator lint of `ashlar_ipt` has no errors (`make lint`) |
 | Reference model | hash, inverse, tables, updates, registers | `make model-test` passes |
-| Testbench | self-checking, sustained workload >= 3,980 requests per 1,000 cycles | not complete (support package only) |
+| Testbench | self-checking, sustained workload >= 3,980 requests per 1,000 cycles | one directed run (`+test=smoke`: reset, clear, pass-through latency, insert results, table and victim hits, unmapped, bad opcode, owner isolation, delete) passes under `signoff run --only bench`; the workload, reset and race runs are not written, so the figure is not measured |
 | Protocol models | Murphi, `make model` | message and pipeline models present, results not yet recorded |
 | Synthesis, floorplan, placement | 1.0 GHz, WNS no worse than -50 ps at SS | not started in the repository |
 | Clock trees, routing, GDS, sign-off | every target of the specification | not started |
@@ -41,5 +41,5 @@ The test command is `make ci`. It lints the RTL, runs the reference model's self
 | tests/models | behavioural models of the two SRAM macros, used in simulation in place of the kit's |
 | tb | testbench support |
 | model | Python reference model and Murphi protocol models |
-| doc | interface specification |
+| doc | specification, interface, integration notes and the design review table |
 | signoff | sign-off configurations, the specification's limits and the open items |
