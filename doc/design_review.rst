@@ -218,3 +218,67 @@ Protocol model findings
 The findings of the Murphi models of the update protocol and of the port's
 lookup, fill and invalidate pipeline are listed here, one row each, in a table
 with the same columns as the tables above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Without the same-cycle compare, a found response for key B is at the
+       fill decision in the cycle in which the delete's invalidation of B takes
+       the lookup port. The invalidation finds nothing stored, the fill writes
+       B, and B stays cached after the unlink.
+     - serious
+     - The fill compares against the invalidation of the same cycle and loses,
+       as R3 states. The pipeline model passes with it.
+     - ``make model`` (``pipeline_fill_wins``), ``test=delete_in_flight``
+       (planned)
+   * - M2
+     - If the old-epoch count drops when a found result enters its bank's result
+       register, the result can lose the response network twice while the
+       engine frees the entry and releases the filters. It reaches the fill
+       decision one cycle after the filter has cleared and caches the deleted
+       block.
+     - serious
+     - The count drops when the response is registered at the top's ``lrsp_``
+       output, and the release path through ``inv_req``, the partition's input
+       flop and the filter clear stays longer than the two cycles from there to
+       the fill decision.
+     - ``make model`` (``pipeline_drain_at_bank``, ``messages_drain_at_slice``),
+       ``test=delete_in_flight`` (planned)
+   * - M3
+     - With one skid, a result that loses twice in a row sees two reads arrive
+       behind it, because the issue rule sees an empty skid while the first
+       read is still in flight. The second read is lost.
+     - serious
+     - Two skid registers, and a bank issues only while both are empty, as S1
+       states. The bank configuration passes with it.
+     - ``make model`` (``bank``, ``bank_one_skid``), ``test=one_bank``
+       (planned)
+   * - M4
+     - Without the epoch drain, a probe that read the anchor before the unlink
+       reads the entry after it has been freed, so it can follow a reused entry
+       into another chain.
+     - serious
+     - The entry is freed only after the drain. The models show that no probe
+       then reads a freed entry.
+     - ``make model`` (``messages_no_drain``), ``test=delete_in_flight``
+       (planned)
+   * - M5
+     - Without the fill filter, a found response taken after the port's
+       invalidation fills the deleted key, and the unlink leaves it stale.
+     - serious
+     - The filter holds the key from the invalidation until the release.
+     - ``make model`` (``messages_no_filter``)
+   * - M6
+     - The models leave out engine walks and probe credits, so R14 is not
+       covered by a model run.
+     - minor
+     - None in the models. The deadlock of R14 needs a testbench run with
+       engine walks on a loaded bank.
+     - ``test=one_bank`` with commands (planned)

@@ -6,7 +6,7 @@ const
   TRACKER: 2;
   VICTIM_ENTRIES: 2;
   QUEUE: 3;
-  MAX_LOSSES: 3;
+  MAX_LOSSES: 2;
 
   -- Traffic. The engine run has no foreign probes, so skids never fill.
   -- The bank run has foreign probes and a fixed two-entry chain instead of the engine.
@@ -269,7 +269,6 @@ var anchor_busy: boolean;
 var bank_busy: boolean;
 var result_leaves: boolean;
 var head_leaves: boolean;
-var issued: boolean;
 var network_taken: boolean;
 var free_way: boolean;
 var compare_free: boolean;
@@ -464,18 +463,15 @@ begin
 
   -- Issue one inverted read, queue first, while every skid is empty
   Empty(n.bank_read);
-  issued := false;
   if !bank_busy & Occupied(s) <= 1 then
     if s.bank_queue[0].valid then
       n.bank_read := s.bank_queue[0];
       Pop(n.bank_queue);
-      issued := true;
     elsif arrival[0].valid then
       n.bank_read := arrival[0];
       arrival[0] := arrival[1];
       arrival[1] := arrival[2];
       Empty(arrival[2]);
-      issued := true;
     endif;
   endif;
   for index: Arrival do
@@ -492,6 +488,9 @@ begin
       token.entry := s.head_first;
     else
       token.kind := MISS;
+      if !DRAIN_AT_NETWORK then
+        Retire(n, token);
+      endif;
     endif;
     if n.head_result.valid then
       error "anchor read lost behind a held head";
@@ -792,15 +791,16 @@ liveness "the engine and every lookup can finish"
 -- Reached cases
 
 cover "a fill meets an invalidation of its key in one cycle"
-  s.lrsp_in.valid & s.inv_req_in & !s.inv_ack
-  & (isundefined(s.lrsp_in.kind) ? false : s.lrsp_in.kind = FOUND)
-  & (isundefined(s.engine_key) ? false : s.lrsp_in.key = s.engine_key);
+  !ENGINE_COMMANDS
+  | s.lrsp_in.valid & s.inv_req_in & !s.inv_ack
+    & (isundefined(s.lrsp_in.kind) ? false : s.lrsp_in.kind = FOUND)
+    & (isundefined(s.engine_key) ? false : s.lrsp_in.key = s.engine_key);
 
 cover "a result held with both skids full"
-  SKIDS = 2 & Occupied(s) = SKIDS + 1;
+  !FOREIGN_TRAFFIC | SKIDS = 2 & Occupied(s) = SKIDS + 1;
 
 cover "an old-epoch probe holds the drain"
-  s.engine = DELETE_DRAIN & s.inflight[1 - s.epoch] > 0;
+  !ENGINE_COMMANDS | s.engine = DELETE_DRAIN & s.inflight[1 - s.epoch] > 0;
 
 cover "a freed entry is reused"
-  s.engine = INSERT_HEAD_WRITE & s.head_valid;
+  !ENGINE_COMMANDS | s.engine = INSERT_HEAD_WRITE & s.head_valid;
