@@ -163,7 +163,8 @@
   "model": "model/ashlar_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "ashlar_port"
   ],
   "platform": "asap7",
   "flow": null,

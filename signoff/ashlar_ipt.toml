@@ -1,11 +1,28 @@
+# Translator top level sign-off
 include = "signoff/ashlar_ipt.limits.toml"
 design = "design.json"
+related_clocks = [["mclk", "fclk"]]
 
 [files]
-synth = "build/ashlar_ipt/results/1_synth.v"
-odb = "build/ashlar_ipt/results/6_final.odb"
-gds = "build/ashlar_ipt/results/6_final.gds"
+synth = "build/ashlar_ipt/synth.v"
+odb = "build/ashlar_ipt/final.odb"
+gds = "build/ashlar_ipt/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/ashlar_ipt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ashlar_ipt_shift.sdc"]
+
+# Scan outputs in functional mode
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# SRAMs, with the project's own models
 [[macro]]
 name = "fakeram_256x64"
 model = ["tests/models/fakeram_256x64.sv"]
@@ -13,3 +30,45 @@ model = ["tests/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tests/models/fakeram7_2048x39.sv"]
+
+# Hardened port partition, from its own build
+[[macro]]
+name = "ashlar_port"
+lef = "build/ashlar_port/ashlar_port.lef"
+gds = "build/ashlar_port/final.gds"
+lib = { SS = "build/ashlar_port/ashlar_port_SS.lib", TT = "build/ashlar_port/ashlar_port_TT.lib", FF = "build/ashlar_port/ashlar_port_FF.lib" }
+report = "build/signoff/ashlar_port/report.json"
+
+# mclk reset
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n"]
+modes = ["func"]
+reason = "the raw mclk reset pin, synchronized on mclk before use"
+
+[[crossing]]
+scheme = "other"
+from = ["mrst_n"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input, so the reset pin reaches no flop"
+
+# Host-link resets
+[[crossing]]
+scheme = "other"
+from = ["host0_rst_n", "host1_rst_n", "host2_rst_n", "host3_rst_n", "host4_rst_n", "host5_rst_n", "host6_rst_n", "host7_rst_n"]
+reason = "each raw host-link reset passes straight to its partition, which synchronizes it on pclk and signs off that crossing"
+
+# Scan and lockup latches
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the top's chains and lockup latches are inserted by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "DLLx1 lockup latches where a chain passes between fclk and mclk flops"
+
+[power]
+workload = "test=workload"

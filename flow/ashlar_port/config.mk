@@ -11,7 +11,8 @@ export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(REPO_DIR)/rtl/port/*.sv))
 export SDC_FILE = $(PORT_SDC)
 
-# Map at the slow corner, the one that sets the clock
+# Map at the slow corner, the one that sets the clock, for the 1 ns mclk
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 

@@ -84,7 +84,7 @@ module ashlar_core
   logic [BANKS-1:0] response_taken;
   logic [BANKS-1:0] engine_retire;
   logic [BANKS-1:0] result_taken;
-  logic             engine_returned;
+  logic [BANKS-1:0] credit_return;
   logic [PORTS-1:0] lrsp_epoch;
 
   // register lookups beside each port, then queue them
@@ -165,8 +165,7 @@ module ashlar_core
     .rst_n           (mrst_n),
     .need            (credit_need),
     .give            (credit_give),
-    .port_returned   (lrsp_valid),
-    .engine_returned (engine_returned)
+    .returned        (credit_return)
   );
 
   ashlar_crossbar u_crossbar (
@@ -202,20 +201,13 @@ module ashlar_core
       .report_word       (entry_report_word[b]),
       .result_valid      (result_valid[b]),
       .result            (result[b]),
-      .result_taken      (result_taken[b])
+      .result_taken      (result_taken[b]),
+      .credit_return     (credit_return[b])
     );
 
     // retire a finished engine walk at once
     assign engine_retire[b] = result_valid[b] && result[b].done && result[b].engine;
     assign result_taken[b] = hop_taken[b] || response_taken[b] || engine_retire[b];
-  end
-
-  always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
-      engine_returned <= 1'b0;
-    end else begin
-      engine_returned <= |engine_retire;
-    end
   end
 
   ashlar_response_network u_response (

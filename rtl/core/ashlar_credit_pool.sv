@@ -7,19 +7,17 @@ module ashlar_credit_pool
   input  logic             rst_n,
   input  logic [BANKS-1:0] need,
   output logic [BANKS-1:0] give,
-  input  logic [PORTS-1:0] port_returned,
-  input  logic             engine_returned
+  input  logic [BANKS-1:0] returned
 );
 
   localparam logic [3:0] CREDITS = 4'd8;
 
   logic [3:0]       free;
+  logic [2:0]       first;
   logic [3:0]       need_count;
   logic [3:0]       give_count;
-  logic [3:0]       return_count;
-  logic             plenty;
-  logic [BANKS-1:0] scarce_request;
-  logic [BANKS-1:0] scarce_grant;
+  logic [BANKS-1:0] rotated_need;
+  logic [BANKS-1:0] rotated_give;
 
   // count a vector's ones
   function automatic logic [3:0] ones(input logic [7:0] bits);
@@ -29,29 +27,33 @@ module ashlar_credit_pool
     end
   endfunction
 
-  // give every bank in need one credit, or one bank in turn when short
+  // give one credit to each bank in need, as many as are free, starting from a rotating bank
+  always_comb begin
+    logic [3:0] granted;
+    granted = '0;
+    for (int i = 0; i < BANKS; i++) begin
+      rotated_need[i] = need[(i + int'(first)) % BANKS];
+    end
+    for (int i = 0; i < BANKS; i++) begin
+      rotated_give[i] = rotated_need[i] && (granted < free);
+      granted = granted + {3'b000, rotated_need[i]};
+    end
+    for (int i = 0; i < BANKS; i++) begin
+      give[i] = rotated_give[(i + BANKS - int'(first)) % BANKS];
+    end
+  end
+
   assign need_count = ones(need);
-  assign plenty = (free >= need_count);
-  assign scarce_request = (!plenty && free != 4'd0) ? need : '0;
-
-  ashlar_round_robin #(.WIDTH(BANKS)) u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (scarce_request),
-    .grant   (scarce_grant)
-  );
-
-  assign give = plenty ? need : scarce_grant;
+  assign give_count = (free >= need_count) ? need_count : free;
 
   // take back the credits of finished probes
-  assign give_count = plenty ? need_count : {3'b000, scarce_grant != '0};
-  assign return_count = ones(port_returned) + {3'b000, engine_returned};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= CREDITS;
+      first <= '0;
     end else begin
-      free <= free - give_count + return_count;
+      free <= free - give_count + ones(returned);
+      first <= first + 1'b1;
     end
   end
 

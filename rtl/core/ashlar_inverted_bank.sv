@@ -23,7 +23,8 @@ module ashlar_inverted_bank
   // result side
   output logic        result_valid,
   output result_t     result,
-  input  logic        result_taken
+  input  logic        result_taken,
+  output logic        credit_return
 );
 
   typedef struct packed {
@@ -102,7 +103,7 @@ module ashlar_inverted_bank
   ashlar_sram_entry u_sram (
     .clk          (clk),
     .chip_enable  (engine_enable || (issue && !issued.pass)),
-    .write_enable (engine_write),
+    .write_enable (engine_enable && engine_write),
     .address      (engine_enable ? engine_row : issued.row),
     .write_data   (engine_write_data),
     .read_data    (read_data)
@@ -172,6 +173,15 @@ module ashlar_inverted_bank
 
   assign result_valid = (skid_count != 2'd0);
   assign skids_empty = (skid_count <= 2'd1);
+
+  // free the credit once the probe has finished; it no longer needs a queue place
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= read_stage.valid && arriving.done;
+    end
+  end
 
   // report engine reads and every read of an engine walk
   assign report_valid = read_stage.direct || (read_stage.valid && read_stage.probe.engine && !read_stage.probe.pass);

@@ -57,14 +57,15 @@ module ashlar_ahb_slave (
   logic        address_mapped;
   logic [2:0]  address_register;
   logic        address_error;
+  logic        command_check;
   logic        read_accept;
   logic        write_accept;
   logic        write_active;
   logic [2:0]  write_register;
   logic        write_commit;
+  logic        command_wait;
   logic        error_first;
   logic        error_second;
-  logic [2:0]  command_result;
   logic        busy_after;
   logic        write_back;
   logic [1:0]  command_op_next;
@@ -72,7 +73,6 @@ module ashlar_ahb_slave (
   logic [13:0] entry_block_next;
   logic        entry_writable_next;
   logic [2:0]  entry_attr_next;
-  logic [2:0]  command_result_next;
   logic [31:0] read_value;
 
   // Decode the address phase
@@ -91,7 +91,6 @@ module ashlar_ahb_slave (
   assign busy_after = (command_pending && !command_finish) || command_issue || engine_busy || clear_active;
   assign command_op_next = command_issue ? ahb_hwdata[1:0] : command_op;
   assign command_key_next = (write_commit && (write_register == REG_KEY)) ? ahb_hwdata[28:0] : command_key;
-  assign command_result_next = command_finish ? finish_result : command_result;
 
   always_comb begin
     entry_block_next = entry_block;
@@ -101,15 +100,19 @@ module ashlar_ahb_slave (
       entry_block_next = ahb_hwdata[13:0];
       entry_writable_next = ahb_hwdata[16];
       entry_attr_next = ahb_hwdata[19:17];
-    end else if (write_back) begin
+    end
+    if (write_back) begin
       entry_block_next = finish_block;
     end
   end
 
   // Check size and busy
-  assign address_error = transfer && ((ahb_hsize != 3'b010) || (ahb_hwrite && address_mapped && (address_register == REG_CMD) && busy_after));
+  // A CMD write while busy waits one cycle for its data, because only a nonzero command
+  // gets ERROR and the response is driven from flops.
+  assign address_error = transfer && (ahb_hsize != 3'b010);
+  assign command_check = transfer && !address_error && ahb_hwrite && address_mapped && (address_register == REG_CMD) && busy_after;
   assign read_accept = transfer && !address_error && !ahb_hwrite;
-  assign write_accept = transfer && !address_error && ahb_hwrite && address_mapped;
+  assign write_accept = transfer && !address_error && ahb_hwrite && address_mapped && !command_check;
 
   // Select read data
   always_comb begin
@@ -119,7 +122,7 @@ module ashlar_ahb_slave (
         REG_CMD:      read_value[1:0] = command_op_next;
         REG_KEY:      read_value[28:0] = command_key_next;
         REG_ENTRY:    read_value[19:0] = {entry_attr_next, entry_writable_next, 2'd0, entry_block_next};
-        REG_STATUS:   read_value[4:0] = {clear_active, command_result_next, busy_after};
+        REG_STATUS:   read_value[4:0] = {clear_active, finish_result, busy_after};
         REG_PROBES:   read_value = probe_count;
         REG_UNMAPPED: read_value = unmapped_count;
         REG_HOPLIMIT: read_value = hop_limit_count;
@@ -132,11 +135,13 @@ module ashlar_ahb_slave (
   always_ff @(posedge fclk) begin
     if (!reset_n) begin
       write_active <= 1'b0;
+      command_wait <= 1'b0;
       error_first <= 1'b0;
       error_second <= 1'b0;
       ahb_hrdata <= 32'd0;
     end else begin
-      error_first <= address_error;
+      command_wait <= command_check;
+      error_first <= address_error || (command_wait && (ahb_hwdata[1:0] != 2'd0));
       error_second <= error_first;
       if (ahb_hready) begin
         write_active <= write_accept;
@@ -148,7 +153,7 @@ module ashlar_ahb_slave (
     end
   end
 
-  assign ahb_hreadyout = !error_first;
+  assign ahb_hreadyout = !(command_wait || error_first);
   assign ahb_hresp = error_first || error_second;
 
   // Update the registers
@@ -159,14 +164,12 @@ module ashlar_ahb_slave (
       entry_block <= 14'd0;
       entry_writable <= 1'b0;
       entry_attr <= 3'd0;
-      command_result <= 3'd0;
     end else begin
       command_op <= command_op_next;
       command_key <= command_key_next;
       entry_block <= entry_block_next;
       entry_writable <= entry_writable_next;
       entry_attr <= entry_attr_next;
-      command_result <= command_result_next;
     end
   end
 

@@ -29,13 +29,14 @@ module ashlar_command_sync (
   logic done_toggle;
   logic done_seen;
   logic fclk_reset_seen;
+  logic mclk_reset_seen;
   logic request_event;
   logic accept_request;
   logic engine_finish;
   logic abort_command;
 
   // Send requests and take completions on fclk
-  // The completion toggle is never reset alone, so done_seen follows it in every cycle
+  // An mclk reset alone never resets the completion toggle, so done_seen follows it in every cycle
   // and only a completion that finds a pending command is acted on.
   assign command_finish = (done_toggle != done_seen) && command_pending;
 
@@ -90,12 +91,25 @@ module ashlar_command_sync (
     end
   end
 
+  // Keep the result of the last command
+  // An mclk reset clears it in its first cycle, unless it cuts a command off. When both
+  // resets meet, no fclk side waits for the result, so it is cleared in every case.
   always_ff @(posedge mclk) begin
-    if (engine_finish) begin
+    mclk_reset_seen <= !mclk_reset_n;
+    if (!mclk_reset_n && fclk_reset_seen) begin
+      finish_result <= 3'd0;
+    end else if (engine_finish) begin
       finish_result <= cmd_result;
-      finish_block <= cmd_result_block;
     end else if (abort_command) begin
       finish_result <= RESULT_ABORTED;
+    end else if (!mclk_reset_n && !mclk_reset_seen) begin
+      finish_result <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (engine_finish) begin
+      finish_block <= cmd_result_block;
     end
   end
 

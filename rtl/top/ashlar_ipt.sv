@@ -234,8 +234,16 @@ module ashlar_ipt (
 
   // Register one reset copy per partition and one for the core
   // Each copy is placed beside its load, so the reset tree needs no cycle of its own.
+  // The keep attribute stops synthesis from merging the identical flops.
+  for (genvar p = 0; p < 8; p++) begin : g_port_reset
+    (* keep *)
+    always_ff @(posedge mclk_selected) begin
+      port_mrst_n[p] <= mclk_reset_n;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge mclk_selected) begin
-    port_mrst_n <= {8{mclk_reset_n}};
     core_mrst_n <= mclk_reset_n;
   end
 

@@ -1,0 +1,96 @@
+# Translator top level, functional mode
+
+# Clocks
+# mclk and fclk come from one PLL at 1:2 and are timed both ways without exception.
+create_clock -name mclk -period 1000 [get_ports mclk]
+create_clock -name fclk -period 2000 [get_ports fclk]
+for {set port 0} {$port < 8} {incr port} {
+  create_clock -name pclk$port -period 1000 [get_ports pclk$port]
+}
+set_clock_uncertainty -setup 30 [get_clocks {mclk pclk*}]
+set_clock_uncertainty -setup 60 [get_clocks fclk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM variation
+# Derate the SRAMs by 10%, because their views are typical only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_2048x39}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_2048x39}]
+
+# Select the functional clocks
+# Tie scan_mode low, so that every clock mux passes its functional clock.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Hold scan off
+# The flow's variant sets scan_enable_free and leaves scan_en to toggle, because OpenSTA passes
+# no edge through a clock gate whose test enable is held at 1 and shift hold would go unrepaired.
+if {![info exists ::scan_enable_free]} {
+  # Tie scan_en low, as functional operation does
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drivers and loads
+# A partition's timing view is written with ::timing_view set and no drivers, because
+# write_timing_model would count the clock port's driver into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Host links
+for {set port 0} {$port < 8} {incr port} {
+  set pclk_outside [at_mean_arrival pclk$port]
+  set host_inputs [get_ports "host${port}_req_valid host${port}_req_data[*] host${port}_rsp_ready"]
+  set host_outputs [get_ports "host${port}_req_ready host${port}_rsp_valid host${port}_rsp_data[*]"]
+  set_input_delay {*}$pclk_outside -max 450 $host_inputs
+  set_input_delay {*}$pclk_outside -min 0 $host_inputs
+  set_output_delay {*}$pclk_outside -max 450 $host_outputs
+  set_output_delay {*}$pclk_outside -min 0 $host_outputs
+}
+
+# DRAM read-return pass-through
+set mclk_outside [at_mean_arrival mclk]
+set pass_inputs [get_ports {dram_in_valid dram_in_data[*]}]
+set pass_outputs [get_ports {dram_out_valid dram_out_data[*]}]
+set_input_delay {*}$mclk_outside -max 550 $pass_inputs
+set_input_delay {*}$mclk_outside -min 0 $pass_inputs
+set_output_delay {*}$mclk_outside -max 550 $pass_outputs
+set_output_delay {*}$mclk_outside -min 0 $pass_outputs
+
+# AHB-Lite slave
+# ahb_hresetn is released in step with fclk, as AHB-Lite defines, so it is timed with the bus.
+set fclk_outside [at_mean_arrival fclk]
+set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_input_delay {*}$fclk_outside -max 1000 $ahb_inputs
+set_input_delay {*}$fclk_outside -min 0 $ahb_inputs
+set_output_delay {*}$fclk_outside -max 900 $ahb_outputs
+set_output_delay {*}$fclk_outside -min 0 $ahb_outputs
+
+# Scan ports in the flow
+if {[info exists ::scan_enable_free]} {
+  set_input_delay {*}$mclk_outside -max 500 [get_ports {scan_en scan_in[*]}]
+  set_input_delay {*}$mclk_outside -min 0 [get_ports {scan_en scan_in[*]}]
+} else {
+  # Tie the scan inputs low: functional operation ignores them, and shift mode times the chains
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}
+
+# Scan outputs
+# Time the chain ends on mclk, where the partitions' chains end and the top's end on mclk or fclk.
+set_output_delay {*}$mclk_outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$mclk_outside -min 0 [get_ports {scan_out[*]}]
+
+# Asynchronous resets
+# Bound mrst_n and each host-link reset to one period and drop their hold checks: they are
+# asserted asynchronously and reach only the first stages of their synchronizers, the
+# partitions' for the host links.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {mrst_n host*_rst_n}]
+set_false_path -hold -from [get_ports {mrst_n host*_rst_n}]

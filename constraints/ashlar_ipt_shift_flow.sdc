@@ -1,0 +1,5 @@
+# Translator top level, flow constraints for shift
+
+# Time shift with scan_en free
+set ::scan_enable_free 1
+source [file join [file dirname [info script]] ashlar_ipt_shift.sdc]

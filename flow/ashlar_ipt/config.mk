@@ -1,0 +1,32 @@
+# Top level synthesis
+
+export DESIGN_NAME = ashlar_ipt
+export DESIGN_NICKNAME = ashlar_ipt
+export PLATFORM = asap7
+
+REPO_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(REPO_DIR)/rtl/port/*.sv)) \
+                       $(REPO_DIR)/rtl/core/ashlar_core_pkg.sv \
+                       $(sort $(filter-out %_pkg.sv,$(wildcard $(REPO_DIR)/rtl/core/*.sv))) \
+                       $(sort $(wildcard $(REPO_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(TOP_SDC)
+
+# Keep the hardened partition as a black box
+export SYNTH_BLACKBOXES = ashlar_port
+
+# Read the SRAM views, so that the macros stay black boxes
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Map at the slow corner, the one that sets the clock, for the 1 ns mclk
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Keep full adders out so that ABC maps carry logic for delay
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_REPEATABLE_BUILD = 1
