@@ -3,14 +3,22 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 THREADS ?= 4
+MUTANT_THREADS ?= 6
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: ci lint model-test function model
+.DEFAULT_GOAL := ci
 
-# checks run on every landing
-ci: lint model-test function
+include flow/flow.mk
+include flow/ashlar_ipt/ashlar_ipt.mk
+include flow/finish.mk
+
+.PHONY: ci lint model-test function function-port function-ipt mutants xcheck flow-ci port-targets port-early ipt-early-synth model
+
+# checks run on every landing; the bench, mutants and the flow run side by side
+ci: lint model-test xcheck
+	$(MAKE) -j 4 --output-sync=target function-port function-ipt mutants flow-ci
 
 # lint the whole design
 lint:
@@ -27,10 +35,37 @@ model-test:
 	$(PYTHON) model/ashlar_model.py --self-test
 
 # sign-off function checks at both levels
-function:
+function: function-port function-ipt
+
+function-port:
 	signoff run signoff/ashlar_port.toml -j $(THREADS) --only lock,design,bench --out build/ci/port_function
+
+function-ipt:
 	signoff run signoff/ashlar_ipt.toml -j $(THREADS) --only lock,design,bench --out build/ci/ipt_function
+
+# mutants at both levels, once the bench passes
+mutants:
+	signoff run signoff/ashlar_port.toml -j $(MUTANT_THREADS) --only mutants --out build/ci/port_mutants
+	signoff run signoff/ashlar_ipt.toml -j $(MUTANT_THREADS) --only mutants --out build/ci/ipt_mutants
+
+# four-state reset check of the RTL
+xcheck:
+	scripts/xcheck.sh rtl
+
+# partition through placement, its floorplan targets and early sign-off of both levels
+flow-ci: port-place port-targets port-early ipt-early-synth
+
+port-targets: $(PORT_BUILD)/place.odb
+	MODE=floorplan DB=$(PORT_BUILD)/place.odb openroad -exit -no_splash -no_init scripts/targets.tcl
+
+port-early: $(PORT_BUILD)/place.odb
+	signoff run signoff/ashlar_port.toml -j $(THREADS) --early $(PORT_BUILD)/place.odb
+
+ipt-early-synth: port-views
+	$(MAKE) ipt-synth
+	signoff run signoff/ashlar_ipt.toml -j $(THREADS) --early $(TOP_BUILD)/synth.v
 
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi
+

@@ -151,11 +151,21 @@
       "tb/ashlar_tb_pkg.sv",
       "tb/ashlar_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 10,
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=commands",
+      "+test=chain_limits",
+      "+test=latency",
+      "+test=one_bank",
+      "+test=reset_mclk",
+      "+test=reset_host",
+      "+test=reset_ahb",
+      "+test=delete_in_flight"
     ],
     "timescale": "1ns/1ps"
   },

@@ -34,12 +34,14 @@ if {![info exists ::scan_enable_free]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Reserved response bits
+# The partition drives host response bits 28 and 27 low (reserved, always 0), and its timing
+# view has no arc for them. Mark its pins constant, so that these top outputs are not taken
+# as unconstrained endpoints.
+set_case_analysis 0 [get_pins {u_port*/host_rsp_data[27] u_port*/host_rsp_data[28]}]
+
 # Port drivers and loads
-# A partition's timing view is written with ::timing_view set and no drivers, because
-# write_timing_model would count the clock port's driver into every arc.
-if {![info exists ::timing_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -78,6 +80,12 @@ set_output_delay {*}$fclk_outside -min 0 $ahb_outputs
 if {[info exists ::scan_enable_free]} {
   set_input_delay {*}$mclk_outside -max 500 [get_ports {scan_en scan_in[*]}]
   set_input_delay {*}$mclk_outside -min 0 [get_ports {scan_en scan_in[*]}]
+
+  # Give scan_en ten cycles: the tester changes it only between shift and capture, at least
+  # one sclk period apart, and sign-off holds it constant in both modes. In one mclk cycle its
+  # 9,700 scan-enable pins were the worst paths of the whole placement.
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
 } else {
   # Tie the scan inputs low: functional operation ignores them, and shift mode times the chains
   set_case_analysis 0 [get_ports {scan_in[*]}]

@@ -26,12 +26,14 @@ if {![info exists ::scan_enable_free]} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# Reserved response bits
+# The partition drives host response bits 28 and 27 low (reserved, always 0), and its timing
+# view has no arc for them. Mark its pins constant, so that these top outputs are not taken
+# as unconstrained endpoints.
+set_case_analysis 0 [get_pins {u_port*/host_rsp_data[27] u_port*/host_rsp_data[28]}]
+
 # Port drivers and loads
-# A partition's timing view is written with ::timing_view set and no drivers, because
-# write_timing_model would count the clock port's driver into every arc.
-if {![info exists ::timing_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -54,9 +54,15 @@ set_output_delay {*}$mclk_outside -max 500 $core_outputs
 set_output_delay {*}$mclk_outside -min 0 $core_outputs
 
 # Scan ports in the flow
+# scan_en switches only between shift and capture, at the 10 ns scan clock, so the flow gives
+# it the shift budget: 2.0 ns of input delay and ten mclk periods to every flop and clock gate.
 if {[info exists ::scan_enable_free]} {
-  set_input_delay {*}$mclk_outside -max 500 [get_ports {scan_en scan_in[*]}]
-  set_input_delay {*}$mclk_outside -min 0 [get_ports {scan_en scan_in[*]}]
+  set_input_delay {*}$mclk_outside -max 500 [get_ports {scan_in[*]}]
+  set_input_delay {*}$mclk_outside -min 0 [get_ports {scan_in[*]}]
+  set_input_delay {*}$mclk_outside -max 2000 [get_ports scan_en]
+  set_input_delay {*}$mclk_outside -min 0 [get_ports scan_en]
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 } else {
   # Tie the scan inputs low: functional operation ignores them, and shift mode times the chains
   set_case_analysis 0 [get_ports {scan_in[*]}]
@@ -70,6 +76,8 @@ set_output_delay {*}$mclk_outside -min 0 [get_ports {scan_out[*]}]
 # Host-link reset
 # Bound the raw host_rst_n to one pclk period and drop its hold check: it is asserted
 # asynchronously and reaches only the first stage of its synchronizer.
+set_input_delay {*}$pclk_outside -max 450 [get_ports host_rst_n]
+set_input_delay {*}$pclk_outside -min 0 [get_ports host_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports host_rst_n]
 set_false_path -hold -from [get_ports host_rst_n]
 

@@ -14,10 +14,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Hold scan on
-if {![info exists ::scan_enable_free]} {
-  # Tie scan_en high, so that every flop shifts through its scan input
-  set_case_analysis 1 [get_ports scan_en]
-}
+# Tie scan_en high, so that every flop shifts through its scan input
+set_case_analysis 1 [get_ports scan_en]
 
 # Port drivers and loads
 # A partition's timing view is written with ::timing_view set and no drivers, because
@@ -47,15 +45,11 @@ set_input_delay {*}$mclk_outside -min 0 $core_inputs
 set_output_delay {*}$mclk_outside -max 2000 $core_outputs
 set_output_delay {*}$mclk_outside -min 0 $core_outputs
 
-# Scan enable in the flow
-if {[info exists ::scan_enable_free]} {
-  set_input_delay {*}$mclk_outside -max 2000 [get_ports scan_en]
-  set_input_delay {*}$mclk_outside -min 0 [get_ports scan_en]
-}
-
 # Host-link reset
 # Bound the raw host_rst_n to one period and drop its hold check: it is asynchronous in
 # every mode and reaches only the first stage of its synchronizer.
+set_input_delay {*}$pclk_outside -max 2000 [get_ports host_rst_n]
+set_input_delay {*}$pclk_outside -min 0 [get_ports host_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports host_rst_n]
 set_false_path -hold -from [get_ports host_rst_n]
 

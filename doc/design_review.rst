@@ -27,14 +27,14 @@ Plan review
      - serious
      - Each FIFO is reset as a whole, ``req_ready`` is low throughout, and an
        ``mclk`` reset drops every outstanding request without a response.
-     - ``test=reset_mclk`` (planned)
+     - ``test=reset_mclk``
    * - R2
      - A host link reset frees the tracker while miss M1 walks a ten-entry
        chain. A new miss reuses entry 0, M1's late response lands in it, and
        the host gets the wrong block, which is also cached.
      - serious
      - A flushed entry stays busy until its response returns and is dropped.
-     - ``test=reset_host`` (planned)
+     - ``test=reset_host``
    * - R3
      - A response for key K reaches the fill port in the cycle in which a
        delete's invalidation of K takes the lookup port. K is cached after its
@@ -44,7 +44,7 @@ Plan review
      - Invalidation and fill compare against each other, and the invalidation
        wins. Filters are released only after every old-epoch probe has passed
        its port's fill decision.
-     - Murphi pipeline model, ``test=delete_in_flight`` (planned)
+     - Murphi pipeline model, ``test=delete_in_flight``
    * - R4
      - The first AHB-Lite write after ``ahb_hresetn`` rises is lost in a
        two-flop reset synchronizer. A reset pass-through drops two beats after
@@ -52,13 +52,13 @@ Plan review
      - serious
      - ``ahb_hresetn`` is released without a synchronizer (see S5), and the
        pass-through has no reset.
-     - ``test=reset_ahb``, ``test=passthrough`` (planned)
+     - ``test=reset_ahb`` (fails, listed in ``signoff/pending``), pass-through check in every run
    * - R5
      - Eighteen keys in one bucket leave the first 17 hops deep. Its lookups
        give HOP_LIMIT and a second insert of it makes a duplicate.
      - serious
      - An insert into a chain of 16 entries is refused with chain full.
-     - ``test=chain_limits`` (planned), model self-test
+     - ``test=chain_limits``, model self-test
    * - R6
      - Bank 3's result loses the crossbar to bank 6 while its next read is at
        the SRAM. The read data lasts one cycle, so the probe, its credit and its
@@ -66,7 +66,7 @@ Plan review
      - serious
      - Skid registers behind each result register, with reads issued only while
        they are empty. One skid was later found too few (S1).
-     - Murphi pipeline model, ``test=one_bank`` (planned)
+     - Murphi pipeline model, ``test=one_bank``
    * - R7
      - A top with 12% hold buffers and 35% SLVT cells passes sign-off, which
        judges neither.
@@ -75,7 +75,8 @@ Plan review
        share, chains, utilization, channels, pin sides, macro orientation and
        layers, with a pending key for each miss. CI runs its floorplan and scan
        part.
-     - Targets script, seen to fail once on a bad input (planned)
+     - Targets script, floorplan part in CI, seen to fail once on a bad input
+       (``runs/port_place.rst``). The final-database part is planned.
    * - R8
      - The top holds about 6,000 flops, not 4,000, so its area, hold budget and
        chains were understated, and its chains differed from the partition's by
@@ -83,7 +84,8 @@ Plan review
      - serious
      - Flops recounted, about 6,700 with the second skid register (S1). The
        chain script reports the spread over all 40 chains.
-     - Trial synthesis count, chain script (planned)
+     - Trial synthesis count (``runs/top_cell_count.rst``), chain lengths in
+       the targets script
    * - R9
      - The latency table left out the top-side boundary registers. The chain-
        head miss takes 12 cycles, not 10, and a registered crossbar would make a
@@ -91,14 +93,14 @@ Plan review
      - minor
      - Table recounted with one spare cycle, long wires budgeted as single
        cycles, crossbar never registered.
-     - ``test=latency`` (planned)
+     - ``test=latency``
    * - R10
      - Bank 0's data pins lie about 330 um of route from bank 7's address pins,
        so cycle 7 takes about 835 ps at SS.
      - minor
      - Result registers sit at the address end of each bank, and SRAM hold delay
        goes ahead of the address mux.
-     - Trial placement timing of the worst hop (planned)
+     - Placed timing of the top (``runs/top_place.rst``)
    * - R11
      - A one-``fclk``-cycle command strobe is seen by two ``mclk`` edges and
        runs twice. A one-``mclk``-cycle done pulse can fall between ``fclk``
@@ -106,7 +108,7 @@ Plan review
      - minor
      - Toggle handshakes, operands copied at start, ``mclk`` and ``fclk``
        listed as related clocks for the crossing check.
-     - ``test=commands`` (planned)
+     - ``test=commands`` (fails on the clear command, listed in ``signoff/pending``)
    * - R12
      - With ``scan_en`` held at 1, OpenSTA passes no edge through the clock
        gates, so about 2,600 partition flops get no shift hold repair.
@@ -118,7 +120,7 @@ Plan review
        cannot clear a bit in simulation.
      - minor
      - The SRAM wrapper has its own model.
-     - Four-state reset simulation, ``test=clear`` (planned)
+     - Four-state reset simulation (``scripts/xcheck.sh``), ``test=commands``
    * - R14
      - An uncredited engine walk fills bank 3's queue while bank 3's result
        register holds a probe bound for bank 3, and the bank deadlocks.
@@ -139,13 +141,13 @@ Plan review
      - None. The cell counts are estimates, not limits, and synthesis settings
        alone move them by half. Size is set through ``VICTIM_ENTRIES``, and
        placed cells are reported against the estimates.
-     - Trial synthesis count (planned)
+     - Trial synthesis count (``runs/port_trial_synthesis.rst``)
    * - R17
      - 26,000 cells at 0.12 um2 fill 66 x 92 um to 51%, not 58%.
      - minor
      - The outline is derived from the area after scan and clock tree, and
        redrawn from trial synthesis.
-     - Targets script utilization (planned)
+     - Targets script utilization (``runs/port_place.rst``)
 
 Specification review
 --------------------
@@ -167,7 +169,7 @@ Specification review
      - serious
      - Two skid registers behind each result register, for the crossbar and the
        response network, and a bank issues a read only while both are empty.
-     - Murphi pipeline model, ``test=one_bank`` (planned)
+     - Murphi pipeline model, ``test=one_bank``
    * - S2
      - A reset of one side of an asynchronous FIFO clears its pointers while the
        other side still compares against them. Old words are delivered again,
@@ -177,7 +179,7 @@ Specification review
      - Entry handshake: the other half stops its handshakes and acknowledges
        before any pointer clears. ``req_ready`` and ``rsp_valid`` are low from
        the moment either side's reset is seen.
-     - ``test=reset_host``, ``test=reset_mclk`` (planned)
+     - ``test=reset_host``, ``test=reset_mclk``
    * - S3
      - ``mrst_n`` alone clears the ``mclk`` toggle while the ``fclk`` toggle
        stays, so the engine sees a new command and repeats or invents one. A
@@ -186,7 +188,7 @@ Specification review
      - While either reset is active each receiver copies the incoming toggle
        without acting. A command cut off by ``mrst_n`` reports result 5. After an
        ``fclk`` reset alone, STATUS.busy stays 1 until a surviving command ends.
-     - ``test=reset_mclk``, ``test=reset_ahb`` (planned)
+     - ``test=reset_mclk``, ``test=reset_ahb`` (fails, listed in ``signoff/pending``)
    * - S4
      - The top's IR analysis counts only the top's cells and the SRAMs, and
        misses the partitions' current, which flows through the top's grid.
@@ -201,7 +203,7 @@ Specification review
      - minor
      - The internal reset is the pin or its two-flop ``fclk`` synchronized copy,
        so assertion is synchronized and release is immediate.
-     - ``test=reset_ahb`` (planned), crossing check
+     - ``test=reset_ahb`` (fails, listed in ``signoff/pending``), crossing check (planned)
    * - S6
      - A lookup accepted before a delete completes answers after it with the
        old block. If software has reused the block for another key, the host
@@ -210,7 +212,7 @@ Specification review
      - None in hardware. The specification states that such responses carry
        the old block, and software drains the owner's outstanding requests for
        that key before it reuses the block.
-     - ``test=delete_in_flight`` (planned)
+     - ``test=delete_in_flight``
 
 Protocol model findings
 -----------------------
@@ -237,7 +239,6 @@ with the same columns as the tables above.
      - The fill compares against the invalidation of the same cycle and loses,
        as R3 states. The pipeline model passes with it.
      - ``make model`` (``pipeline_fill_wins``), ``test=delete_in_flight``
-       (planned)
    * - M2
      - If the old-epoch count drops when a found result enters its bank's result
        register, the result can lose the response network twice while the
@@ -250,7 +251,7 @@ with the same columns as the tables above.
        flop and the filter clear stays longer than the two cycles from there to
        the fill decision.
      - ``make model`` (``pipeline_drain_at_bank``, ``messages_drain_at_slice``),
-       ``test=delete_in_flight`` (planned)
+       ``test=delete_in_flight``
    * - M3
      - With one skid, a result that loses twice in a row sees two reads arrive
        behind it, because the issue rule sees an empty skid while the first
@@ -259,7 +260,6 @@ with the same columns as the tables above.
      - Two skid registers, and a bank issues only while both are empty, as S1
        states. The bank configuration passes with it.
      - ``make model`` (``bank``, ``bank_one_skid``), ``test=one_bank``
-       (planned)
    * - M4
      - Without the epoch drain, a probe that read the anchor before the unlink
        reads the entry after it has been freed, so it can follow a reused entry
@@ -268,7 +268,6 @@ with the same columns as the tables above.
      - The entry is freed only after the drain. The models show that no probe
        then reads a freed entry.
      - ``make model`` (``messages_no_drain``), ``test=delete_in_flight``
-       (planned)
    * - M5
      - Without the fill filter, a found response taken after the port's
        invalidation fills the deleted key, and the unlink leaves it stale.
@@ -281,4 +280,4 @@ with the same columns as the tables above.
      - minor
      - None in the models. The deadlock of R14 needs a testbench run with
        engine walks on a loaded bank.
-     - ``test=one_bank`` with commands (planned)
+     - ``test=one_bank`` (engine walks on the loaded bank)

@@ -71,10 +71,13 @@ A request flows through the partition in this order:
      - Merges hit and miss responses into an 8 x 32 asynchronous FIFO,
        ``mclk`` to ``pclk``. The order between responses is free.
 
-``VICTIM_ENTRIES`` is a parameter of ``ashlar_port`` with a default of 32. Any
-value from 16 to 48 is allowed, and the value is chosen after trial synthesis
-because it moves the partition's size more than any other choice. It is never
-overridden at instantiation, so all eight partitions are one hardened block.
+``VICTIM_ENTRIES`` is a parameter of ``ashlar_port``, set to 48. Any value from
+16 to 48 is allowed, and the value was chosen at the trial synthesis because it
+moves the partition's size more than any other choice. At the SS corner, 16, 32
+and 48 entries gave 11,032, 14,841 and 16,182 cells, so even 48, the top of the
+range, stays well below the 26,000 cells of the estimate (see runs/). The
+parameter is never overridden at instantiation, so all eight partitions are one
+hardened block.
 
 The partition's ports are listed below. Every core-side output is driven
 straight from a flop and every core-side input is captured straight into a flop,

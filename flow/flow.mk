@@ -6,16 +6,18 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 4
 FLOW_RUN := flow/scripts/run_stage.sh
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+include flow/common/synth.mk
+FLOW_DONT_USE := $(SYNTH_DONT_USE)
 
 PORT_SDC ?= constraints/ashlar_port_flow.sdc
 TOP_SDC ?= constraints/ashlar_ipt_flow.sdc
+PORT_SDC_FILES := $(PORT_SDC) constraints/ashlar_port_func.sdc
 PORT_BUILD := build/ashlar_port
 TOP_BUILD := build/ashlar_ipt
 
 PORT_RTL := $(sort $(wildcard rtl/common/*.sv rtl/port/*.sv))
 TOP_RTL := $(sort $(wildcard rtl/*/*.sv))
-FLOW_COMMON := flow/common/open.tcl flow/common/constraints.tcl flow/common/reports.tcl
+FLOW_COMMON := flow/common/open.tcl flow/common/checks.tcl flow/common/constraints.tcl
 FLOW_ENV = FLOW_DIR=$(CURDIR)/flow NUM_CORES=$(FLOW_CORES) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 
 .PHONY: FORCE
@@ -48,13 +50,13 @@ endef
 # Port partition
 .PHONY: port-synth port-floorplan port-pdn port-place port-views
 
-$(PORT_BUILD)/synth.sha: $(PORT_RTL) flow/ashlar_port/config.mk $(PORT_SDC) FORCE
+$(PORT_BUILD)/synth.sha: $(PORT_RTL) flow/ashlar_port/config.mk flow/common/synth.mk FORCE
 	$(call flow_stamp,$(FLOW_DONT_USE))
 $(PORT_BUILD)/synth.v: $(PORT_BUILD)/synth.sha
 	$(call flow_synth,ashlar_port,PORT_SDC=$(CURDIR)/$(PORT_SDC))
 port-synth: $(PORT_BUILD)/synth.v
 
-$(PORT_BUILD)/floorplan.sha: $(PORT_BUILD)/synth.sha $(FLOW_COMMON) flow/ashlar_port/settings.tcl flow/ashlar_port/floorplan.tcl $(PORT_SDC) FORCE
+$(PORT_BUILD)/floorplan.sha: $(PORT_BUILD)/synth.sha $(FLOW_COMMON) flow/ashlar_port/settings.tcl flow/ashlar_port/floorplan.tcl $(PORT_SDC_FILES) FORCE
 	$(call flow_stamp)
 $(PORT_BUILD)/floorplan.odb: $(PORT_BUILD)/floorplan.sha | $(PORT_BUILD)/synth.v
 	$(call flow_openroad,ashlar_port,floorplan,flow/ashlar_port/floorplan.tcl,$(PORT_SDC))
@@ -66,15 +68,23 @@ $(PORT_BUILD)/pdn.odb: $(PORT_BUILD)/pdn.sha | $(PORT_BUILD)/floorplan.odb
 	$(call flow_openroad,ashlar_port,pdn,flow/ashlar_port/pdn.tcl,$(PORT_SDC))
 port-pdn: $(PORT_BUILD)/pdn.odb
 
-$(PORT_BUILD)/place.sha: $(PORT_BUILD)/pdn.sha flow/scripts/place.tcl flow/common/scan.tcl FORCE
+$(PORT_BUILD)/place.sha: $(PORT_BUILD)/pdn.sha flow/scripts/place.tcl flow/common/scan.tcl flow/common/reports.tcl FORCE
 	$(call flow_stamp)
 $(PORT_BUILD)/place.odb: $(PORT_BUILD)/place.sha | $(PORT_BUILD)/pdn.odb
 	$(call flow_openroad,ashlar_port,place,flow/scripts/place.tcl,$(PORT_SDC))
 port-place: $(PORT_BUILD)/place.odb
 
+# Report placed timing in each sign-off mode
+.PHONY: port-timing
+port-timing: $(PORT_BUILD)/place.odb
+	for mode in func shift; do \
+	  $(FLOW_ENV) LEVEL=ashlar_port BUILD_DIR=$(PORT_BUILD) SDC_FILE=constraints/ashlar_port_$$mode.sdc \
+	    TIMING_STAGE=place TIMING_MODE=$$mode $(FLOW_RUN) ashlar_port timing_$$mode \
+	    openroad -no_init -exit flow/scripts/timing.tcl || exit 1; \
+	done
+
 # Write the partition's abstract and one timing view per corner, each corner in a session of its own
 PORT_VIEW_STAGE ?= place
-PORT_VIEWS := $(PORT_BUILD)/ashlar_port.lef $(foreach corner,SS TT FF,$(PORT_BUILD)/ashlar_port_$(corner).lib)
 $(PORT_BUILD)/views.sha: $(PORT_BUILD)/$(PORT_VIEW_STAGE).sha flow/scripts/views.tcl FORCE
 	$(call flow_stamp,$(PORT_VIEW_STAGE))
 $(PORT_BUILD)/ashlar_port.lef: $(PORT_BUILD)/views.sha | $(PORT_BUILD)/$(PORT_VIEW_STAGE).odb
@@ -85,29 +95,4 @@ $(PORT_BUILD)/ashlar_port.lef: $(PORT_BUILD)/views.sha | $(PORT_BUILD)/$(PORT_VI
 	done
 port-views: $(PORT_BUILD)/ashlar_port.lef
 
-# Top level
-.PHONY: top-synth top-floorplan top-pdn top-place
-
-$(TOP_BUILD)/synth.sha: $(TOP_RTL) flow/ashlar_ipt/config.mk $(TOP_SDC) FORCE
-	$(call flow_stamp,$(FLOW_DONT_USE))
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sha
-	$(call flow_synth,ashlar_ipt,TOP_SDC=$(CURDIR)/$(TOP_SDC))
-top-synth: $(TOP_BUILD)/synth.v
-
-$(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/synth.sha $(PORT_BUILD)/views.sha $(FLOW_COMMON) flow/ashlar_ipt/settings.tcl flow/ashlar_ipt/floorplan.tcl $(TOP_SDC) FORCE
-	$(call flow_stamp)
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha | $(TOP_BUILD)/synth.v $(PORT_BUILD)/ashlar_port.lef
-	$(call flow_openroad,ashlar_ipt,floorplan,flow/ashlar_ipt/floorplan.tcl,$(TOP_SDC))
-top-floorplan: $(TOP_BUILD)/floorplan.odb
-
-$(TOP_BUILD)/pdn.sha: $(TOP_BUILD)/floorplan.sha flow/ashlar_ipt/pdn.tcl FORCE
-	$(call flow_stamp)
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sha | $(TOP_BUILD)/floorplan.odb
-	$(call flow_openroad,ashlar_ipt,pdn,flow/ashlar_ipt/pdn.tcl,$(TOP_SDC))
-top-pdn: $(TOP_BUILD)/pdn.odb
-
-$(TOP_BUILD)/place.sha: $(TOP_BUILD)/pdn.sha flow/scripts/place.tcl flow/common/scan.tcl FORCE
-	$(call flow_stamp)
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha | $(TOP_BUILD)/pdn.odb
-	$(call flow_openroad,ashlar_ipt,place,flow/scripts/place.tcl,$(TOP_SDC))
-top-place: $(TOP_BUILD)/place.odb
+# The top level's stages are in flow/ashlar_ipt/ashlar_ipt.mk, which is included after this file.

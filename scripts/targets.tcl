@@ -128,7 +128,9 @@ proc trace_chain {block port} {
     set ports [lsearch -all -inline -index 0 $links port]
     if {[llength $chain] > 1} { return [list $flops $lockups "branches after $flops flops"] }
     if {![llength $chain]} {
-      if {[llength $ports] == 1} { return [list $flops $lockups [lindex $ports 0 1]] }
+      # The last flop may also drive a functional output, so a single scan output ends the chain
+      set scan_ports [lsearch -all -inline -glob -index 1 $ports scan_out*]
+      if {[llength $scan_ports] == 1} { return [list $flops $lockups [lindex $scan_ports 0 1]] }
       return [list $flops $lockups "ends in logic after $flops flops"]
     }
     lassign [lindex $chain 0] kind inst terminal
@@ -265,8 +267,8 @@ set wrong {}
 set checked 0
 if {$level eq "ashlar_port"} {
   # The outer edge is the partition's own north edge, since the south row is mirrored
-  pin_rule $edges {host_*} N wrong checked
-  pin_rule $edges {lkp_* lrsp_* inv_* core_ready mrst_n port_id*} S wrong checked
+  pin_rule $edges {host_* pclk scan_in*} N wrong checked
+  pin_rule $edges {lkp_* lrsp_* inv_* core_ready mrst_n port_id* mclk scan_en scan_out*} S wrong checked
 } else {
   pin_rule $edges {ahb_* dram_in_*} W wrong checked
   pin_rule $edges {dram_out_*} E wrong checked
@@ -283,6 +285,23 @@ if {$level eq "ashlar_port"} {
   }
 }
 verdict pin_sides [expr {$checked > 0 && ![llength $wrong]}] "[llength $wrong] of $checked pins on the wrong edge [lrange $wrong 0 4]"
+
+# Pin layer of the partition
+if {$level eq "ashlar_port"} {
+  set wrong {}
+  set checked 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr checked
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M5"} { lappend wrong [$bterm getName] }
+      }
+    }
+  }
+  verdict pin_layer [expr {$checked > 0 && ![llength $wrong]}] "[llength $wrong] of $checked signal pins off M5 [lrange $wrong 0 4]"
+}
 
 # Macro orientation and channels at the top
 if {$level eq "ashlar_ipt"} {

@@ -3,6 +3,10 @@ include = "signoff/ashlar_ipt.limits.toml"
 design = "design.json"
 related_clocks = [["mclk", "fclk"]]
 
+# The partition's views, from its own build unless given with -D port_views=...
+[vars]
+port_views = "build/ashlar_port"
+
 [files]
 synth = "build/ashlar_ipt/synth.v"
 odb = "build/ashlar_ipt/final.odb"
@@ -34,9 +38,9 @@ model = ["tests/models/fakeram7_2048x39.sv"]
 # Hardened port partition, from its own build
 [[macro]]
 name = "ashlar_port"
-lef = "build/ashlar_port/ashlar_port.lef"
+lef = "$port_views/ashlar_port.lef"
 gds = "build/ashlar_port/final.gds"
-lib = { SS = "build/ashlar_port/ashlar_port_SS.lib", TT = "build/ashlar_port/ashlar_port_TT.lib", FF = "build/ashlar_port/ashlar_port_FF.lib" }
+lib = { SS = "$port_views/ashlar_port_SS.lib", TT = "$port_views/ashlar_port_TT.lib", FF = "$port_views/ashlar_port_FF.lib" }
 report = "build/signoff/ashlar_port/report.json"
 
 # mclk reset

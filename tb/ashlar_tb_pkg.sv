@@ -41,7 +41,9 @@ package ashlar_tb_pkg;
 
   function automatic void fail(string message);
     error_count++;
-    $display("BENCH FAIL [%0t] %s", $time, message);
+    if (error_count <= 40) begin
+      $display("BENCH FAIL [%0t] %s", $time, message);
+    end
   endfunction
 
   // Pseudo-random numbers, seeded by the bench
@@ -130,6 +132,38 @@ package ashlar_tb_pkg;
     return hash[12:0];
   endfunction
 
+  function automatic logic [15:0] tag_of(logic [28:0] key);
+    logic [28:0] hash;
+    hash = mix(key);
+    return hash[28:13];
+  endfunction
+
+  // Keys of one owner in one bucket, by inverting the mix from a starting tag
+  logic [15:0] next_tag [BUCKETS];
+
+  function automatic logic [28:0] colliding_key(logic [12:0] bucket, logic [2:0] owner);
+    logic [28:0] key;
+    do begin
+      key = unmix({next_tag[bucket], bucket});
+      next_tag[bucket]++;
+    end while (key[28:26] != owner);
+    return key;
+  endfunction
+
+  // Key of an owner in a random bucket of one anchor bank
+  function automatic logic [28:0] key_in_bank(logic [2:0] bank, logic [2:0] owner);
+    logic [12:0] bucket;
+    bucket = {10'(random32()), bank};
+    return colliding_key(bucket, owner);
+  endfunction
+
+  // Key of an owner anywhere
+  function automatic logic [28:0] random_key(logic [2:0] owner);
+    logic [31:0] value;
+    value = random32();
+    return {owner, value[25:0]};
+  endfunction
+
   // Table model
   typedef struct packed {
     logic [13:0] block;
@@ -140,7 +174,9 @@ package ashlar_tb_pkg;
   mapping_t mappings [logic [28:0]];
   logic [28:0] chains [BUCKETS][$];
   bit block_used [ENTRIES];
-  bit key_reserved [logic [28:0]];
+
+  // Victim contents as far as the bench can tell, for counter checks in directed runs
+  bit cached [PORTS][logic [28:0]];
 
   function automatic void model_clear();
     mappings.delete();
@@ -149,6 +185,9 @@ package ashlar_tb_pkg;
     end
     for (int e = 0; e < ENTRIES; e++) begin
       block_used[e] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      cached[p].delete();
     end
   endfunction
 
@@ -182,6 +221,11 @@ package ashlar_tb_pkg;
         break;
       end
     end
+    for (int p = 0; p < PORTS; p++) begin
+      if (cached[p].exists(key)) begin
+        cached[p].delete(key);
+      end
+    end
   endfunction
 
   function automatic int chain_position(logic [28:0] key);
@@ -195,6 +239,14 @@ package ashlar_tb_pkg;
     return 0;
   endfunction
 
+  function automatic int free_block_in_bank(logic [2:0] bank);
+    int block;
+    do begin
+      block = {11'(random32()), bank};
+    end while (block_used[block]);
+    return block;
+  endfunction
+
   // Response word above the tag: attributes, code and block
   function automatic logic [21:0] encode_response(logic [2:0] code, logic [13:0] block, logic [2:0] attributes);
     return {attributes, 2'b00, code, block};
@@ -206,9 +258,6 @@ package ashlar_tb_pkg;
       return encode_response(CODE_BAD_OPCODE, '0, '0);
     end
     if (!mappings.exists(key)) begin
-      if (chains[bucket_of(key)].size() > CHAIN_LIMIT) begin
-        return encode_response(CODE_HOP_LIMIT, '0, '0);
-      end
       return encode_response(CODE_UNMAPPED, '0, '0);
     end
     mapping = mappings[key];
@@ -243,14 +292,17 @@ package ashlar_tb_pkg;
 
   // Outstanding lookup
   class lookup_record;
+    int port;
     logic [9:0] tag;
     logic [28:0] key;
     logic [1:0] opcode;
     logic [21:0] accepted [$];
     realtime accept_time;
-    longint accept_edge;
+    longint accept_cycle;
+    longint latency;
+    logic [31:0] response;
     bit doomed;
-    bit after_reset;
+    bit done;
 
     function void allow(logic [21:0] value);
       foreach (accepted[i]) begin
@@ -321,11 +373,12 @@ package ashlar_tb_pkg;
   function automatic lookup_record new_lookup(logic [63:0] word, int port);
     lookup_record record;
     record = new();
+    record.port = port;
     record.tag = word[61:52];
     record.opcode = word[63:62];
     record.key = {3'(port), word[51:26]};
     record.doomed = 0;
-    record.after_reset = 0;
+    record.done = 0;
     record.allow(expected_from_table(record.key, record.opcode));
     if (command_open) begin
       record.allow(expected_after_command(record.key, record.opcode));

@@ -5,21 +5,24 @@ export DESIGN_NICKNAME = ashlar_ipt
 export PLATFORM = asap7
 
 REPO_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PORT_VIEWS ?= $(REPO_DIR)/build/ashlar_port
 
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv)) \
-                       $(sort $(wildcard $(REPO_DIR)/rtl/port/*.sv)) \
                        $(REPO_DIR)/rtl/core/ashlar_core_pkg.sv \
                        $(sort $(filter-out %_pkg.sv,$(wildcard $(REPO_DIR)/rtl/core/*.sv))) \
                        $(sort $(wildcard $(REPO_DIR)/rtl/top/*.sv))
 export SDC_FILE = $(TOP_SDC)
 
-# Keep the hardened partition as a black box
-export SYNTH_BLACKBOXES = ashlar_port
-
-# Read the SRAM views, so that the macros stay black boxes
+# Read the partition and the SRAMs as Liberty cells, so that all three stay black boxes
+# The partition's RTL is left out: read with it, the netlist would carry its default
+# parameter on each instance, which OpenROAD's reader rejects.
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PORT_VIEWS)/ashlar_port_SS.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PORT_VIEWS)/ashlar_port.lef
 
 # Map at the slow corner, the one that sets the clock, for the 1 ns mclk
 export ABC_CLOCK_PERIOD_IN_PS = 1000

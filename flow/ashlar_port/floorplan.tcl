@@ -14,12 +14,12 @@ link_design ashlar_port
 source $flow_dir/common/constraints.tcl
 
 # Size the core from the trial synthesis
-# 2,229 um2 of cells (3,664 flops) grow by 267 um2 when every DFFHQNx1 becomes an SDFHx1,
-# and by 15% more for the clock tree and repair, so 2,870 um2 at 58% needs 4,950 um2 of core.
-# The core keeps the plan's aspect of about 0.72 (59.40 x 83.16 um, 1,100 sites by 308 rows),
-# and a margin of four rows on each side leaves room for the pins.
-set core_width 59.400
-set core_height 83.160
+# With 48 victim entries synthesis gives 2,660 um2 of cells and 4,481 flops. Each DFFHQNx1
+# grows by 0.073 um2 as an SDFHx1 (327 um2 in all), and the clock tree and repair add about
+# 15%, so 3,435 um2 at 58% needs 5,920 um2 of core. The core keeps the plan's aspect of about
+# 0.72 (65.34 x 90.72 um, 1,210 sites by 336 rows), with four rows of margin for the pins.
+set core_width 65.340
+set core_height 90.720
 set margin 1.080
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -41,21 +41,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 set projected [expr {($cell_area + $flops * 0.0729) * 1.15 / ($core_width * $core_height)}]
 puts [format "floorplan: %.0f um2 of cells, %d flops, %.1f%% projected utilization" $cell_area $flops [expr {100 * $projected}]]
 
-# Set routing layers
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-
-# Put host pins on the outer edge and core pins on the inner edge
-set host_pins [get_ports {pclk host_rst_n host_req_* host_rsp_* scan_in* scan_out*}]
-set core_pins [get_ports {mclk mrst_n port_id* scan_en lkp_* lrsp_* inv_* core_ready}]
+# Put host-side pins on the outer (north) edge and core-side pins on the inner edge
+# Chains start among the pclk flops beside the host link and end among the mclk flops,
+# so scan inputs sit with the host pins and scan outputs with the core pins.
+set host_pins [get_ports {pclk host_rst_n host_req_* host_rsp_* scan_in*}]
+set core_pins [get_ports {mclk mrst_n port_id* scan_en scan_out* lkp_* lrsp_* inv_* core_ready}]
 set_io_pin_constraint -pin_names $host_pins -region top:*
 set_io_pin_constraint -pin_names $core_pins -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Insert well taps
 tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_$scan_cell_vt \
-  -endcap_master TAPCELL_ASAP7_75t_$scan_cell_vt
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R
 
 # Spread the tie cell fanout
 foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
@@ -63,4 +61,7 @@ foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 5 $tie_library/$tie_cell/$tie_port
 }
 
+# Check the floorplan
+check_macros
+check_constrained
 write_db $build_dir/floorplan.odb

@@ -6,6 +6,7 @@ set level $::env(LEVEL)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_CORES)
 source $flow_dir/$level/settings.tcl
+source $flow_dir/common/checks.tcl
 file mkdir $build_dir/reports
 
 # Load the slow, typical and fast corners

@@ -4,13 +4,10 @@ source $::env(FLOW_DIR)/common/open.tcl
 read_db $build_dir/$::env(VIEW_STAGE).odb
 
 # Read the constraints without port drivers
-# write_timing_model would count the clock port's driving cell into every arc, so the SDC's
-# set_driving_cell is skipped while it is read.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+# write_timing_model would count the clock port's driving cell into every arc, and the SDC
+# skips set_driving_cell while ::timing_view is set.
+set ::timing_view 1
 source $flow_dir/common/constraints.tcl
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
 estimate_parasitics -placement
 
 # Write this session's corner, and the abstract once

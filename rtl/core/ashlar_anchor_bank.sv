@@ -178,10 +178,14 @@ module ashlar_anchor_bank
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !room));
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_taken && !head_ready));
-  assert property (@(posedge clk) disable iff (!rst_n) !(credit_give && !credit_need));
-  assert property (@(posedge clk) disable iff (!rst_n) held_probes <= 3'd3);
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_stage.valid && selected_lane.reserved));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !room));
+      assert (!(head_taken && !head_ready));
+      assert (!(credit_give && !credit_need));
+      assert (held_probes <= 3'd3);
+      assert (!(read_stage.valid && selected_lane.reserved));
+    end
+  end
 
 endmodule

@@ -38,13 +38,12 @@ module ashlar_core
 );
 
   logic [PORTS-1:0] arrival_valid;
-  request_t         arrival [PORTS];
   logic [PORTS-1:0] request_valid;
-  request_t         request [PORTS];
+  request_t [PORTS-1:0] request;
   logic [PORTS-1:0] request_taken;
 
   logic [BANKS-1:0] lookup_valid;
-  lookup_t          lookup [BANKS];
+  lookup_t [BANKS-1:0] lookup;
   logic [BANKS-1:0] anchor_room;
 
   logic             epoch;
@@ -68,18 +67,16 @@ module ashlar_core
   logic [BANKS-1:0] credit_need;
   logic [BANKS-1:0] credit_give;
   logic [BANKS-1:0] head_ready;
-  head_t            head [BANKS];
+  head_t [BANKS-1:0] head;
   logic [BANKS-1:0] head_taken;
   logic [BANKS-1:0] issued_lookup;
   logic [BANKS-1:0] issued_epoch;
 
-  logic [BANKS-1:0] hop_valid;
-  probe_t           hop [BANKS];
-  logic [BANKS-1:0] start_valid;
-  probe_t           start [BANKS];
+  logic [BANKS-1:0] probe_valid;
+  probe_t [BANKS-1:0] probe;
 
   logic [BANKS-1:0] result_valid;
-  result_t          result [BANKS];
+  result_t [BANKS-1:0] result;
   logic [BANKS-1:0] hop_taken;
   logic [BANKS-1:0] response_taken;
   logic [BANKS-1:0] engine_retire;
@@ -89,6 +86,8 @@ module ashlar_core
 
   // register lookups beside each port, then queue them
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    request_t arrival;
+
     always_ff @(posedge mclk) begin
       if (!mrst_n) begin
         arrival_valid[p] <= 1'b0;
@@ -98,15 +97,14 @@ module ashlar_core
     end
 
     always_ff @(posedge mclk) begin
-      arrival[p].hash <= lkp_hash[29*p +: 29];
-      arrival[p].id <= lkp_id[4*p +: 4];
+      arrival <= {lkp_id[4*p +: 4], lkp_hash[29*p +: 29]};
     end
 
     ashlar_input_queue u_input_queue (
       .clk           (mclk),
       .rst_n         (mrst_n),
       .arrival_valid (arrival_valid[p]),
-      .arrival       (arrival[p]),
+      .arrival       (arrival),
       .head_valid    (request_valid[p]),
       .head          (request[p]),
       .head_taken    (request_taken[p])
@@ -177,10 +175,8 @@ module ashlar_core
     .result_valid (result_valid),
     .result       (result),
     .hop_taken    (hop_taken),
-    .hop_valid    (hop_valid),
-    .hop          (hop),
-    .start_valid  (start_valid),
-    .start        (start)
+    .probe_valid  (probe_valid),
+    .probe        (probe)
   );
 
   // inverted stage
@@ -188,10 +184,8 @@ module ashlar_core
     ashlar_inverted_bank #(.BANK(b)) u_bank (
       .clk               (mclk),
       .rst_n             (mrst_n),
-      .hop_valid         (hop_valid[b]),
-      .hop               (hop[b]),
-      .start_valid       (start_valid[b]),
-      .start             (start[b]),
+      .probe_valid       (probe_valid[b]),
+      .probe             (probe[b]),
       .engine_enable     (entry_enable[b]),
       .engine_write      (entry_write),
       .engine_row        (entry_row),
@@ -284,6 +278,10 @@ module ashlar_core
   );
 
   // only one engine walk is ever in flight
-  assert property (@(posedge mclk) disable iff (!mrst_n) (engine_retire & (engine_retire - 1'b1)) == '0);
+  always @(posedge mclk) begin
+    if (mrst_n) begin
+      assert ((engine_retire & (engine_retire - 1'b1)) == '0);
+    end
+  end
 
 endmodule

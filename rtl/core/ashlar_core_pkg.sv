@@ -47,21 +47,37 @@ package ashlar_core_pkg;
   } head_t;
   localparam int HEAD_BITS = 44;
 
+  // what a result carries on to its next entry
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [3:0]  hops;
+  } onward_t;
+
+  // what a finished lookup returns
+  typedef struct packed {
+    logic [1:0]  status;
+    logic        writable;
+    logic [2:0]  attr;
+    logic [13:0] unused;
+  } outcome_t;
+
+  // A finished lookup needs neither tag nor hop count, so its outcome shares their bits.
+  typedef union packed {
+    onward_t  onward;
+    outcome_t outcome;
+  } detail_t;
+
   // inverted stage output: a further hop or a finished lookup
   typedef struct packed {
     logic        done;
-    logic [1:0]  status;
     logic [13:0] pointer;
     logic [2:0]  port;
     logic [3:0]  id;
-    logic [15:0] tag;
-    logic [3:0]  hops;
     logic        epoch;
     logic        engine;
-    logic        writable;
-    logic [2:0]  attr;
+    detail_t     detail;
   } result_t;
-  localparam int RESULT_BITS = 50;
+  localparam int RESULT_BITS = 44;
 
   // inverted table word
   typedef struct packed {

@@ -57,6 +57,10 @@ module ashlar_credit_pool
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) free <= CREDITS);
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (free <= CREDITS);
+    end
+  end
 
 endmodule

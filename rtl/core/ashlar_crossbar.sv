@@ -3,30 +3,28 @@
 module ashlar_crossbar
   import ashlar_core_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic                      clk,
+  input  logic                      rst_n,
   // anchor heads
-  input  logic [BANKS-1:0] head_ready,
-  input  head_t            head [BANKS],
-  output logic [BANKS-1:0] head_taken,
+  input  logic    [BANKS-1:0]       head_ready,
+  input  head_t   [BANKS-1:0]       head,
+  output logic    [BANKS-1:0]       head_taken,
   // inverted results
-  input  logic [BANKS-1:0] result_valid,
-  input  result_t          result [BANKS],
-  output logic [BANKS-1:0] hop_taken,
+  input  logic    [BANKS-1:0]       result_valid,
+  input  result_t [BANKS-1:0]       result,
+  output logic    [BANKS-1:0]       hop_taken,
   // inverted bank queues
-  output logic [BANKS-1:0] hop_valid,
-  output probe_t           hop [BANKS],
-  output logic [BANKS-1:0] start_valid,
-  output probe_t           start [BANKS]
+  output logic    [BANKS-1:0]       probe_valid,
+  output probe_t  [BANKS-1:0]       probe
 );
 
-  logic [BANKS-1:0] hop_request [BANKS];
-  logic [BANKS-1:0] hop_grant [BANKS];
-  logic [BANKS-1:0] start_request [BANKS];
-  logic [BANKS-1:0] start_grant [BANKS];
-  logic [BANKS-1:0] hop_grant_by_source [BANKS];
-  logic [BANKS-1:0] start_grant_by_source [BANKS];
-  probe_t           hop_candidate [BANKS];
+  logic   [BANKS-1:0] hop_request [BANKS];
+  logic   [BANKS-1:0] hop_grant [BANKS];
+  logic   [BANKS-1:0] start_request [BANKS];
+  logic   [BANKS-1:0] start_grant [BANKS];
+  logic   [BANKS-1:0] hop_grant_by_source [BANKS];
+  logic   [BANKS-1:0] start_grant_by_source [BANKS];
+  probe_t [BANKS-1:0] hop_candidate;
 
   // turn each unfinished result into the probe of its next entry
   for (genvar s = 0; s < BANKS; s++) begin : g_candidate
@@ -34,20 +32,22 @@ module ashlar_crossbar
       hop_candidate[s].row = result[s].pointer[13:3];
       hop_candidate[s].port = result[s].port;
       hop_candidate[s].id = result[s].id;
-      hop_candidate[s].tag = result[s].tag;
-      hop_candidate[s].hops = result[s].hops;
+      hop_candidate[s].tag = result[s].detail.onward.tag;
+      hop_candidate[s].hops = result[s].detail.onward.hops;
       hop_candidate[s].epoch = result[s].epoch;
       hop_candidate[s].engine = result[s].engine;
       hop_candidate[s].pass = 1'b0;
     end
   end
 
+  // Each destination takes one probe a cycle, a hop ahead of a chain start.
+  // A start that waits holds in its anchor bank, whose skids stop its reads.
   for (genvar d = 0; d < BANKS; d++) begin : g_destination
 
     // request the bank named by entry bits 2 to 0
     for (genvar s = 0; s < BANKS; s++) begin : g_request
       assign hop_request[d][s] = result_valid[s] && !result[s].done && (result[s].pointer[2:0] == d[2:0]);
-      assign start_request[d][s] = head_ready[s] && (head[s].bank == d[2:0]);
+      assign start_request[d][s] = head_ready[s] && (head[s].bank == d[2:0]) && (hop_request[d] == '0);
     end
 
     ashlar_round_robin #(.WIDTH(BANKS)) u_hop_arbiter (
@@ -64,18 +64,15 @@ module ashlar_crossbar
       .grant   (start_grant[d])
     );
 
-    // select the winners, one-hot AND-OR
+    // select the winner, one-hot AND-OR
     always_comb begin
-      hop[d] = '0;
-      start[d] = '0;
+      probe[d] = '0;
       for (int s = 0; s < BANKS; s++) begin
-        hop[d] = hop[d] | ({PROBE_BITS{hop_grant[d][s]}} & hop_candidate[s]);
-        start[d] = start[d] | ({PROBE_BITS{start_grant[d][s]}} & head[s].probe);
+        probe[d] = probe[d] | ({PROBE_BITS{hop_grant[d][s]}} & hop_candidate[s]) | ({PROBE_BITS{start_grant[d][s]}} & head[s].probe);
       end
     end
 
-    assign hop_valid[d] = |hop_grant[d];
-    assign start_valid[d] = |start_grant[d];
+    assign probe_valid[d] = (hop_grant[d] != '0) || (start_grant[d] != '0);
 
   end
 

@@ -40,7 +40,11 @@ module ashlar_epoch_tracker
 
     assign epoch_idle[e] = (outstanding == 6'd0);
 
-    assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 6'd32);
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (outstanding <= 6'd32);
+      end
+    end
   end
 
 endmodule

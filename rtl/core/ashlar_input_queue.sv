@@ -52,6 +52,10 @@ module ashlar_input_queue
   end
 
   // port holds four credits, so the queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 3'd4));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == 3'd4));
+    end
+  end
 
 endmodule

@@ -8,10 +8,8 @@ module ashlar_inverted_bank
   input  logic        clk,
   input  logic        rst_n,
   // crossbar side
-  input  logic        hop_valid,
-  input  probe_t      hop,
-  input  logic        start_valid,
-  input  probe_t      start,
+  input  logic        probe_valid,
+  input  probe_t      probe,
   // update engine
   input  logic        engine_enable,
   input  logic        engine_write,
@@ -40,11 +38,9 @@ module ashlar_inverted_bank
   logic        queue_busy;
   logic        can_probe;
   logic        issue_queue;
-  logic        issue_hop;
-  logic        issue_start;
+  logic        issue_probe;
   logic        issue;
-  logic        push_hop;
-  logic        push_start;
+  logic        push;
   probe_t      issued;
   entry_read_t read_stage;
   logic [38:0] read_data;
@@ -55,33 +51,19 @@ module ashlar_inverted_bank
   logic [1:0]  skid_count;
   logic        skids_empty;
 
-  // choose this cycle's read: engine, then queue, then a hop, then a chain start
+  // choose this cycle's read: engine, then queue, then the crossbar's probe
   assign queue_busy = (queue_count != 4'd0);
   assign can_probe = !engine_enable && skids_empty;
   assign issue_queue = can_probe && queue_busy;
-  assign issue_hop = can_probe && !queue_busy && hop_valid;
-  assign issue_start = can_probe && !queue_busy && !hop_valid && start_valid;
-  assign issue = issue_queue || issue_hop || issue_start;
-  assign push_hop = hop_valid && !issue_hop;
-  assign push_start = start_valid && !issue_start;
-
-  always_comb begin
-    if (issue_queue) begin
-      issued = queue[read_pointer];
-    end else if (issue_hop) begin
-      issued = hop;
-    end else begin
-      issued = start;
-    end
-  end
+  assign issue_probe = can_probe && !queue_busy && probe_valid;
+  assign issue = issue_queue || issue_probe;
+  assign push = probe_valid && !issue_probe;
+  assign issued = queue_busy ? queue[read_pointer] : probe;
 
   // queue what could not read at once; credits leave room for every probe
   always_ff @(posedge clk) begin
-    if (push_hop) begin
-      queue[write_pointer] <= hop;
-    end
-    if (push_start) begin
-      queue[write_pointer + {2'b00, push_hop}] <= start;
+    if (push) begin
+      queue[write_pointer] <= probe;
     end
   end
 
@@ -91,11 +73,13 @@ module ashlar_inverted_bank
       write_pointer <= '0;
       queue_count <= '0;
     end else begin
-      write_pointer <= write_pointer + {2'b00, push_hop} + {2'b00, push_start};
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
       if (issue_queue) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      queue_count <= queue_count + {3'b000, push_hop} + {3'b000, push_start} - {3'b000, issue_queue};
+      queue_count <= queue_count + {3'b000, push} - {3'b000, issue_queue};
     end
   end
 
@@ -135,29 +119,28 @@ module ashlar_inverted_bank
   always_comb begin
     arriving.port = read_stage.probe.port;
     arriving.id = read_stage.probe.id;
-    arriving.tag = read_stage.probe.tag;
-    arriving.hops = read_stage.probe.hops + 1'b1;
     arriving.epoch = read_stage.probe.epoch;
     arriving.engine = read_stage.probe.engine;
     arriving.done = 1'b1;
-    arriving.status = STATUS_UNMAPPED;
     arriving.pointer = '0;
-    arriving.writable = 1'b0;
-    arriving.attr = '0;
+    arriving.detail = '0;
+    arriving.detail.outcome.status = STATUS_UNMAPPED;
     if (read_stage.probe.pass) begin
-      arriving.status = STATUS_UNMAPPED;
+      arriving.detail.outcome.status = STATUS_UNMAPPED;
     end else if (match) begin
-      arriving.status = STATUS_FOUND;
       arriving.pointer = {read_stage.probe.row, BANK[2:0]};
-      arriving.writable = word.writable;
-      arriving.attr = word.attr;
+      arriving.detail.outcome.status = STATUS_FOUND;
+      arriving.detail.outcome.writable = word.writable;
+      arriving.detail.outcome.attr = word.attr;
     end else if (!word.valid || word.chain_end) begin
-      arriving.status = STATUS_UNMAPPED;
+      arriving.detail.outcome.status = STATUS_UNMAPPED;
     end else if (last_hop) begin
-      arriving.status = STATUS_HOP_LIMIT;
+      arriving.detail.outcome.status = STATUS_HOP_LIMIT;
     end else begin
       arriving.done = 1'b0;
       arriving.pointer = word.next;
+      arriving.detail.onward.tag = read_stage.probe.tag;
+      arriving.detail.onward.hops = read_stage.probe.hops + 1'b1;
     end
   end
 
@@ -189,7 +172,10 @@ module ashlar_inverted_bank
   assign report_word = read_data;
 
   // eight credits keep a queue from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n)
-    ({1'b0, queue_count} + {4'b0000, push_hop} + {4'b0000, push_start}) <= 5'd8 + {4'b0000, issue_queue});
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !issue_queue && queue_count == 4'd8));
+    end
+  end
 
 endmodule

@@ -6,11 +6,11 @@ module ashlar_request_router
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic     [PORTS-1:0]   head_valid,
-  input  request_t               head [PORTS],
+  input  request_t [PORTS-1:0]   head,
   output logic     [PORTS-1:0]   head_taken,
   input  logic     [BANKS-1:0]   bank_room,
   output logic     [BANKS-1:0]   lookup_valid,
-  output lookup_t                lookup [BANKS]
+  output lookup_t  [BANKS-1:0]   lookup
 );
 
   logic [PORTS-1:0] request [BANKS];

@@ -6,7 +6,7 @@ module ashlar_response_network
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic [BANKS-1:0]     result_valid,
-  input  result_t              result [BANKS],
+  input  result_t [BANKS-1:0]  result,
   output logic [BANKS-1:0]     response_taken,
   output logic [PORTS-1:0]     lrsp_valid,
   output logic [PORTS*4-1:0]   lrsp_id,
@@ -20,7 +20,7 @@ module ashlar_response_network
   logic [BANKS-1:0] request [PORTS];
   logic [BANKS-1:0] grant [PORTS];
   logic [PORTS-1:0] grant_by_bank [BANKS];
-  result_t          selected [PORTS];
+  result_t [PORTS-1:0] selected;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_slice
 
@@ -55,10 +55,10 @@ module ashlar_response_network
 
     always_ff @(posedge clk) begin
       lrsp_id[4*p +: 4] <= selected[p].id;
-      lrsp_status[2*p +: 2] <= selected[p].status;
+      lrsp_status[2*p +: 2] <= selected[p].detail.outcome.status;
       lrsp_block[14*p +: 14] <= selected[p].pointer;
-      lrsp_writable[p] <= selected[p].writable;
-      lrsp_attr[3*p +: 3] <= selected[p].attr;
+      lrsp_writable[p] <= selected[p].detail.outcome.writable;
+      lrsp_attr[3*p +: 3] <= selected[p].detail.outcome.attr;
       lrsp_epoch[p] <= selected[p].epoch;
     end
 

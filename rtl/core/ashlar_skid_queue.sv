@@ -53,7 +53,11 @@ module ashlar_skid_queue #(
   end
 
   // issue rule keeps three places enough
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 2'd3));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 2'd0));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == 2'd3));
+      assert (!(pop && count == 2'd0));
+    end
+  end
 
 endmodule

@@ -59,7 +59,7 @@ module ashlar_update_engine
 
   typedef enum logic [4:0] {
     STATE_IDLE,
-    STATE_HASH,
+    STATE_DECODE,
     STATE_RAISE,
     STATE_WALK_ISSUE,
     STATE_WALK_ANCHOR,
@@ -83,7 +83,7 @@ module ashlar_update_engine
   state_t      state;
   state_t      state_next;
   logic [1:0]  op;
-  logic [28:0] key;
+  logic [2:0]  owner;
   logic [13:0] block;
   logic        writable;
   logic [2:0]  attr;
@@ -99,7 +99,10 @@ module ashlar_update_engine
   logic [4:0]  length;
   logic        found;
   logic [13:0] found_entry;
-  entry_t      found_word;
+  logic [13:0] found_next;
+  logic        found_end;
+  logic [2:0]  found_attr;
+  logic        found_writable;
   logic        predecessor_valid;
   logic [13:0] predecessor_entry;
   entry_t      predecessor_word;
@@ -114,9 +117,9 @@ module ashlar_update_engine
   logic [13:0] report_entry_next;
   logic [38:0] report_word_next;
 
-  // hash the copied key
+  // hash the key as the command starts; only the hash and the owner are kept
   ashlar_hash u_hash (
-    .key  (key),
+    .key  (cmd_key),
     .hash (hash_value)
   );
 
@@ -155,7 +158,7 @@ module ashlar_update_engine
   end
 
   // judge each entry of the walk as the probe pipeline does
-  assign report_match = report_word.valid && (report_word.owner == key[28:26]) && (report_word.tag == hash[28:13]);
+  assign report_match = report_word.valid && (report_word.owner == owner) && (report_word.tag == hash[28:13]);
   assign report_last = !report_word.valid || report_word.chain_end || (length == 5'(HOP_LIMIT - 1));
 
   // step the command
@@ -164,10 +167,10 @@ module ashlar_update_engine
     case (state)
       STATE_IDLE: begin
         if (cmd_start) begin
-          state_next = STATE_HASH;
+          state_next = STATE_DECODE;
         end
       end
-      STATE_HASH: begin
+      STATE_DECODE: begin
         case (op)
           OP_INSERT: state_next = STATE_WALK_ISSUE;
           OP_DELETE: state_next = STATE_RAISE;
@@ -186,15 +189,23 @@ module ashlar_update_engine
         end
       end
       STATE_WALK_ANCHOR: state_next = STATE_WALK_HEAD;
-      STATE_WALK_HEAD: state_next = head_lane.valid ? STATE_WALK_CHAIN : STATE_DECIDE;
+      STATE_WALK_HEAD: begin
+        if (head_lane.valid) begin
+          state_next = STATE_WALK_CHAIN;
+        end else begin
+          state_next = STATE_DECIDE;
+        end
+      end
       STATE_WALK_CHAIN: begin
         if (report_valid && (report_match || report_last)) begin
           state_next = STATE_DECIDE;
         end
       end
       STATE_DECIDE: begin
-        if (op == OP_DELETE) begin
-          state_next = found ? STATE_UNLINK : STATE_RELEASE;
+        if (op == OP_DELETE && found) begin
+          state_next = STATE_UNLINK;
+        end else if (op == OP_DELETE) begin
+          state_next = STATE_RELEASE;
         end else if (found || length == 5'(HOP_LIMIT)) begin
           state_next = STATE_DONE;
         end else begin
@@ -203,8 +214,10 @@ module ashlar_update_engine
       end
       STATE_CHECK_READ: state_next = STATE_CHECK_WAIT;
       STATE_CHECK_WAIT: begin
-        if (report_valid) begin
-          state_next = report_word.valid ? STATE_DONE : STATE_WRITE_ENTRY;
+        if (report_valid && report_word.valid) begin
+          state_next = STATE_DONE;
+        end else if (report_valid) begin
+          state_next = STATE_WRITE_ENTRY;
         end
       end
       STATE_WRITE_ENTRY: state_next = STATE_WRITE_HEAD;
@@ -229,8 +242,10 @@ module ashlar_update_engine
       end
       STATE_DONE: state_next = STATE_IDLE;
       STATE_CLEAR: begin
-        if (clear_row == 11'd2047) begin
-          state_next = clear_command ? STATE_DONE : STATE_IDLE;
+        if (clear_row == 11'd2047 && clear_command) begin
+          state_next = STATE_DONE;
+        end else if (clear_row == 11'd2047) begin
+          state_next = STATE_IDLE;
         end
       end
       default: state_next = STATE_IDLE;
@@ -254,7 +269,7 @@ module ashlar_update_engine
       cmd_done <= (state == STATE_DONE);
       clear_active <= (state_next == STATE_CLEAR);
       core_ready <= (state_next != STATE_CLEAR);
-      if (state == STATE_HASH && op == OP_CLEAR) begin
+      if (state == STATE_DECODE && op == OP_CLEAR) begin
         clear_command <= 1'b1;
         clear_row <= '0;
       end else if (state == STATE_CLEAR) begin
@@ -275,13 +290,11 @@ module ashlar_update_engine
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE && cmd_start) begin
       op <= cmd_op;
-      key <= cmd_key;
+      owner <= cmd_key[28:26];
+      hash <= hash_value;
       block <= cmd_block;
       writable <= cmd_writable;
       attr <= cmd_attr;
-    end
-    if (state == STATE_HASH) begin
-      hash <= hash_value;
     end
     if (state == STATE_WALK_ANCHOR) begin
       anchor_word <= anchor_selected;
@@ -304,7 +317,10 @@ module ashlar_update_engine
       if (report_match) begin
         found <= 1'b1;
         found_entry <= report_entry;
-        found_word <= report_word;
+        found_next <= report_word.next;
+        found_end <= report_word.chain_end;
+        found_attr <= report_word.attr;
+        found_writable <= report_word.writable;
       end else begin
         predecessor_valid <= 1'b1;
         predecessor_entry <= report_entry;
@@ -321,7 +337,7 @@ module ashlar_update_engine
           cmd_result_block <= cmd_block;
         end
       end
-      STATE_HASH: cmd_result <= RESULT_DONE;
+      STATE_DECODE: cmd_result <= RESULT_DONE;
       STATE_DECIDE: begin
         if (op == OP_DELETE) begin
           cmd_result <= found ? RESULT_DONE : RESULT_NOT_FOUND;
@@ -362,7 +378,7 @@ module ashlar_update_engine
       end
       STATE_WRITE_ENTRY: begin
         new_entry.valid = 1'b1;
-        new_entry.owner = key[28:26];
+        new_entry.owner = owner;
         new_entry.tag = hash[28:13];
         new_entry.next = head_lane.valid ? head_lane.entry : 14'd0;
         new_entry.attr = attr;
@@ -381,22 +397,28 @@ module ashlar_update_engine
       STATE_UNLINK: begin
         if (predecessor_valid) begin
           new_entry = predecessor_word;
-          new_entry.next = found_word.next;
-          new_entry.chain_end = found_word.chain_end;
+          new_entry.next = found_next;
+          new_entry.chain_end = found_end;
           entry_enable[predecessor_entry[2:0]] = 1'b1;
           entry_write = 1'b1;
           entry_row = predecessor_entry[13:3];
           entry_write_data = new_entry;
         end else begin
-          new_lane.valid = !found_word.chain_end;
-          new_lane.entry = found_word.chain_end ? 14'd0 : found_word.next;
+          new_lane.valid = !found_end;
+          new_lane.entry = found_end ? 14'd0 : found_next;
           anchor_write[bucket_bank] = 1'b1;
           anchor_write_data[16 * bucket_lane +: 16] = new_lane;
         end
       end
       STATE_INVALIDATE: begin
-        new_entry = found_word;
+        // rebuild the matched word from the key, with its valid bit cleared
         new_entry.valid = 1'b0;
+        new_entry.owner = owner;
+        new_entry.tag = hash[28:13];
+        new_entry.next = found_next;
+        new_entry.attr = found_attr;
+        new_entry.writable = found_writable;
+        new_entry.chain_end = found_end;
         entry_enable[found_entry[2:0]] = 1'b1;
         entry_write = 1'b1;
         entry_row = found_entry[13:3];
@@ -416,14 +438,18 @@ module ashlar_update_engine
 
   // walk through the probe pipeline, as a ninth requester with its own credit
   assign walk_request = (state == STATE_WALK_ISSUE) ? (8'd1 << bucket_bank) : '0;
-  assign walk.port = key[28:26];
+  assign walk.port = owner;
   assign walk.id = '0;
   assign walk.tag = hash[28:13];
   assign walk.lane = bucket_lane;
   assign walk.row = hash[10:3];
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(state == STATE_WALK_ANCHOR && !anchor_report_valid[bucket_bank]));
-  assert property (@(posedge clk) disable iff (!rst_n) (entry_report_valid & (entry_report_valid - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !(state == STATE_WALK_HEAD && head_lane.reserved));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(state == STATE_WALK_ANCHOR && !anchor_report_valid[bucket_bank]));
+      assert ((entry_report_valid & (entry_report_valid - 1'b1)) == '0);
+      assert (!(state == STATE_WALK_HEAD && head_lane.reserved));
+    end
+  end
 
 endmodule

@@ -1,7 +1,7 @@
 // Port partition
 
 module ashlar_port #(
-  parameter int VICTIM_ENTRIES = 32
+  parameter int VICTIM_ENTRIES = 48
 ) (
   input  logic        mclk,
   input  logic        pclk,

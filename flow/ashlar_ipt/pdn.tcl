@@ -1,0 +1,41 @@
+# Top level power grid
+
+source $::env(FLOW_DIR)/common/open.tcl
+read_db $build_dir/floorplan.odb
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails on M1 and M2, straps on M5 and M6, and M7 straps over the whole die
+# The M7 straps are the top's supply pins and cross every partition, whose M6 straps they join.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 5.4 -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Space the M6 to M7 cuts at 78 nm, because pdngen's default array breaks the V6 spacing rule
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+
+# Join the SRAMs' M4 supply bars with M5 straps over each bank
+define_pdn_grid -name srams -macro -cells {fakeram7_2048x39 fakeram_256x64} -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+# Join the partitions' M6 straps from the M7 straps above them
+define_pdn_grid -name partitions -macro -cells ashlar_port -voltage_domains CORE \
+  -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build_dir/pdn.odb

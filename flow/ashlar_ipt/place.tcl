@@ -1,0 +1,61 @@
+# Top level placement with scan
+
+source $::env(FLOW_DIR)/common/open.tcl
+read_db $build_dir/pdn.odb
+source $flow_dir/common/constraints.tcl
+source $flow_dir/common/scan.tcl
+
+# Check the incoming grid and macros
+check_macros
+check_supplies {VDD VSS}
+
+# Define the path groups
+source $flow_dir/ashlar_ipt/groups.tcl
+
+# Swap in scan flops before placement, so that their size is placed
+# Only the top's own chains end at scan_out[7:0]; the others come from the partitions' pins.
+scan_swap scan_en {scan_out\[[0-7]\]}
+
+# Remove synthesis buffers
+remove_buffers
+
+# Spread the tie cell fanout
+# The ties are split here rather than in the floorplan, so that the grid check there
+# sees no unplaced cell off the rows.
+foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+  repair_tie_fanout -separation 5 $tie_library/$tie_cell/$tie_port
+}
+estimate_parasitics -placement
+
+# Place globally, driven by timing
+# Routability mode is left off: with the partitions open only on M7, its estimate counted
+# over a third of all tiles as overflowed and its five rounds changed nothing.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+write_db $build_dir/global_place.odb
+
+# Stitch the chains by location
+scan_stitch $scan_chains $scan_domains scan_in scan_out $synchronizer_first_stage $scan_cell_vt
+global_connect
+
+# Buffer the ports and repair slew, capacitance and fanout
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# Repair setup with ideal clocks
+repair_timing -setup -setup_margin 20 -skip_last_gasp
+
+# Legalize, and connect the supplies of the cells that repair added
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+check_macros
+check_supplies {VDD VSS}
+
+write_db $build_dir/place.odb
+write_verilog $build_dir/place.v
+source $flow_dir/ashlar_ipt/report.tcl

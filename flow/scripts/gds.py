@@ -1,0 +1,44 @@
+# GDS merge
+
+import sys
+
+import pya
+
+# Read the DEF with the kit's layer map and the LEFs given by absolute path
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(design_def, options)
+print(f"gds: read {design_def}")
+
+# Empty the LEF views of the cells, keeping the vias, so that the kit's layouts replace them
+top_index = layout.cell(top).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in cells.split():
+    layout.read(path)
+    print(f"gds: merged {path}")
+
+# Copy the design's tree alone into the output
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(top).copy_tree(layout.cell(top))
+
+# Stop on a cell without layout or a cell outside the tree
+errors = 0
+for cell in result.each_cell():
+    if cell.is_empty():
+        print(f"gds: error: cell {cell.name} has no layout")
+        errors += 1
+    elif cell.name != top and cell.parent_cells() == 0:
+        print(f"gds: error: cell {cell.name} is not placed under {top}")
+        errors += 1
+if errors:
+    sys.exit(1)
+
+result.write(out)
+print(f"gds: wrote {out} with {result.cells()} cells")

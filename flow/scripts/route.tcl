@@ -1,0 +1,56 @@
+# Routing
+
+source $::env(FLOW_DIR)/common/open.tcl
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+source $flow_dir/common/constraints.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/$level/finish_settings.tcl
+
+# Measure the mean clock arrival with wires, then read the constraints again
+estimate_parasitics -placement
+read_checked_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Route globally
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair with global-route wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage global_route $path_groups
+
+# Check antennas before detailed routing
+# The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so this only reports.
+check_antennas
+
+# Route in detail
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+  -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $build_dir/reports/route_antennas.rpt
+
+# Save the routing before fill, so that a fault in fill costs no routing
+write_db $build_dir/route.odb
+
+# Fill every row
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+# Save before extraction, which drops the router's patches
+write_db $build_dir/route.odb
+
+# Save a picture of the routed level
+save_image -resolution 0.05 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/route.png

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is a run that decided something. Setup figures are at SS in ns, with ideal clocks until
+the clock tree is built. Hold is the worst at TT and FF. A dash marks a figure the run does not
+give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial synthesis, 16/32/48 victim entries
+     - ``ashlar_port``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,694 / 2,229 / 2,660
+     - ``port_trial_synthesis.rst``
+   * - First placement, draft SDC
+     - ``ashlar_port``
+     - floorplan, then placement
+     - -0.657
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``port_flow_checks.rst``, ``port_place.rst``
+   * - Placement, 48 entries
+     - ``ashlar_port``
+     - placement
+     - +0.091
+     - 0
+     - -0.000 (FF)
+     - -
+     - -
+     - 3,024
+     - ``port_place.rst``
+   * - Module counts before and after the first cuts
+     - ``ashlar_ipt``
+     - Yosys synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_cell_count.rst``
+   * - Trial placement, provisional partition abstract
+     - ``ashlar_ipt``
+     - placement, failed DPL-0033
+     - -0.440
+     - -
+     - -
+     - 36% (estimate)
+     - -
+     - -
+     - ``top_place.rst``
+   * - Placement, interim partition views
+     - ``ashlar_ipt``
+     - placement
+     - -0.030
+     - -6.202
+     - -0.002 (FF)
+     - -
+     - -
+     - 9,333
+     - ``top_place.rst``
+
+The layout pictures are ``ashlar_port_place.png`` and ``ashlar_ipt_place.png``, from the placement
+runs above.

@@ -1,0 +1,1175 @@
+// Translator testbench runs
+
+  // Registers, commands back to back, counters and the clear command
+  task automatic test_commands();
+    logic [28:0] key;
+    logic [28:0] keys [$];
+    logic [28:0] other;
+    logic [31:0] data;
+    logic [31:0] probes;
+    logic [31:0] unmapped;
+    logic [31:0] hoplimit;
+    logic [31:0] status;
+    logic [2:0] result;
+    lookup_record record;
+    mapping_t mapping;
+    int blocks [$];
+    watchdog_ns = 40000.0;
+
+    // Check the reset values
+    $display("bench: register reset values");
+    expect_register(REG_CMD, 0, "CMD after reset");
+    expect_register(REG_KEY, 0, "KEY after reset");
+    expect_register(REG_ENTRY, 0, "ENTRY after reset");
+    read_counters(probes, unmapped, hoplimit);
+    if (probes !== 0 || unmapped !== 0 || hoplimit !== 0) begin
+      fail($sformatf("counters after reset %0d %0d %0d", probes, unmapped, hoplimit));
+    end
+
+    // Check field widths, ignored address bits and read-only registers
+    $display("bench: register fields");
+    write_ok(REG_KEY, 32'hFFFF_FFFF);
+    expect_register(REG_KEY, 32'h1FFF_FFFF, "KEY field");
+    write_ok(REG_ENTRY, 32'hFFFF_FFFF);
+    expect_register(REG_ENTRY, 32'h000F_3FFF, "ENTRY fields");
+    write_ok(REG_KEY + 12'd3, 32'h0123_4567);
+    expect_register(REG_KEY + 12'd2, 32'h0123_4567, "KEY with address bits [1:0] set");
+    write_ok(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, 0, "STATUS after a write");
+    write_ok(REG_PROBES, 32'h1234);
+    expect_register(REG_PROBES, 0, "PROBES after a write");
+    write_ok(12'h01C, 32'hFFFF_FFFF);
+    expect_register(12'h01C, 0, "unmapped address 0x1C");
+    write_ok(12'hFFC, 32'hFFFF_FFFF);
+    expect_register(12'hFFC, 0, "unmapped address 0xFFC");
+    expect_register(12'h800, 0, "unmapped address 0x800");
+    write_ok(REG_CMD, 0);
+    expect_register(REG_STATUS, 0, "STATUS after a CMD write of 0");
+    expect_register(REG_CMD, 0, "CMD after a CMD write of 0");
+
+    // Check a read directly after a write to the same register
+    ahb_ops.delete();
+    ahb_add(1, REG_ENTRY, 32'h0005_1234);
+    ahb_add(0, REG_ENTRY, '0);
+    ahb_add(1, REG_KEY, 32'h0ABC_DEF1);
+    ahb_add(0, REG_KEY, '0);
+    ahb_run();
+    if (ahb_ops[1].rdata !== 32'h0005_1234 || ahb_ops[3].rdata !== 32'h0ABC_DEF1) begin
+      fail($sformatf("read after write returns %h and %h", ahb_ops[1].rdata, ahb_ops[3].rdata));
+    end
+
+    // Check that a wrong size gets the two-cycle ERROR and changes nothing
+    $display("bench: size errors");
+    ahb_ops.delete();
+    ahb_add(1, REG_KEY, 32'h0000_0055);
+    ahb_ops[0].size = 3'd1;
+    ahb_add(0, REG_KEY, '0);
+    ahb_run();
+    if (!ahb_ops[0].error) begin
+      fail("halfword write got OKAY");
+    end
+    if (ahb_ops[1].error || ahb_ops[1].rdata !== 32'h0ABC_DEF1) begin
+      fail($sformatf("KEY after a halfword write reads %h", ahb_ops[1].rdata));
+    end
+    ahb_ops.delete();
+    ahb_add(0, REG_STATUS, '0);
+    ahb_ops[0].size = 3'd0;
+    ahb_add(1, REG_CMD, 32'd3);
+    ahb_ops[1].size = 3'd3;
+    ahb_add(0, REG_STATUS, '0);
+    ahb_run();
+    if (!ahb_ops[0].error || !ahb_ops[1].error || ahb_ops[2].error || ahb_ops[2].rdata !== 0) begin
+      fail($sformatf("byte read / doubleword CMD write: errors %0d %0d, STATUS %h", ahb_ops[0].error,
+                     ahb_ops[1].error, ahb_ops[2].rdata));
+    end
+    wait_idle(status);
+    expect_register(REG_CMD, 0, "CMD after a doubleword CMD write");
+
+    // Insert, then a CMD write in the data phase right after: ERROR, ignored
+    $display("bench: commands back to back");
+    key = random_key(0);
+    mapping = make_mapping(77, 1, 5);
+    command_begin(COMMAND_INSERT, key, mapping);
+    ahb_ops.delete();
+    ahb_add(1, REG_KEY, {3'd0, key});
+    ahb_add(1, REG_ENTRY, entry_word(mapping));
+    ahb_add(1, REG_CMD, 32'd1);
+    ahb_add(1, REG_CMD, 32'd2);
+    ahb_add(0, REG_STATUS, '0);
+    ahb_add(0, REG_CMD, '0);
+    ahb_run();
+    if (ahb_ops[2].error || !ahb_ops[3].error) begin
+      fail($sformatf("CMD write then CMD write: responses %0d %0d, expected OKAY then ERROR", ahb_ops[2].error,
+                     ahb_ops[3].error));
+    end
+    if (ahb_ops[5].rdata !== 32'd1) begin
+      fail($sformatf("CMD reads %h after an insert and a refused delete", ahb_ops[5].rdata));
+    end
+    command_finish(COMMAND_INSERT, key, mapping, RESULT_DONE, result);
+    insert(key, 78, 1, 0);
+    insert({3'd1, key[25:0]}, 77, 0, 0);
+    insert({3'd1, key[25:0]}, 79, 0, 0);
+    expect_register(REG_CMD, 1, "CMD after inserts");
+
+    // Lookups and counters: a miss, a hit, unmapped, bad opcode, another owner
+    $display("bench: lookups and counters");
+    lookup_expect(0, key, 2'd0, CODE_OK, record);
+    if (record.response[23:10] !== 14'd77 || record.response[31:29] !== 3'd5) begin
+      fail($sformatf("lookup response %h, expected block 77 attributes 5", record.response));
+    end
+    lookup_expect(0, key, 2'd1, CODE_OK, record);
+    lookup_expect(0, {3'd0, key[25:0] ^ 26'h1}, 2'd0, CODE_UNMAPPED, record);
+    lookup_expect(0, key, 2'd2, CODE_BAD_OPCODE, record);
+    lookup_expect(0, key, 2'd3, CODE_BAD_OPCODE, record);
+    lookup_expect(1, {3'd1, key[25:0]}, 2'd0, CODE_OK, record);
+    lookup_expect(1, {3'd1, key[25:0]}, 2'd1, CODE_NO_WRITE, record);
+    lookup_expect(1, {3'd1, key[25:0]}, 2'd1, CODE_NO_WRITE, record);
+    lookup_expect(2, {3'd2, key[25:0]}, 2'd0, CODE_UNMAPPED, record);
+    read_counters(probes, unmapped, hoplimit);
+    if (probes !== 4 || unmapped !== 2 || hoplimit !== 0) begin
+      fail($sformatf("counters PROBES %0d UNMAPPED %0d HOPLIMIT %0d, expected 4, 2, 0", probes, unmapped, hoplimit));
+    end
+
+    // Delete: freed block in ENTRY, written bits above kept; then not found with ENTRY unchanged
+    $display("bench: delete");
+    remove(key);
+    lookup_expect(0, key, 2'd0, CODE_UNMAPPED, record);
+    command_start(COMMAND_DELETE, key, make_mapping(14'h0123, 1, 5));
+    command_finish(COMMAND_DELETE, key, make_mapping(14'h0123, 1, 5), RESULT_NOT_FOUND, result);
+    expect_register(REG_ENTRY, entry_word(make_mapping(14'h0123, 1, 5)), "ENTRY after a delete that found nothing");
+    read_counters(probes, unmapped, hoplimit);
+    if (probes !== 5 || unmapped !== 3) begin
+      fail($sformatf("counters after the delete: PROBES %0d UNMAPPED %0d, expected 5 and 3", probes, unmapped));
+    end
+
+    // Operands written while a command runs belong to the next command
+    $display("bench: operands written while a command runs");
+    key = random_key(3);
+    other = random_key(3);
+    mapping = make_mapping(300, 1, 2);
+    command_begin(COMMAND_INSERT, key, mapping);
+    ahb_ops.delete();
+    ahb_add(1, REG_KEY, {3'd0, key});
+    ahb_add(1, REG_ENTRY, entry_word(mapping));
+    ahb_add(1, REG_CMD, 32'd1);
+    ahb_add(1, REG_KEY, {3'd0, other});
+    ahb_add(1, REG_ENTRY, entry_word(make_mapping(301, 0, 6)));
+    ahb_run();
+    command_finish(COMMAND_INSERT, key, mapping, RESULT_DONE, result);
+    mapping = make_mapping(301, 0, 6);
+    command_begin(COMMAND_INSERT, other, mapping);
+    ahb_write(REG_CMD, 32'd1, result[0]);
+    command_finish(COMMAND_INSERT, other, mapping, RESULT_DONE, result);
+    lookup_expect(3, key, 2'd0, CODE_OK, record);
+    lookup_expect(3, other, 2'd0, CODE_OK, record);
+
+    // ENTRY written while a delete runs: the freed block lands in [13:0] only
+    mapping = make_mapping(14'h1555, 0, 0);
+    command_begin(COMMAND_DELETE, key, mapping);
+    ahb_ops.delete();
+    ahb_add(1, REG_KEY, {3'd0, key});
+    ahb_add(1, REG_CMD, 32'd2);
+    ahb_add(1, REG_ENTRY, 32'h000F_1555);
+    ahb_run();
+    wait_idle(status);
+    if (status[3:1] !== RESULT_DONE) begin
+      fail($sformatf("delete with ENTRY written while it runs: result %0d", status[3:1]));
+    end
+    command_end(status[3:1]);
+    expect_register(REG_ENTRY, {12'd0, 4'hF, 2'd0, 14'd300}, "ENTRY written during a delete");
+
+    // Twenty inserts, then twenty deletes, each started as soon as the last is seen done
+    $display("bench: commands in quick succession");
+    for (int i = 0; i < 20; i++) begin
+      keys.push_back(random_key(3'(i)));
+      blocks.push_back(1000 + 37 * i);
+    end
+    for (int i = 0; i < 20; i++) begin
+      insert(keys[i], blocks[i], i % 3 != 0, i % 8);
+    end
+    for (int i = 0; i < 20; i++) begin
+      lookup_expect(i % 8, keys[i], 2'(i % 2), (i % 2 == 1 && i % 3 == 0) ? CODE_NO_WRITE : CODE_OK, record);
+    end
+    for (int i = 0; i < 20; i += 2) begin
+      remove(keys[i]);
+    end
+    for (int i = 0; i < 20; i++) begin
+      lookup_expect(i % 8, keys[i], 2'd0, i % 2 == 0 ? CODE_UNMAPPED : CODE_OK, record);
+    end
+
+    // Clear command under traffic: STATUS.clear while it runs, then every lookup misses
+    $display("bench: clear command under traffic");
+    for (int p = 0; p < 8; p++) begin
+      traffic_keys[p].delete();
+      for (int i = 0; i < 20; i++) begin
+        if (i % 8 == p) begin
+          traffic_keys[p].push_back(keys[i]);
+        end
+      end
+      traffic_keys[p].push_back(random_key(3'(p)));
+    end
+    traffic_start(3, 1);
+    #300;
+    command_start(COMMAND_CLEAR, '0, '0);
+    read_ok(REG_STATUS, status);
+    if (status[4] !== 1'b1 || status[0] !== 1'b1) begin
+      fail($sformatf("STATUS during a clear command is %h, expected busy and clear", status));
+    end
+    ahb_write(REG_CMD, 32'd1, result[0]);
+    if (!result[0]) begin
+      fail("CMD write during a clear command got OKAY");
+    end
+    command_finish(COMMAND_CLEAR, '0, '0, RESULT_DONE, result);
+    $display("bench: clear command complete at %0t", $time);
+    #300;
+    traffic_stop();
+    drain();
+    for (int i = 1; i < 20; i += 2) begin
+      lookup_expect(i % 8, keys[i], 2'd0, CODE_UNMAPPED, record);
+    end
+    insert(keys[1], blocks[1], 1, 1);
+    lookup_expect(1, keys[1], 2'd0, CODE_OK, record);
+  endtask
+
+  // Chain helpers: the head is the last key inserted
+  logic [28:0] built [$];
+
+  task automatic build_chain(input logic [12:0] bucket, input int length, input int owner, input int bank);
+    logic [28:0] key;
+    built.delete();
+    for (int i = 0; i < length; i++) begin
+      key = colliding_key(bucket, owner < 0 ? 3'(i) : 3'(owner));
+      insert_free(key, bank);
+      built.push_front(key);
+    end
+  endtask
+
+  function automatic logic [12:0] free_bucket(int bank);
+    logic [12:0] bucket;
+    do begin
+      bucket = 13'(random32());
+      if (bank >= 0) begin
+        bucket[2:0] = 3'(bank);
+      end
+    end while (chains[bucket].size() > 0 || next_tag[bucket] != 0);
+    return bucket;
+  endfunction
+
+  // Send words on one link and wait for every answer
+  task automatic send(input int p, input logic [28:0] key, input logic [1:0] opcode, input logic [9:0] tag);
+    request_queue[p].push_back(request_word(key, opcode, tag));
+  endtask
+
+  // Sustained workload: one request per two cycles on every link, 75% victim hits, mean chain position 1.5
+  task automatic test_workload();
+    localparam int POOL = 64;
+    localparam int REQUESTS = 3200;
+    localparam int WINDOW = 5000;
+    logic [28:0] pool [8][POOL];
+    logic [12:0] bucket;
+    logic [28:0] key;
+    logic [31:0] probes;
+    logic [31:0] unmapped;
+    logic [31:0] hoplimit;
+    int misses;
+    int total;
+    int position_sum;
+    longint window_start;
+    int figure;
+    int requests;
+    int backlog;
+    int accepted;
+    watchdog_ns = 60000.0;
+
+    // Build two-entry chains of one owner: the head and the entry behind it
+    $display("bench: building %0d two-entry chains", 8 * POOL / 2);
+    position_sum = 0;
+    for (int p = 0; p < 8; p++) begin
+      for (int c = 0; c < POOL / 2; c++) begin
+        bucket = free_bucket(-1);
+        pool[p][2 * c + 1] = colliding_key(bucket, 3'(p));
+        pool[p][2 * c] = colliding_key(bucket, 3'(p));
+        insert_free(pool[p][2 * c + 1]);
+        insert_free(pool[p][2 * c]);
+        position_sum += chain_position(pool[p][2 * c]) + chain_position(pool[p][2 * c + 1]);
+      end
+    end
+    $display("bench: mean chain position of the miss keys %0d/%0d", position_sum, 8 * POOL);
+
+    // Every fourth request takes the next pool key, which has left the victim cache since its last use;
+    // the others repeat one of the last ten pool keys, which are still cached
+    for (int p = 0; p < 8; p++) begin
+      misses = 0;
+      for (int r = 0; r < REQUESTS; r++) begin
+        if (r % 4 == 0 || misses < 14) begin
+          key = pool[p][misses % POOL];
+          misses++;
+        end
+        else begin
+          key = pool[p][(misses - 5 - int'(random_below(9))) % POOL];
+        end
+        request_queue[p].push_back(request_word(key, 2'(random_below(2)), 10'(r)));
+      end
+    end
+
+    // Offer at one request per two mclk cycles on every link
+    $display("bench: offering %0d requests on each link", REQUESTS);
+    read_ok(REG_PROBES, probes);
+    total = probes;
+    for (int p = 0; p < 8; p++) begin
+      tokens[p] = 0;
+      paced[p] = 1;
+    end
+
+    // Open the window once every link has had 64 responses and no link has a backlog of offers
+    do begin
+      @(posedge mclk);
+      figure = delivered_count[0];
+      backlog = 0;
+      for (int p = 0; p < 8; p++) begin
+        figure = delivered_count[p] < figure ? delivered_count[p] : figure;
+        backlog = tokens[p] > backlog ? tokens[p] : backlog;
+      end
+    end while (figure < 64 || backlog > 1);
+    accepted = accepted_total();
+    window_start = mclk_cycle;
+    window_count = 0;
+    window_active = 1;
+    repeat (WINDOW) @(posedge mclk);
+    window_active = 0;
+    accepted = accepted_total() - accepted;
+    backlog = 0;
+    for (int p = 0; p < 8; p++) begin
+      backlog += tokens[p];
+    end
+    $display("bench: %0d requests accepted in the window, %0d offers waiting at its end", accepted, backlog);
+    figure = window_count * 1000 / WINDOW;
+    $display("bench: %0d responses in a window of %0d mclk cycles from cycle %0d", window_count, WINDOW, window_start);
+    $display("FIGURE sustained_requests_per_kcycle %0d", figure);
+    if (figure < 3980) begin
+      fail($sformatf("sustained rate %0d requests per 1,000 cycles, below 3,980", figure));
+    end
+    drain(20000);
+    for (int p = 0; p < 8; p++) begin
+      paced[p] = 0;
+    end
+
+    // Check the share of lookups that reached the table
+    read_ok(REG_PROBES, probes);
+    requests = 8 * REQUESTS;
+    $display("bench: %0d of %0d requests missed the victim caches", probes - total, requests);
+    if ((probes - total) * 100 > requests * 30 || (probes - total) * 100 < requests * 24) begin
+      fail($sformatf("victim miss share %0d of %0d, expected about 25%%", probes - total, requests));
+    end
+  endtask
+
+  // Chain full and the hop limit
+  task automatic test_chain_limits();
+    logic [12:0] bucket;
+    logic [28:0] keys [$];
+    logic [28:0] mixed [$];
+    logic [28:0] absent [8];
+    logic [31:0] probes;
+    logic [31:0] unmapped;
+    logic [31:0] hoplimit;
+    lookup_record record;
+    watchdog_ns = 40000.0;
+
+    // Fill one bucket of one owner to 16 entries
+    $display("bench: sixteen entries in one bucket");
+    bucket = free_bucket(-1);
+    for (int i = 0; i < 20; i++) begin
+      keys.push_back(colliding_key(bucket, 3'd2));
+    end
+    for (int i = 0; i < 16; i++) begin
+      insert_free(keys[i]);
+    end
+    if (chains[bucket].size() != 16) begin
+      fail("bench model: chain is not 16 entries long");
+    end
+
+    // Refuse a 17th entry, also when its block is in use; a duplicate comes first
+    $display("bench: chain full");
+    insert(keys[16], free_block_in_bank(3'd5));
+    insert(keys[16], mappings[keys[3]].block);
+    insert(keys[0], free_block_in_bank(3'd1));
+    insert(keys[15], mappings[keys[4]].block);
+    if (model_insert_result(keys[16], 0) != RESULT_CHAIN_FULL) begin
+      fail("bench model: the 17th insert is not chain full");
+    end
+
+    // Look up every position, the deepest last, and two keys that are not there
+    $display("bench: lookups along the full chain");
+    for (int i = 15; i >= 0; i--) begin
+      lookup_expect(2, keys[i], 2'd0, CODE_OK, record);
+    end
+    lookup_expect(2, keys[16], 2'd0, CODE_UNMAPPED, record);
+    lookup_expect(2, keys[17], 2'd1, CODE_UNMAPPED, record);
+    read_counters(probes, unmapped, hoplimit);
+    if (probes !== 18 || unmapped !== 2 || hoplimit !== 0) begin
+      fail($sformatf("counters PROBES %0d UNMAPPED %0d HOPLIMIT %0d, expected 18, 2, 0", probes, unmapped, hoplimit));
+    end
+
+    // Delete head, middle and tail, refill to 16, then refuse again
+    $display("bench: delete and refill");
+    remove(keys[15]);
+    remove(keys[8]);
+    remove(keys[0]);
+    insert_free(keys[16]);
+    insert_free(keys[17]);
+    insert_free(keys[18]);
+    insert_free(keys[19]);
+    insert_free(keys[0]);
+    for (int i = 0; i < 20; i++) begin
+      lookup(2, keys[i], 2'd0, record);
+    end
+
+    // Sixteen entries of eight owners in one bucket, looked up from every link at once
+    $display("bench: one bucket shared by eight links");
+    bucket = free_bucket(-1);
+    for (int i = 0; i < 16; i++) begin
+      mixed.push_back(colliding_key(bucket, 3'(i % 8)));
+      insert_free(mixed[i]);
+    end
+    for (int p = 0; p < 8; p++) begin
+      absent[p] = colliding_key(bucket, 3'(p));
+      insert_free(absent[p]);
+    end
+    for (int p = 0; p < 8; p++) begin
+      send(p, mixed[p], 2'd0, 10'd1);
+      send(p, mixed[p + 8], 2'd1, 10'd1);
+      send(p, absent[p], 2'd0, 10'd2);
+      send(p, mixed[p], 2'd0, 10'd1);
+    end
+    drain();
+    read_counters(probes, unmapped, hoplimit);
+    if (hoplimit !== 0) begin
+      fail($sformatf("HOPLIMIT counter %0d on a table built by inserts", hoplimit));
+    end
+  endtask
+
+  // Latency of victim hits, chain heads and each further hop
+  task automatic test_latency();
+    logic [12:0] bucket;
+    logic [28:0] keys [$];
+    lookup_record record;
+    longint miss [17];
+    int ports [4] = '{0, 2, 4, 6};
+    int p;
+    watchdog_ns = 40000.0;
+
+    for (int index = 0; index < 4; index++) begin
+      p = ports[index];
+      $display("bench: latency on link %0d", p);
+      bucket = free_bucket(-1);
+      keys.delete();
+      for (int i = 0; i < 17; i++) begin
+        keys.push_back(colliding_key(bucket, 3'(p)));
+      end
+      for (int i = 15; i >= 0; i--) begin
+        insert_free(keys[i]);
+      end
+
+      // Empty bucket and bad opcode
+      lookup(p, colliding_key(free_bucket(-1), 3'(p)), 2'd0, record);
+      if (record.latency > 23) begin
+        fail($sformatf("link %0d: empty bucket answered after %0d cycles, limit 23", p, record.latency));
+      end
+      lookup(p, keys[0], 2'd2, record);
+      if (record.latency > 16) begin
+        fail($sformatf("link %0d: bad opcode answered after %0d cycles, limit 16", p, record.latency));
+      end
+
+      // Each position of the chain: a miss, then a victim hit
+      for (int n = 1; n <= 16; n++) begin
+        if (index > 0 && n != 1 && n != 2 && n != 16) begin
+          continue;
+        end
+        lookup(p, keys[n - 1], 2'd0, record);
+        miss[n] = record.latency;
+        if (record.latency > 23 + 2 * (n - 1)) begin
+          fail($sformatf("link %0d: entry %0d of its chain answered after %0d cycles, limit %0d", p, n,
+                         record.latency, 23 + 2 * (n - 1)));
+        end
+        lookup(p, keys[n - 1], 2'd1, record);
+        if (record.latency > 16) begin
+          fail($sformatf("link %0d: victim hit answered after %0d cycles, limit 16", p, record.latency));
+        end
+      end
+      lookup(p, keys[16], 2'd0, record);
+      if (record.latency > 53) begin
+        fail($sformatf("link %0d: miss past a 16-entry chain answered after %0d cycles, limit 53", p, record.latency));
+      end
+      $display("bench: link %0d latency head %0d, second %0d, sixteenth %0d, end of chain %0d pclk cycles", p,
+               miss[1], miss[2], miss[16], record.latency);
+      $display("bench: link %0d hop cost %0d.%02d cycles", p, (miss[16] - miss[1]) / 15,
+               ((miss[16] - miss[1]) * 100 / 15) % 100);
+    end
+  endtask
+
+  // Every link on one bank, results losing the crossbar, engine walks on a loaded bank, host backpressure
+  logic [28:0] census_keys [4][$];
+
+  task automatic census(output realtime elapsed);
+    realtime start;
+    start = $realtime;
+    for (int i = 0; i < 4; i++) begin
+      for (int r = 0; r < 24; r++) begin
+        send(2 * i, census_keys[i][r % census_keys[i].size()], 2'd0, 10'(r));
+      end
+    end
+    drain();
+    elapsed = $realtime - start;
+  endtask
+
+  task automatic test_one_bank();
+    logic [12:0] bucket;
+    logic [12:0] buckets [$];
+    logic [28:0] key;
+    logic [28:0] storm [$];
+    realtime before_storm;
+    realtime after_storm;
+    lookup_record record;
+    int accepted;
+    int delivered;
+    int stable;
+    int last;
+    watchdog_ns = 60000.0;
+
+    // Census chains: twelve entries each, spread over the inverted banks
+    for (int i = 0; i < 4; i++) begin
+      bucket = free_bucket(i);
+      for (int e = 0; e < 12; e++) begin
+        insert_free(colliding_key(bucket, 3'(e % 8)), (2 * i + e) % 8);
+      end
+      for (int r = 0; r < 6; r++) begin
+        census_keys[i].push_back(colliding_key(bucket, 3'(2 * i)));
+      end
+    end
+    census(before_storm);
+    $display("bench: credit census %0.1f ns", before_storm);
+
+    // Every link on anchor bank 0 and inverted bank 0
+    $display("bench: every link on one bank");
+    for (int b = 0; b < 4; b++) begin
+      bucket = free_bucket(0);
+      for (int p = 0; p < 8; p++) begin
+        key = colliding_key(bucket, 3'(p));
+        insert_free(key, 0);
+        traffic_keys[p].push_back(key);
+        traffic_keys[p].push_back(colliding_key(bucket, 3'(p)));
+      end
+    end
+    traffic_start(0, 0);
+    #1500;
+    traffic_stop();
+    drain();
+
+    // Crossbar storm: heads in banks 0 to 6, every later entry in bank 7, so results lose twice in a row
+    $display("bench: crossbar storm into one bank");
+    for (int p = 0; p < 8; p++) begin
+      traffic_keys[p].delete();
+    end
+    for (int c = 0; c < 7; c++) begin
+      bucket = free_bucket(c);
+      buckets.push_back(bucket);
+      for (int e = 0; e < 5; e++) begin
+        insert_free(colliding_key(bucket, 3'(e)), 7);
+      end
+      insert_free(colliding_key(bucket, 3'(c)), c);
+      for (int p = 0; p < 8; p++) begin
+        traffic_keys[p].push_back(colliding_key(bucket, 3'(p)));
+      end
+    end
+    traffic_start(0, 0);
+    #300;
+
+    // Engine walks through the loaded bank
+    for (int i = 0; i < 8; i++) begin
+      key = colliding_key(buckets[i % 7], 3'(i));
+      insert_free(key, 7);
+      storm.push_back(key);
+    end
+    for (int i = 0; i < 8; i += 2) begin
+      remove(storm[i]);
+    end
+    #1000;
+    traffic_stop();
+    drain();
+    census(after_storm);
+    $display("bench: credit census after the storm %0.1f ns", after_storm);
+    if (after_storm > before_storm * 1.05 + 10.0) begin
+      fail($sformatf("deep lookups took %0.1f ns after the storm against %0.1f ns before: probe credits lost",
+                     after_storm, before_storm));
+    end
+
+    // Backpressure: link 5 stops taking responses and then requests, and delays no other link
+    $display("bench: link 5 holds rsp_ready low");
+    accepted = accepted_count[5];
+    delivered = delivered_count[5];
+    hold_ready[5] = 0;
+    for (int r = 0; r < 64; r++) begin
+      send(5, traffic_keys[5][r % traffic_keys[5].size()], 2'd0, 10'(r));
+    end
+    for (int p = 0; p < 8; p++) begin
+      traffic_on[p] = p != 5;
+      traffic_idle[p] = 2;
+    end
+    key = colliding_key(free_bucket(-1), 3'd1);
+    insert_free(key);
+    remove(key);
+    stable = 0;
+    for (int i = 0; i < 40 && stable < 4; i++) begin
+      last = accepted_count[5];
+      #100;
+      stable = accepted_count[5] == last ? stable + 1 : 0;
+    end
+    if (stable < 4 || accepted_count[5] - accepted >= 64 || delivered_count[5] != delivered) begin
+      fail($sformatf("link 5 with rsp_ready low: %0d requests taken, still taking: %0d, %0d responses delivered",
+                     accepted_count[5] - accepted, stable < 4, delivered_count[5] - delivered));
+    end
+    accepted = accepted_count[5] - accepted;
+    traffic_stop();
+    for (int i = 0; i < 100; i++) begin
+      last = 0;
+      for (int p = 0; p < 8; p++) begin
+        last += p == 5 ? 0 : outstanding[p].size() + request_queue[p].size();
+      end
+      if (last > 0) begin
+        #50;
+      end
+    end
+    key = colliding_key(free_bucket(-1), 3'd1);
+    insert_free(key);
+    lookup(1, key, 2'd0, record, 3000);
+    if (record.latency > 23) begin
+      fail($sformatf("link 1 head miss took %0d cycles while link 5 was blocked, limit 23", record.latency));
+    end
+    $display("bench: link 5 took %0d requests while blocked", accepted);
+    hold_ready[5] = 1;
+    drain();
+  endtask
+
+  // mrst_n alone in mid-traffic
+  task automatic test_reset_mclk();
+    logic [28:0] keys [$];
+    logic [28:0] key;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [12:0] bucket;
+    lookup_record record;
+    longint released;
+    bit error;
+    watchdog_ns = 60000.0;
+
+    // Mapped and unmapped keys on every link, an odd number of commands
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        key = random_key(3'(p));
+        insert_free(key);
+        keys.push_back(key);
+        traffic_keys[p].push_back(key);
+      end
+      traffic_keys[p].push_back(random_key(3'(p)));
+    end
+    insert_free(random_key(3'd0));
+
+    // Link 2 has FIFO pointers away from zero and empty FIFOs, link 3 holds responses in its egress FIFO
+    for (int r = 0; r < 5; r++) begin
+      send(2, keys[8 + r % 4], 2'd0, 10'(r));
+    end
+    traffic_start(1, 1);
+    traffic_on[2] = 0;
+    random_ready[3] = 0;
+    hold_ready[3] = 0;
+    #400;
+
+    // Pulse mrst_n between clock edges
+    $display("bench: mrst_n in mid-traffic");
+    #0.37;
+    mrst_n = 0;
+    clearing = 1;
+    model_clear();
+    #20;
+    read_ok(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[4] !== 1'b1) begin
+      fail($sformatf("STATUS during mrst_n is %h, expected busy and clear", status));
+    end
+    ahb_write(REG_CMD, 32'd1, error);
+    if (!error) begin
+      fail("CMD write during mrst_n got OKAY");
+    end
+    expect_register(REG_PROBES, 0, "PROBES during mrst_n");
+    #10.61;
+    mrst_n = 1;
+    released = mclk_cycle;
+
+    // Write the operands during the clear, so that the CMD write can be the next transfer
+    key = random_key(3'd4);
+    write_ok(REG_KEY, {3'd0, key});
+    write_ok(REG_ENTRY, entry_word(make_mapping(4321, 1, 3)));
+    #100;
+    hold_ready[3] = 1;
+    wait_idle(status);
+    if (mclk_cycle - released > 2100 + 16) begin
+      fail($sformatf("table clear after mrst_n took %0d cycles, limit 2,100", mclk_cycle - released));
+    end
+    if (status !== 0) begin
+      fail($sformatf("STATUS after the clear is %h; no command was pending, so the result must be 0", status));
+    end
+    command_begin(COMMAND_INSERT, key, make_mapping(4321, 1, 3));
+    ahb_ops.delete();
+    ahb_add(1, REG_CMD, 32'd1);
+    ahb_run();
+    if (ahb_ops[0].error) begin
+      fail("CMD write in the transfer after the clear got ERROR");
+    end
+    wait_idle(status);
+    if (status[3:1] !== RESULT_DONE) begin
+      fail($sformatf("insert after mrst_n gave result %0d", status[3:1]));
+    end
+    command_end(status[3:1]);
+    #200;
+    traffic_stop();
+    drain();
+
+    // No earlier command was repeated: the old keys stay unmapped, the new one maps once
+    $display("bench: commands after mrst_n");
+    for (int i = 0; i < 32; i += 5) begin
+      lookup_expect(i / 4, keys[i], 2'd0, CODE_UNMAPPED, record);
+    end
+    lookup_expect(4, key, 2'd0, CODE_OK, record);
+    insert(key, 4322);
+
+    // mrst_n while an insert walks a long chain: result aborted
+    $display("bench: mrst_n cuts a command off");
+    bucket = free_bucket(-1);
+    build_chain(bucket, 12, 5, -1);
+    key = colliding_key(bucket, 3'd5);
+    command_start(COMMAND_INSERT, key, make_mapping(free_block_in_bank(3'd2), 1, 0));
+    #4.37;
+    mrst_n = 0;
+    clearing = 1;
+    model_clear();
+    command_open = 0;
+    #12;
+    mrst_n = 1;
+    wait_idle(status);
+    if (status[3:1] !== RESULT_ABORTED) begin
+      fail($sformatf("command cut off by mrst_n ended with result %0d, expected 5", status[3:1]));
+    end
+    lookup_expect(5, key, 2'd0, CODE_UNMAPPED, record);
+
+    // A CMD write while mrst_n is being seen: either refused, or taken and aborted
+    $display("bench: CMD write as mrst_n is asserted");
+    key = random_key(3'd6);
+    write_ok(REG_KEY, {3'd0, key});
+    fork
+      begin
+        #1.13;
+        mrst_n = 0;
+        clearing = 1;
+        model_clear();
+      end
+    join_none
+    ahb_write(REG_CMD, 32'd1, error);
+    #12;
+    mrst_n = 1;
+    wait_idle(status);
+    if (status[3:1] !== (error ? RESULT_DONE : RESULT_ABORTED)) begin
+      fail($sformatf("CMD write as mrst_n was asserted: response %s, then result %0d", error ? "ERROR" : "OKAY",
+                     status[3:1]));
+    end
+    lookup_expect(6, key, 2'd0, CODE_UNMAPPED, record);
+    insert_free(key);
+    lookup_expect(6, key, 2'd0, CODE_OK, record);
+  endtask
+
+  // A host link reset alone in mid-traffic
+  task automatic host_reset_pulse(input int p, input realtime hold);
+    #0.41;
+    host_rst_n[p] = 0;
+    #(hold);
+    host_rst_n[p] = 1;
+  endtask
+
+  task automatic test_reset_host();
+    logic [12:0] bucket;
+    logic [28:0] absent [$];
+    logic [28:0] mapped [$];
+    logic [28:0] key;
+    logic [28:0] cached_key;
+    logic [31:0] probes;
+    logic [31:0] after;
+    lookup_record record;
+    watchdog_ns = 60000.0;
+
+    // A sixteen-entry chain for link 3, keys that walk all of it, and mapped keys elsewhere
+    bucket = free_bucket(-1);
+    build_chain(bucket, 16, 3, -1);
+    for (int i = 0; i < 12; i++) begin
+      absent.push_back(colliding_key(bucket, 3'd3));
+      key = random_key(3'd3);
+      insert_free(key);
+      mapped.push_back(key);
+    end
+    cached_key = random_key(3'd3);
+    insert_free(cached_key);
+    lookup_expect(3, cached_key, 2'd0, CODE_OK, record);
+    for (int p = 0; p < 8; p++) begin
+      if (p != 3) begin
+        for (int i = 0; i < 4; i++) begin
+          key = random_key(3'(p));
+          insert_free(key);
+          traffic_keys[p].push_back(key);
+        end
+        traffic_keys[p].push_back(colliding_key(bucket, 3'(p)));
+      end
+    end
+    traffic_start(1, 1);
+
+    // Long walks in flight, then the reset, with new requests of the same tags held across the release
+    $display("bench: host3_rst_n during long chain walks");
+    for (int i = 0; i < 12; i++) begin
+      send(3, absent[i], 2'd0, 10'(i));
+    end
+    #14;
+    fork
+      host_reset_pulse(3, 8.0);
+    join_none
+    #2;
+    for (int i = 0; i < 12; i++) begin
+      send(3, mapped[i], 2'(i % 2), 10'(i));
+    end
+    #400;
+    for (int i = 0; i < 12; i++) begin
+      send(3, mapped[i], 2'd0, 10'(i));
+      send(3, absent[i], 2'd0, 10'(i));
+    end
+    #300;
+
+    // A reset with responses held in the egress FIFO
+    $display("bench: host6_rst_n with responses held");
+    random_ready[6] = 0;
+    hold_ready[6] = 0;
+    #100;
+    host_reset_pulse(6, 6.0);
+    #30;
+    hold_ready[6] = 1;
+    random_ready[6] = 1;
+    #200;
+
+    // Resets of link 0 at scattered times
+    for (int i = 0; i < 4; i++) begin
+      #(50 + random_below(60));
+      host_reset_pulse(0, 4.5 + i);
+    end
+    #300;
+    traffic_stop();
+    drain();
+
+    // The victim cache of link 3 survived its reset
+    read_ok(REG_PROBES, probes);
+    lookup_expect(3, cached_key, 2'd1, CODE_OK, record);
+    read_ok(REG_PROBES, after);
+    if (after != probes) begin
+      fail("link 3 lost its victim entry in its host reset");
+    end
+  endtask
+
+  // ahb_hresetn alone
+  task automatic ahb_reset_pulse(input int cycles);
+    #0.43;
+    ahb_hresetn = 0;
+    repeat (cycles) @(negedge fclk);
+    ahb_hresetn = 1;
+    ahb_immediate = 1;
+  endtask
+
+  task automatic test_reset_ahb();
+    logic [12:0] bucket;
+    logic [28:0] deep [$];
+    logic [28:0] key;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [2:0] result;
+    lookup_record record;
+    mapping_t mapping;
+    bit error;
+    bit took;
+    watchdog_ns = 60000.0;
+
+    // A sixteen-entry chain, traffic on every link, an odd number of commands
+    bucket = free_bucket(-1);
+    build_chain(bucket, 16, 1, -1);
+    insert_free(random_key(3'd1));
+    deep = built;
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < 3; i++) begin
+        key = random_key(3'(p));
+        insert_free(key);
+        traffic_keys[p].push_back(key);
+      end
+      traffic_keys[p].push_back(random_key(3'(p)));
+      traffic_keys[p].push_back(colliding_key(bucket, 3'(p)));
+    end
+    traffic_start(2, 1);
+
+    // Reset while idle: registers cleared, the first transfer taken, no command invented
+    $display("bench: ahb_hresetn while idle");
+    write_ok(REG_ENTRY, 32'h0001_2345);
+    #0.43;
+    ahb_hresetn = 0;
+    ahb_write(REG_KEY, 32'h0000_7777, error);
+    repeat (4) @(negedge fclk);
+    ahb_hresetn = 1;
+    ahb_immediate = 1;
+    key = random_key(3'd0);
+    ahb_ops.delete();
+    ahb_add(1, REG_KEY, {3'd0, key});
+    ahb_add(0, REG_KEY, '0);
+    ahb_add(0, REG_ENTRY, '0);
+    ahb_add(0, REG_CMD, '0);
+    ahb_add(0, REG_STATUS, '0);
+    ahb_run();
+    if (ahb_ops[1].rdata !== {3'd0, key} || ahb_ops[2].rdata !== 0 || ahb_ops[3].rdata !== 0
+        || ahb_ops[4].rdata !== 0) begin
+      fail($sformatf("after ahb_hresetn: KEY %h (written in the first cycle), ENTRY %h, CMD %h, STATUS %h",
+                     ahb_ops[1].rdata, ahb_ops[2].rdata, ahb_ops[3].rdata, ahb_ops[4].rdata));
+    end
+    for (int i = 0; i < 20; i++) begin
+      expect_register(REG_STATUS, 0, "STATUS after a reset with no command");
+    end
+    lookup_expect(0, 29'd0, 2'd0, CODE_UNMAPPED, record);
+
+    // A delete walking sixteen entries survives the reset: busy until it ends, then its result, once
+    $display("bench: ahb_hresetn while a delete runs");
+    mapping = make_mapping(14'h0ABC, 1, 2);
+    key = deep[15];
+    command_begin(COMMAND_DELETE, key, mapping);
+    ahb_ops.delete();
+    ahb_add(1, REG_KEY, {3'd0, key});
+    ahb_add(1, REG_ENTRY, entry_word(mapping));
+    ahb_add(1, REG_CMD, 32'd2);
+    ahb_run();
+    ahb_reset_pulse(5);
+    ahb_ops.delete();
+    ahb_add(0, REG_STATUS, '0);
+    ahb_add(0, REG_CMD, '0);
+    ahb_run();
+    if (ahb_ops[0].rdata[0] !== 1'b1 || ahb_ops[1].rdata !== 0) begin
+      fail($sformatf("after ahb_hresetn during a 16-entry delete: STATUS %h CMD %h, expected busy and 0",
+                     ahb_ops[0].rdata, ahb_ops[1].rdata));
+    end
+    command_finish(COMMAND_DELETE, key, make_mapping(14'h0000, 0, 0), RESULT_DONE, result);
+
+    // A delete that ends during a long reset loses its ENTRY write
+    $display("bench: a delete ends during ahb_hresetn");
+    key = deep[0];
+    mapping = make_mapping(14'h0123, 0, 1);
+    command_begin(COMMAND_DELETE, key, mapping);
+    ahb_ops.delete();
+    ahb_add(1, REG_KEY, {3'd0, key});
+    ahb_add(1, REG_ENTRY, entry_word(mapping));
+    ahb_add(1, REG_CMD, 32'd2);
+    ahb_run();
+    ahb_reset_pulse(400);
+    ahb_ops.delete();
+    ahb_add(0, REG_STATUS, '0);
+    ahb_add(0, REG_ENTRY, '0);
+    ahb_run();
+    if (ahb_ops[0].rdata !== 0 || ahb_ops[1].rdata !== 0) begin
+      fail($sformatf("after a delete that ended in ahb_hresetn: STATUS %h ENTRY %h, expected 0 and 0",
+                     ahb_ops[0].rdata, ahb_ops[1].rdata));
+    end
+    command_end(RESULT_DONE);
+
+    // ahb_hresetn asserted just before the fclk edge that ends the CMD write: the command is taken
+    $display("bench: ahb_hresetn just before the CMD edge");
+    for (int variant = 0; variant < 3; variant++) begin
+      remove(random_key(3'd7));
+      key = random_key(3'd7);
+      mapping = make_mapping(free_block_in_bank(3'd3), 1, variant);
+      ahb_ops.delete();
+      ahb_add(1, REG_KEY, {3'd0, key});
+      ahb_add(1, REG_ENTRY, entry_word(mapping));
+      ahb_run();
+      command_begin(COMMAND_INSERT, key, mapping);
+      fork
+        begin
+          #(mclk_period * (4.95 - 2.0 * variant) - 0.05);
+          ahb_hresetn = 0;
+        end
+      join_none
+      ahb_ops.delete();
+      ahb_add(1, REG_CMD, 32'd1);
+      ahb_run();
+      repeat (5) @(negedge fclk);
+      ahb_hresetn = 1;
+      wait_idle(status);
+      took = status[3:1] == RESULT_DONE;
+      if (status[3:1] !== RESULT_DONE && (variant == 0 || status[3:1] !== RESULT_NOT_FOUND)) begin
+        fail($sformatf("ahb_hresetn %0d cycles before the CMD data edge: STATUS %h", variant, status));
+      end
+      $display("bench: variant %0d: STATUS %h", variant, status);
+      command_end(took ? RESULT_DONE : RESULT_NOT_FOUND);
+      lookup_expect(7, key, 2'd0, took ? CODE_OK : CODE_UNMAPPED, record);
+      $display("bench: variant %0d: command %s", variant, took ? "taken" : "not taken");
+    end
+    traffic_stop();
+    drain();
+  endtask
+
+  // Deletes and inserts under live probes
+  task automatic test_delete_in_flight();
+    logic [12:0] shared [$];
+    logic [28:0] universe [8][$];
+    logic [28:0] key;
+    logic [28:0] probe_key;
+    logic [28:0] reuse_key;
+    logic [28:0] middle;
+    logic [12:0] bucket;
+    logic [12:0] other_bucket;
+    logic [15:0] tag;
+    bit ever_used [ENTRIES];
+    lookup_record record;
+    mapping_t mapping;
+    int block;
+    int old_block;
+    int late_old;
+    int p;
+    logic [2:0] result;
+    watchdog_ns = 80000.0;
+
+    // Keys of every link in six shared buckets
+    for (int b = 0; b < 6; b++) begin
+      shared.push_back(free_bucket(-1));
+    end
+    for (int q = 0; q < 8; q++) begin
+      for (int b = 0; b < 6; b++) begin
+        universe[q].push_back(colliding_key(shared[b], 3'(q)));
+        universe[q].push_back(colliding_key(shared[b], 3'(q)));
+      end
+      traffic_keys[q] = universe[q];
+    end
+    traffic_start(1, 1);
+
+    // Random inserts and deletes; a freed block is never reused here
+    $display("bench: random commands under traffic");
+    for (int i = 0; i < 48; i++) begin
+      p = random_below(8);
+      key = universe[p][random_below(universe[p].size())];
+      if (random_below(10) < 6) begin
+        if (random_below(10) == 0 && mappings.exists(universe[0][0])) begin
+          block = mappings[universe[0][0]].block;
+        end
+        else begin
+          do begin
+            block = random32() & 14'h3FFF;
+          end while (ever_used[block]);
+        end
+        ever_used[block] = 1;
+        insert(key, block, random_below(4) != 0, random_below(8));
+      end
+      else begin
+        remove(key);
+      end
+    end
+
+    // Fill against invalidation: a miss of the key being deleted, at a sweep of offsets
+    $display("bench: fill against invalidation");
+    key = random_key(3'd3);
+    for (int d = 0; d < 32; d++) begin
+      do begin
+        block = random32() & 14'h3FFF;
+      end while (ever_used[block]);
+      ever_used[block] = 1;
+      insert(key, block, 1, d % 8);
+      fork
+        begin
+          #(0.5 * d);
+          send(3, key, 2'd0, 10'(900 + d));
+        end
+      join_none
+      remove(key);
+      send(3, key, 2'd0, 10'(950));
+      send(3, key, 2'd1, 10'(951));
+    end
+    traffic_stop();
+    drain();
+
+    // A probe never follows a freed entry into another chain: P walks past B while B is deleted and its entry
+    // is reused for Q, which has P's owner and tag in another bucket
+    $display("bench: entry reuse under walking probes");
+    // The mix is linear, so the two keys share an owner exactly when the bucket difference maps to owner 0
+    bucket = free_bucket(-1);
+    do begin
+      other_bucket = free_bucket(-1);
+      probe_key = unmix({16'd0, bucket ^ other_bucket});
+    end while (probe_key[28:26] != 3'd0);
+    tag = 16'(random32()) | 16'h8000;
+    probe_key = unmix({tag, bucket});
+    reuse_key = unmix({tag, other_bucket});
+    p = probe_key[28:26];
+    insert_free(colliding_key(bucket, 3'd0));
+    middle = colliding_key(bucket, 3'd1);
+    insert_free(middle);
+    insert_free(colliding_key(bucket, 3'd2));
+    for (int q = 0; q < 8; q++) begin
+      traffic_keys[q].delete();
+      traffic_keys[q].push_back(q == p ? probe_key : colliding_key(bucket, 3'(q)));
+    end
+    traffic_start(0, 0);
+    #100;
+    for (int i = 0; i < 6; i++) begin
+      block = mappings[middle].block;
+      remove(middle);
+      insert(reuse_key, block);
+      #20;
+      remove(reuse_key);
+      insert(middle, block);
+      #20;
+    end
+    traffic_stop();
+    drain();
+
+    // A host still holding responses of a deleted key: old block only for lookups accepted before the delete completed
+    $display("bench: delete while a host holds old translations");
+    key = random_key(3'd6);
+    insert_free(key);
+    old_block = mappings[key].block;
+    lookup_expect(6, key, 2'd0, CODE_OK, record);
+    hold_ready[6] = 0;
+    for (int i = 0; i < 6; i++) begin
+      send(6, key, 2'd0, 10'(i));
+    end
+    #60;
+    remove(key);
+    for (int i = 6; i < 10; i++) begin
+      send(6, key, 2'd0, 10'(i));
+    end
+    late_old = 0;
+    hold_ready[6] = 1;
+    for (int i = 0; i < 200; i++) begin
+      @(posedge pclk[6]);
+      if (rsp_valid[6] === 1'b1 && rsp_data[6][26:24] == CODE_OK && rsp_data[6][23:10] == old_block) begin
+        late_old++;
+      end
+    end
+    drain();
+    $display("bench: %0d responses with the freed block were delivered after the delete completed", late_old);
+
+    // One HPA from two links, one tag twice, one key twice
+    $display("bench: one HPA on two links, one tag twice");
+    key = random_key(3'd0);
+    insert_free(key);
+    lookup_expect(1, {3'd1, key[25:0]}, 2'd0, CODE_UNMAPPED, record);
+    insert_free({3'd1, key[25:0]});
+    send(0, key, 2'd0, 10'd5);
+    send(1, {3'd1, key[25:0]}, 2'd0, 10'd5);
+    send(0, key, 2'd0, 10'd5);
+    send(0, random_key(3'd0), 2'd0, 10'd5);
+    send(0, key, 2'd2, 10'd5);
+    send(1, {3'd1, key[25:0]}, 2'd1, 10'd5);
+    drain();
+  endtask

@@ -7,20 +7,45 @@ top level. The top level walks the hash anchor table (eight 256x64 SRAM banks) a
 passes through on `mclk`. The target is ASAP7 at 1.0 GHz, as one port partition (`ashlar_port`) placed eight times
 and a top level (`ashlar_ipt`).
 
-The design is not signed off, and no layout exists yet. There is no layout picture for that reason.
+![Placed top level with its eight partitions and sixteen SRAMs](runs/ashlar_ipt_place.png)
 
-## Status
+The picture shows the placed top level (runs/top_place.rst): partitions in rows of four on the north and south
+edges, and the band of inverted banks in mirrored pairs with the anchor group in the middle. The design is not
+signed off. Both levels are placed with ideal clocks; no clock tree, routing or GDS has landed yet.
 
-| Item | Target | Measured |
-|---|---|---|
-| RTL, both levels, full size | every unit of the plan | present; Verilator lint of `ashlar_ipt` has no errors (`make lint`) |
-| Reference model | hash, inverse, tables, updates, registers | `make model-test` passes |
-| Testbench | self-checking, sustained workload >= 3,980 requests per 1,000 cycles | one directed run (`+test=smoke`: reset, clear, pass-through latency, insert results, table and victim hits, unmapped, bad opcode, owner isolation, delete) passes under `signoff run --only bench`; the workload, reset and race runs are not written, so the figure is not measured |
-| Protocol models | Murphi, `make model` | message and pipeline models present, results not yet recorded |
-| Synthesis, floorplan, placement | 1.0 GHz, WNS no worse than -50 ps at SS | not started in the repository |
-| Clock trees, routing, GDS, sign-off | every target of the specification | not started |
+## Targets and results
 
-Every open sign-off item is listed in `signoff/pending`.
+Figures come from the runs named in the last column (records in runs/), on the commit that adds this table.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained workload, all ports | at least 3,980 requests per 1,000 cycles | 4,002 | bench `test=workload` |
+| Bench runs | all pass | 7 of 9 pass; `commands` and `reset_ahb` fail on design faults | `make function` |
+| Mutants | 85% of 30, 70% of 20 in control | not judged: the RTL as Yosys reads it fails the bench | `make mutants` |
+| Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
+| Partition cells | 26,000 estimated | 16,092 placed with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_trial_synthesis.rst |
+| Top's own cells | 18,000 estimated, 36,000 ceiling | 46,427 at Yosys synthesis; 67,029 placed on the earlier RTL | runs/top_cell_count.rst, runs/top_place.rst |
+| Partition placed setup at SS | WNS no worse than -50 ps | +91 ps, TNS 0 | runs/port_place.rst |
+| Top placed setup at SS | WNS no worse than -50 ps | -30 ps; crossbar hop -18 ps | runs/top_place.rst |
+| Partition utilization | 58% | 51.5% at placement, sized for 58% after the clock tree | runs/port_place.rst |
+| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain; about 1,212 per top chain | runs/port_place.rst, runs/top_place.rst |
+| Early sign-off | every group that `--early` runs | passes at both levels | runs/port_place.rst, runs/top_place.rst |
+| Hold, insertion, skew, IR drop, DRC, LVS | as specified | not measured | |
+
+## Open items
+
+Every open sign-off item is listed in `signoff/pending`. The main ones are these:
+
+- The bench finds three design faults. After a clear command, lookups are still answered from the victim caches.
+  After `ahb_hresetn` alone, the engine runs an invented command with KEY 0. A delete that survives that reset
+  does not write its freed block to ENTRY.
+- With no mutant on, every bench run fails on the RTL as Yosys reads it, so a construct is read differently by
+  Yosys and Verilator. Mutants, gate-level simulation and equivalence cannot pass until it is found.
+- The top's own logic is far above its estimate and the ceiling of 36,000 cells. ASAP7 has no enable flop, so each
+  queued bit costs a hold mux, and the queues and skid registers alone come to about 30,000 cells.
+- The RTL differs from the specification in a few details. A table clear writes at once instead of waiting for
+  earlier lookups. An `ahb_hresetn` clears the request toggle instead of loading it. A probe credit returns when
+  its result is finished, not with the response. A chain start waits while any hop targets its queue.
 
 ## Tools
 
@@ -30,8 +55,31 @@ platform with its fakeram macros. `make model` also needs the Debian package `ru
 
 ## Tests
 
-The test command is `make ci`. It lints the RTL, runs the reference model's self-test and runs
-`signoff run --only lock,design,bench` at both levels. `.ci/run` checks the tools and calls it.
+The test command is `make ci`, which `.ci/run` calls after checking the tools. It runs these steps:
+
+- `make lint`, a Verilator lint of the whole design.
+- `make model-test`, the reference model's self-test.
+- `make function`, which is `signoff run --only lock,design,bench` at both levels.
+- `make xcheck`, the four-state reset simulation of the RTL in Icarus.
+- `make mutants`, which is `signoff run --only mutants` at both levels.
+- `make flow-ci`, which synthesizes, floorplans and places `ashlar_port` and runs the floorplan part of
+  `scripts/targets.tcl` on it. It then runs `signoff run --early` on the placed partition, and on the top's
+  synthesized netlist with the partition's views.
+
+The flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+supply (runs/port_flow_checks.rst).
+
+## Flow
+
+The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, each saving its database under
+`build/LEVEL/`. A stage reruns only when the content of its inputs changes.
+
+| Target | Stage |
+|---|---|
+| `make port-synth`, `port-floorplan`, `port-pdn`, `port-place` | partition through placement with scan |
+| `make port-timing`, `port-views` | placed timing per mode, abstract and one Liberty view per corner |
+| `make port-cts`, `port-route`, `port-eco`, `port-finish`, `port-handoff` | partition clock tree to hand-off views (in progress) |
+| `make ipt-synth`, `ipt-floorplan`, `ipt-pdn`, `ipt-place`, `ipt-early` | top level through placement |
 
 ## Layout of the repository
 
@@ -39,7 +87,12 @@ The test command is `make ci`. It lints the RTL, runs the reference model's self
 |---|---|
 | rtl/common, rtl/port, rtl/core, rtl/top | RTL: shared wrappers, the port partition, probe pipeline and update engine, top shell |
 | tests/models | behavioural models of the two SRAM macros, used in simulation in place of the kit's |
-| tb | testbench support |
+| tests/xcheck | four-state reset bench |
+| tb | self-checking testbench |
 | model | Python reference model and Murphi protocol models |
+| constraints | SDC by level and mode, and the flow's variants |
+| flow | synthesis settings and OpenROAD stage scripts by level |
+| scripts | targets script and the four-state check |
 | doc | specification, interface, integration notes and the design review table |
+| runs | table of runs, run records and layout pictures |
 | signoff | sign-off configurations, the specification's limits and the open items |
