@@ -114,7 +114,8 @@ Plan review
        gates, so about 2,600 partition flops get no shift hold repair.
      - minor
      - The flow's constraints leave ``scan_en`` free.
-     - ``signoff`` shift-mode hold at FF (planned)
+     - ``signoff`` shift-mode hold at FF, met in the partition
+       (``runs/port_route.rst``). The top is planned.
    * - R13
      - The kit's fakeram model ORs writes into the old word, so a table clear
        cannot clear a bit in simulation.

@@ -573,8 +573,11 @@ reset pin is first seen low or high.
        STATUS.clear and STATUS.busy then fall, and a CMD write in the next
        transfer is accepted.
    * - ``ahb_hresetn`` alone
-     - CMD, KEY and ENTRY return to 0, and ``ahb_hreadyout`` is 1 with OKAY.
-       The slave ignores transfers. A command that has started runs to its
+     - Within 2 ``fclk`` cycles CMD, KEY and ENTRY return to 0, and
+       ``ahb_hreadyout`` is 1 with OKAY. The assertion is seen through a
+       two-flop synchronizer, so a transfer in those 2 cycles can still be
+       taken. After them the slave ignores transfers. A command that has
+       started runs to its
        end, and a delete's write of ENTRY[13:0] during the reset is lost.
        Host links and the table are not affected.
      - A transfer in the first ``fclk`` cycle after the release is taken.

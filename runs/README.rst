@@ -78,6 +78,26 @@ give.
      - -
      - 9,333
      - ``top_place.rst``
+   * - Clock tree, route, fill, GDS
+     - ``ashlar_port``
+     - routed, ECO crashed
+     - +0.079
+     - 0
+     - +0.005 (FF)
+     - 0
+     - 0 (router)
+     - 3,314
+     - ``port_route.rst``
+   * - Nine-run bench and the mutants check's reference runs
+     - both
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench_design_faults.rst``
 
-The layout pictures are ``ashlar_port_place.png`` and ``ashlar_ipt_place.png``, from the placement
-runs above.
+The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
+``ashlar_ipt_place.png``, from the runs above.

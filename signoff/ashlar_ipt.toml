@@ -50,12 +50,6 @@ from = ["mrst_n"]
 modes = ["func"]
 reason = "the raw mclk reset pin, synchronized on mclk before use"
 
-[[crossing]]
-scheme = "other"
-from = ["mrst_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset pin reaches no flop"
-
 # Host-link resets
 [[crossing]]
 scheme = "other"

@@ -70,12 +70,6 @@ from = ["host_rst_n"]
 modes = ["func"]
 reason = "the raw host-link reset pin, synchronized on pclk before use"
 
-[[crossing]]
-scheme = "other"
-from = ["host_rst_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset pin reaches no flop"
-
 # Scan and lockup latches
 [[inserted]]
 hold = { scan_en = 0 }

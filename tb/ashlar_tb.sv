@@ -187,7 +187,9 @@ module ashlar_tb;
   bit hold_ready [8] = '{1, 1, 1, 1, 1, 1, 1, 1};
   int accepted_count [8];
   int delivered_count [8];
-  lookup_record last_record [8];
+  bit directed_waiting [8];
+  logic [63:0] directed_word [8];
+  lookup_record directed_record [8];
   longint pclk_cycle [8];
   int host_low [8];
   int mrst_low [8];
@@ -229,8 +231,13 @@ module ashlar_tb;
       record.doomed = 1;
     end
     outstanding[p].push_back(record);
-    last_record[p] = record;
     accepted_count[p]++;
+
+    // Hand a directed lookup its own record, never a traffic request taken ahead of it
+    if (directed_waiting[p] && req_data[p] === directed_word[p]) begin
+      directed_record[p] = record;
+      directed_waiting[p] = 0;
+    end
   endtask
 
   // Match a response transfer to an outstanding lookup of the same tag
@@ -663,22 +670,31 @@ module ashlar_tb;
   // One directed lookup, waited for
   task automatic lookup(input int p, input logic [28:0] key, input logic [1:0] opcode, output lookup_record record,
                         input int limit = 400);
-    int accepted_before;
+    logic [63:0] word;
+    logic [9:0] tag;
     int cycles;
-    accepted_before = accepted_count[p];
     traffic_tag[p]++;
-    request_queue[p].push_back(request_word(key, opcode, traffic_tag[p]));
+    tag = traffic_tag[p];
+    word = request_word(key, opcode, tag);
+    directed_record[p] = null;
+    directed_word[p] = word;
+    directed_waiting[p] = 1;
+    request_queue[p].push_back(word);
+
+    // Wait for this request word itself, since traffic words queued earlier are taken first
     cycles = 0;
-    while (accepted_count[p] == accepted_before && cycles < limit) begin
+    while (directed_waiting[p] && cycles < limit) begin
       @(posedge pclk[p]);
       cycles++;
     end
-    if (accepted_count[p] == accepted_before) begin
-      fail($sformatf("port %0d did not accept a request within %0d cycles", p, limit));
+    if (directed_waiting[p]) begin
+      directed_waiting[p] = 0;
+      fail($sformatf("port %0d did not accept the request for key %h tag %0d within %0d cycles", p, key, tag,
+                     limit));
       record = null;
       return;
     end
-    record = last_record[p];
+    record = directed_record[p];
     cycles = 0;
     while (!record.done && cycles < limit) begin
       @(posedge pclk[p]);
@@ -796,6 +812,8 @@ module ashlar_tb;
       random_ready[p] = 0;
       accepted_count[p] = 0;
       delivered_count[p] = 0;
+      directed_waiting[p] = 0;
+      directed_record[p] = null;
       pclk_cycle[p] = 0;
       host_low[p] = 0;
       mrst_low[p] = 0;

@@ -392,7 +392,13 @@ module ashlar_update_engine
         new_lane.valid = 1'b1;
         new_lane.entry = block;
         anchor_write[bucket_bank] = 1'b1;
-        anchor_write_data[16 * bucket_lane +: 16] = new_lane;
+        // Write the lane through constant part-selects, because a variable part-select on the
+        // left becomes a negative shift in the netlist, which simulators read as zero.
+        for (int lane = 0; lane < 4; lane++) begin
+          if (bucket_lane == 2'(lane)) begin
+            anchor_write_data[16 * lane +: 16] = new_lane;
+          end
+        end
       end
       STATE_UNLINK: begin
         if (predecessor_valid) begin
@@ -407,7 +413,11 @@ module ashlar_update_engine
           new_lane.valid = !found_end;
           new_lane.entry = found_end ? 14'd0 : found_next;
           anchor_write[bucket_bank] = 1'b1;
-          anchor_write_data[16 * bucket_lane +: 16] = new_lane;
+          for (int lane = 0; lane < 4; lane++) begin
+            if (bucket_lane == 2'(lane)) begin
+              anchor_write_data[16 * lane +: 16] = new_lane;
+            end
+          end
         end
       end
       STATE_INVALIDATE: begin

@@ -95,7 +95,7 @@ module ashlar_lookup #(
 
   // Advance the stages
   assign load2 = stage1_valid & advance3 & !inv_pending;
-  assign request_ready = !stage1_valid | load2;
+  assign request_ready = core_ready & (!stage1_valid | load2);
   assign load1 = request_valid & request_ready;
 
   always_ff @(posedge clk) begin

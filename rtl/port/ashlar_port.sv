@@ -178,26 +178,27 @@ module ashlar_port #(
   );
 
   ashlar_victim_cache #(.ENTRIES(VICTIM_ENTRIES)) u_victim_cache (
-    .clk           (mclk),
-    .rst_n         (mclk_rst_n),
-    .scan_en       (scan_en),
-    .compare_hash  (compare_hash),
-    .compare_match (compare_match),
-    .read_select   (read_select),
-    .read_hit      (read_hit),
-    .read_block    (read_block),
-    .read_writable (read_writable),
-    .read_attr     (read_attr),
-    .fill_valid    (fill_valid),
-    .fill_hash     (fill_hash),
-    .fill_block    (fill_block),
-    .fill_writable (fill_writable),
-    .fill_attr     (fill_attr),
-    .filter_valid  (inv_request),
-    .filter_hash   (inv_hash_held),
-    .clear_valid   (clear_valid),
-    .clear_select  (clear_select),
-    .entry_changed (entry_changed)
+    .clk            (mclk),
+    .rst_n          (mclk_rst_n),
+    .scan_en        (scan_en),
+    .compare_hash   (compare_hash),
+    .compare_match  (compare_match),
+    .read_select    (read_select),
+    .read_hit       (read_hit),
+    .read_block     (read_block),
+    .read_writable  (read_writable),
+    .read_attr      (read_attr),
+    .fill_valid     (fill_valid),
+    .fill_hash      (fill_hash),
+    .fill_block     (fill_block),
+    .fill_writable  (fill_writable),
+    .fill_attr      (fill_attr),
+    .filter_valid   (inv_request),
+    .filter_hash    (inv_hash_held),
+    .clear_valid    (clear_valid),
+    .clear_select   (clear_select),
+    .invalidate_all (!core_ready_held),
+    .entry_changed  (entry_changed)
   );
 
   ashlar_tracker u_tracker (

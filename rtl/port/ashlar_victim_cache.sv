@@ -22,6 +22,7 @@ module ashlar_victim_cache #(
   input  logic [28:0]        filter_hash,
   input  logic               clear_valid,
   input  logic [ENTRIES-1:0] clear_select,
+  input  logic               invalidate_all,
   output logic [ENTRIES-1:0] entry_changed
 );
 
@@ -78,7 +79,7 @@ module ashlar_victim_cache #(
   assign fill_duplicate = (|fill_match)
                         | (write_valid & (write_hash == fill_hash))
                         | (filter_valid & (filter_hash == fill_hash));
-  assign fill_accept = fill_valid & !fill_duplicate;
+  assign fill_accept = fill_valid & !fill_duplicate & !invalidate_all;
 
   // Choose a free entry, else the rotating one
   assign occupied = entry_valid | (write_way & {ENTRIES{write_valid}});
@@ -107,7 +108,7 @@ module ashlar_victim_cache #(
 
   // Cancel a write of the key that an invalidation holds, because the lookup port compared before the write landed
   assign write_cancel = filter_valid & (filter_hash == write_hash);
-  assign write_go = write_valid & !write_cancel;
+  assign write_go = write_valid & !write_cancel & !invalidate_all;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +120,7 @@ module ashlar_victim_cache #(
 
   // Write or clear entries behind their own clock gates
   assign entry_write = write_way & {ENTRIES{write_go}};
-  assign entry_changed = entry_write | (clear_select & {ENTRIES{clear_valid}});
+  assign entry_changed = entry_write | (clear_select & {ENTRIES{clear_valid}}) | {ENTRIES{invalidate_all}};
   assign entry_enable = entry_changed | {ENTRIES{!rst_n}};
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry

@@ -34,6 +34,7 @@ module ashlar_ahb_slave (
   input  logic        engine_busy,
   input  logic [2:0]  finish_result,
   input  logic [13:0] finish_block,
+  input  logic        finish_delete,
 
   // Engine status and counters, read from mclk registers
   input  logic        clear_active,
@@ -50,7 +51,6 @@ module ashlar_ahb_slave (
   localparam logic [2:0] REG_UNMAPPED = 3'd5;
   localparam logic [2:0] REG_HOPLIMIT = 3'd6;
 
-  localparam logic [1:0] OP_DELETE = 2'd2;
   localparam logic [2:0] RESULT_DONE = 3'd0;
 
   logic        transfer;
@@ -83,7 +83,7 @@ module ashlar_ahb_slave (
   // Commit the data phase
   assign write_commit = write_active && ahb_hready;
   assign command_issue = write_commit && (write_register == REG_CMD) && (ahb_hwdata[1:0] != 2'd0);
-  assign write_back = command_finish && (command_op == OP_DELETE) && (finish_result == RESULT_DONE);
+  assign write_back = command_finish && finish_delete && (finish_result == RESULT_DONE);
 
   // Form the state after this edge
   // Reads and the busy check see this state, so a read or a command right behind a write

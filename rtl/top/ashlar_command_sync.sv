@@ -8,11 +8,13 @@ module ashlar_command_sync (
 
   // fclk side
   input  logic        command_issue,
+  input  logic [1:0]  command_op,
   output logic        command_pending,
   output logic        command_finish,
   output logic        engine_busy,
   output logic [2:0]  finish_result,
   output logic [13:0] finish_block,
+  output logic        finish_delete,
 
   // mclk side
   input  logic        cmd_ready,
@@ -22,6 +24,7 @@ module ashlar_command_sync (
   input  logic [13:0] cmd_result_block
 );
 
+  localparam logic [1:0] OP_DELETE = 2'd2;
   localparam logic [2:0] RESULT_ABORTED = 3'd5;
 
   logic request_toggle;
@@ -34,6 +37,7 @@ module ashlar_command_sync (
   logic accept_request;
   logic engine_finish;
   logic abort_command;
+  logic running_delete;
 
   // Send requests and take completions on fclk
   // An mclk reset alone never resets the completion toggle, so done_seen follows it in every cycle
@@ -43,9 +47,11 @@ module ashlar_command_sync (
   always_ff @(posedge fclk) begin
     fclk_reset_seen <= !fclk_reset_n;
     done_seen <= done_toggle;
+    // Keep a command that the engine runs pending through an fclk reset, so that its end is
+    // still reported and a delete still writes ENTRY once the reset is over.
     if (!fclk_reset_n) begin
       request_toggle <= 1'b0;
-      command_pending <= 1'b0;
+      command_pending <= engine_busy;
     end else if (command_issue) begin
       request_toggle <= !request_toggle;
       command_pending <= 1'b1;
@@ -110,6 +116,21 @@ module ashlar_command_sync (
   always_ff @(posedge mclk) begin
     if (engine_finish) begin
       finish_block <= cmd_result_block;
+    end
+  end
+
+  // Note whether the command is a delete, because an fclk reset clears CMD while it runs
+  always_ff @(posedge mclk) begin
+    if (accept_request) begin
+      running_delete <= (command_op == OP_DELETE);
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (!mclk_reset_n) begin
+      finish_delete <= 1'b0;
+    end else if (engine_finish) begin
+      finish_delete <= running_delete;
     end
   end
 

@@ -141,6 +141,7 @@ module ashlar_ipt (
   logic         engine_busy;
   logic [2:0]   finish_result;
   logic [13:0]  finish_block;
+  logic         finish_delete;
   logic         cmd_ready;
   logic         cmd_start;
   logic         cmd_done;
@@ -577,6 +578,7 @@ module ashlar_ipt (
     .engine_busy    (engine_busy),
     .finish_result  (finish_result),
     .finish_block   (finish_block),
+    .finish_delete  (finish_delete),
     .clear_active   (clear_active),
     .probe_count    (probe_count),
     .unmapped_count (unmapped_count),
@@ -590,11 +592,13 @@ module ashlar_ipt (
     .mclk            (mclk_selected),
     .mclk_reset_n    (core_mrst_n),
     .command_issue   (command_issue),
+    .command_op      (command_op),
     .command_pending (command_pending),
     .command_finish  (command_finish),
     .engine_busy     (engine_busy),
     .finish_result   (finish_result),
     .finish_block    (finish_block),
+    .finish_delete   (finish_delete),
     .cmd_ready       (cmd_ready),
     .cmd_start       (cmd_start),
     .cmd_done        (cmd_done),

@@ -1,5 +1,0 @@
-# Port partition, flow constraints for shift
-
-# Time shift with scan_en free
-set ::scan_enable_free 1
-source [file join [file dirname [info script]] ashlar_port_shift.sdc]

@@ -11,7 +11,8 @@ and a top level (`ashlar_ipt`).
 
 The picture shows the placed top level (runs/top_place.rst): partitions in rows of four on the north and south
 edges, and the band of inverted banks in mirrored pairs with the anchor group in the middle. The design is not
-signed off. Both levels are placed with ideal clocks; no clock tree, routing or GDS has landed yet.
+signed off. The partition is routed and streamed to GDS with timing met at every corner (runs/port_route.rst), and the
+top level is placed with ideal clocks. The top has no clock tree, routing or GDS yet.
 
 ## Targets and results
 
@@ -20,32 +21,40 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained workload, all ports | at least 3,980 requests per 1,000 cycles | 4,002 | bench `test=workload` |
-| Bench runs | all pass | 7 of 9 pass; `commands` and `reset_ahb` fail on design faults | `make function` |
-| Mutants | 85% of 30, 70% of 20 in control | not judged: the RTL as Yosys reads it fails the bench | `make mutants` |
+| Bench runs | all pass | 9 of 9 pass at both levels, 13 s of simulation | `make function` |
+| Mutants | 85% of 30, 70% of 20 in control | top: passes both bars; partition: 24 of 30 and 12 of 20, open | `make mutants` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
 | Partition cells | 26,000 estimated | 16,092 placed with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_trial_synthesis.rst |
 | Top's own cells | 18,000 estimated, 36,000 ceiling | 46,427 at Yosys synthesis; 67,029 placed on the earlier RTL | runs/top_cell_count.rst, runs/top_place.rst |
 | Partition placed setup at SS | WNS no worse than -50 ps | +91 ps, TNS 0 | runs/port_place.rst |
 | Top placed setup at SS | WNS no worse than -50 ps | -30 ps; crossbar hop -18 ps | runs/top_place.rst |
-| Partition utilization | 58% | 51.5% at placement, sized for 58% after the clock tree | runs/port_place.rst |
+| Partition utilization | 58% | 51.5% at placement, 56.4% routed | runs/port_place.rst, runs/port_route.rst |
 | Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain; about 1,212 per top chain | runs/port_place.rst, runs/top_place.rst |
 | Early sign-off | every group that `--early` runs | passes at both levels | runs/port_place.rst, runs/top_place.rst |
-| Hold, insertion, skew, IR drop, DRC, LVS | as specified | not measured | |
+| Partition routed timing | setup and hold met at SS, TT and FF in both modes | setup +78.9 ps (SS), hold +4.7 ps (FF), TNS 0 | runs/port_route.rst |
+| Partition hold buffers | at most 8% of cell area | 4.4% | runs/port_route.rst |
+| Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 237 ps, skew 65 ps; pclk 84 to 106 ps, skew 22 ps (SS) | runs/port_route.rst |
+| Partition LVS, equivalence, grid | pass | pass in the first sign-off run; DRC not yet judged | runs/port_route.rst |
+| Top hold, insertion, skew, IR drop, DRC, LVS | as specified | not measured | |
 
 ## Open items
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The bench finds three design faults. After a clear command, lookups are still answered from the victim caches.
-  After `ahb_hresetn` alone, the engine runs an invented command with KEY 0. A delete that survives that reset
-  does not write its freed block to ENTRY.
-- With no mutant on, every bench run fails on the RTL as Yosys reads it, so a construct is read differently by
-  Yosys and Verilator. Mutants, gate-level simulation and equivalence cannot pass until it is found.
+- The partition's mutants fall short of both bars. The survivors lie in the victim cache's free-entry choice and
+  fill filter, the tracker's flush and older-miss logic, and the FIFO reset handshake, and need sharper bench
+  checks.
+
 - The top's own logic is far above its estimate and the ceiling of 36,000 cells. ASAP7 has no enable flop, so each
-  queued bit costs a hold mux, and the queues and skid registers alone come to about 30,000 cells.
+  queued bit costs a hold mux, and the queues and skid registers alone come to about 30,000 cells
+  (runs/top_cell_count.rst). Clock gates on queue entries and a probe context table are the next cuts.
+- The partition's ECO stage crashes in detailed routing on the reloaded routed database, and its `mclk` skew of
+  65 ps at SS leaves little of the flat 100 ps for the top's tree (runs/port_route.rst).
+- The top has no clock tree, routing or GDS yet, and no whole sign-off run has finished at either level.
 - The RTL differs from the specification in a few details. A table clear writes at once instead of waiting for
-  earlier lookups. An `ahb_hresetn` clears the request toggle instead of loading it. A probe credit returns when
-  its result is finished, not with the response. A chain start waits while any hop targets its queue.
+  earlier lookups. An `ahb_hresetn` clears the request toggle instead of loading it. A
+  probe credit returns when its result is finished, not with the response. A chain start waits while any hop
+  targets its queue.
 
 ## Tools
 
@@ -66,7 +75,8 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
   `scripts/targets.tcl` on it. It then runs `signoff run --early` on the placed partition, and on the top's
   synthesized netlist with the partition's views.
 
-The flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+A clean run of `make ci` takes about 30 minutes on 15 cores. The flow stops on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected
 supply (runs/port_flow_checks.rst).
 
 ## Flow
@@ -78,7 +88,7 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 |---|---|
 | `make port-synth`, `port-floorplan`, `port-pdn`, `port-place` | partition through placement with scan |
 | `make port-timing`, `port-views` | placed timing per mode, abstract and one Liberty view per corner |
-| `make port-cts`, `port-route`, `port-eco`, `port-finish`, `port-handoff` | partition clock tree to hand-off views (in progress) |
+| `make port-cts`, `port-route`, `port-eco`, `port-finish`, `port-handoff` | partition clock tree to hand-off views; the ECO stage crashes in detailed routing and is open |
 | `make ipt-synth`, `ipt-floorplan`, `ipt-pdn`, `ipt-place`, `ipt-early` | top level through placement |
 
 ## Layout of the repository
