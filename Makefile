@@ -13,12 +13,14 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 include flow/flow.mk
 include flow/ashlar_ipt/ashlar_ipt.mk
 include flow/finish.mk
+include flow/ashlar_ipt/finish.mk
+include flow/checks.mk
 
 .PHONY: ci lint model-test function function-port function-ipt mutants xcheck flow-ci port-targets port-early ipt-early-synth model
 
 # checks run on every landing; the bench, mutants and the flow run side by side
 ci: lint model-test xcheck
-	$(MAKE) -j 4 --output-sync=target function-port function-ipt mutants flow-ci
+	$(MAKE) -j 4 --output-sync=target function-port function-ipt coverage mutants flow-ci
 
 # lint the whole design
 lint:
@@ -63,9 +65,28 @@ port-early: $(PORT_BUILD)/place.odb
 
 ipt-early-synth: port-views
 	$(MAKE) ipt-synth
-	signoff run signoff/ashlar_ipt.toml -j $(THREADS) --early $(TOP_BUILD)/synth.v
+	signoff run signoff/ashlar_ipt.toml -j $(THREADS) -D port_views=$(PORT_BUILD) --early $(TOP_BUILD)/synth.v
 
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi
 
+
+# line and branch coverage of the bench at both levels
+.PHONY: coverage
+coverage:
+	signoff run signoff/ashlar_port.toml -j $(THREADS) --only coverage --out build/ci/port_coverage
+	signoff run signoff/ashlar_ipt.toml -j $(THREADS) --only coverage --out build/ci/ipt_coverage
+
+# Rebuild both levels to GDS, sign them off, partition first, and run the own checks
+# Each level's run is recorded in runs/signoff.csv.
+.PHONY: signoff signoff-port signoff-ipt
+signoff: signoff-ipt
+	$(MAKE) -k xcheck checks
+
+signoff-port: port-handoff
+	signoff run signoff/ashlar_port.toml -j $(FLOW_CORES) --record
+
+signoff-ipt: signoff-port
+	$(MAKE) ipt-handoff
+	signoff run signoff/ashlar_ipt.toml -j $(FLOW_CORES) --record

@@ -47,8 +47,15 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Host links
+# No register of the top runs on pclk, whose only sinks are the partitions' pins. The
+# delays then count from the clock's edge, as at_mean_arrival would return, and the
+# measurement is skipped because it walks every register of the top once for each clock.
 for {set port 0} {$port < 8} {incr port} {
-  set pclk_outside [at_mean_arrival pclk$port]
+  if {[llength [all_registers -clock pclk$port]] > 0} {
+    set pclk_outside [at_mean_arrival pclk$port]
+  } else {
+    set pclk_outside [list -clock pclk$port]
+  }
   set host_inputs [get_ports "host${port}_req_valid host${port}_req_data[*] host${port}_rsp_ready"]
   set host_outputs [get_ports "host${port}_req_ready host${port}_rsp_valid host${port}_rsp_data[*]"]
   set_input_delay {*}$pclk_outside -max 450 $host_inputs
@@ -84,8 +91,10 @@ if {[info exists ::scan_enable_free]} {
   # Give scan_en ten cycles: the tester changes it only between shift and capture, at least
   # one sclk period apart, and sign-off holds it constant in both modes. In one mclk cycle its
   # 9,700 scan-enable pins were the worst paths of the whole placement.
+  # The hold multiplier counts in capture periods, so that fclk's scan-enable pins get the same
+  # window as mclk's.
   set_multicycle_path 10 -setup -from [get_ports scan_en]
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -end -from [get_ports scan_en]
 } else {
   # Tie the scan inputs low: functional operation ignores them, and shift mode times the chains
   set_case_analysis 0 [get_ports {scan_in[*]}]

@@ -2,6 +2,7 @@
 
 # Read the mode and the databases
 # Usage: MODE=floorplan|final DB=LEVEL.odb [PARTITION_DB=PORT.odb] openroad -exit -no_splash scripts/targets.tcl
+# At the top, final mode needs PARTITION_DB for the spread over all 40 chains.
 set failures 0
 set measured 0
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
@@ -183,15 +184,17 @@ set level [$block getName]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 if {$level eq "ashlar_port"} {
-  set top_layer M6
   set chain_count 4
   set hold_budget_pct 8.0
 } elseif {$level eq "ashlar_ipt"} {
-  set top_layer M7
   set chain_count 8
   set hold_budget_pct 10.0
 } else {
   puts "FAIL targets: $level is neither ashlar_port nor ashlar_ipt"
+  exit 1
+}
+if {$mode eq "final" && $level eq "ashlar_ipt" && ($partition_database eq "" || ![file readable $partition_database])} {
+  puts "FAIL targets: final mode at the top needs the partition's database in PARTITION_DB ('$partition_database')"
   exit 1
 }
 
@@ -303,84 +306,152 @@ if {$level eq "ashlar_port"} {
   verdict pin_layer [expr {$checked > 0 && ![llength $wrong]}] "[llength $wrong] of $checked signal pins off M5 [lrange $wrong 0 4]"
 }
 
-# Macro orientation and channels at the top
+# Macro orientation and channels at the top (specification, Floorplan)
 if {$level eq "ashlar_ipt"} {
   set wrong {}
   set checked 0
   set partitions {}
   set banks {}
+  set anchors {}
+  foreach inst $macros {
+    set cell [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    switch $cell {
+      ashlar_port {
+        set north [expr {([$box yMin] + [$box yMax]) / 2 > ([$die yMin] + [$die yMax]) / 2}]
+        lappend partitions [list $north [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+      }
+      fakeram7_2048x39 { lappend banks $box }
+      fakeram_256x64 {
+        lappend banks $box
+        lappend anchors $inst
+      }
+    }
+  }
+  set anchor_middle [expr {[llength $anchors] ? [tcl::mathop::+ {*}[lmap inst $anchors { expr {[[$inst getBBox] xMin] + [[$inst getBBox] xMax]} }]] / (2.0 * [llength $anchors]) : 0}]
   foreach inst $macros {
     set name [$inst getName]
-    set cell [[$inst getMaster] getName]
-    set orient [$inst getOrient]
     set box [$inst getBBox]
-    if {$cell eq "ashlar_port"} {
-      # North row upright, south row mirrored about the x axis, so host pins face the die edge
-      set north [expr {([$box yMin] + [$box yMax]) / 2 > ([$die yMin] + [$die yMax]) / 2}]
-      lappend partitions [list $north [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
-      set wanted [expr {$north ? "R0" : "MX"}]
-    } elseif {$cell eq "fakeram7_2048x39"} {
-      # Bank 2m is flipped (FN, MY in the database) and bank 2m+1 upright, so their pins face one channel
-      if {![regexp {g_inverted\[(\d+)\]} $name -> bank]} {
-        lappend wrong "$name:no_bank_index"
+    switch [[$inst getMaster] getName] {
+      ashlar_port {
+        # North row upright, south row mirrored about the x axis, so host pins face the die edge
+        set north [expr {([$box yMin] + [$box yMax]) / 2 > ([$die yMin] + [$die yMax]) / 2}]
+        set wanted [expr {$north ? "R0" : "MX"}]
+      }
+      fakeram7_2048x39 {
+        # Bank 2m is flipped (FN, MY in the database) and bank 2m+1 upright, so their pins face one channel
+        if {![regexp {g_inverted\\?\[(\d+)\\?\]} $name -> bank]} {
+          lappend wrong "$name:no_bank_index"
+          continue
+        }
+        set wanted [expr {$bank % 2 ? "R0" : "MY"}]
+      }
+      fakeram_256x64 {
+        # The west anchor column is flipped and the east column upright, both facing the hub
+        set wanted [expr {([$box xMin] + [$box xMax]) / 2.0 < $anchor_middle ? "MY" : "R0"}]
+      }
+      default {
+        lappend wrong "$name:unknown_macro"
         continue
       }
-      set wanted [expr {$bank % 2 ? "R0" : "MY"}]
-    } else {
-      lappend banks $box
-      continue
     }
     incr checked
-    if {$orient ne $wanted} { lappend wrong "$name:$orient" }
-    if {$cell eq "fakeram7_2048x39"} { lappend banks $box }
+    if {[$inst getOrient] ne $wanted} { lappend wrong "$name:[$inst getOrient]" }
   }
-  verdict macro_orientation [expr {$checked == 16 && ![llength $wrong]}] "[llength $wrong] of $checked partitions and inverted banks misoriented [lrange $wrong 0 3]"
+  verdict macro_orientation [expr {$checked == 24 && ![llength $wrong]}] "[llength $wrong] of $checked partitions and SRAMs misoriented [lrange $wrong 0 3]"
 
-  # Channels between neighbours in a row, and between each row and the SRAM band
+  # Measure the channels between neighbours in a partition row and between SRAM columns in the band
+  # No channel at the top may be wider than 12 um (specification, Floorplan).
   set widths {}
   set problems {}
-  if {[llength $partitions] != 8 || ![llength $banks]} {
+  if {[llength $partitions] != 8 || [llength $banks] != 16} {
     lappend problems "found [llength $partitions] partitions and [llength $banks] SRAMs"
   } else {
-    set band_low [tcl::mathfunc::min {*}[lmap box $banks { $box yMin }]]
-    set band_high [tcl::mathfunc::max {*}[lmap box $banks { $box yMax }]]
     foreach north {1 0} {
       set row [lsort -integer -index 1 [lsearch -all -inline -index 0 $partitions $north]]
       for {set i 1} {$i < [llength $row]} {incr i} {
         set gap [um [expr {[lindex $row $i 1] - [lindex $row [expr {$i - 1}] 3]}]]
         lappend widths $gap
-        if {$gap > 12.0 || $gap < 0} { lappend problems [format "%s-%s:%.1f" [lindex $row [expr {$i - 1}] 5] [lindex $row $i 5] $gap] }
-      }
-      foreach partition $row {
-        set gap [um [expr {$north ? [lindex $partition 2] - $band_high : $band_low - [lindex $partition 4]}]]
-        lappend widths $gap
-        if {$gap > 12.0 || $gap < 0} { lappend problems [format "%s-band:%.1f" [lindex $partition 5] $gap] }
+        if {$gap > 12.0 || $gap < 0} { lappend problems [format "%s-%s:%.3f" [lindex $row [expr {$i - 1}] 5] [lindex $row $i 5] $gap] }
       }
     }
+
+    # Merge the SRAMs into columns by their x extent, then measure the gap between columns
+    set columns {}
+    foreach box [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} $banks] {
+      if {[llength $columns] && [$box xMin] < [lindex $columns end 1]} {
+        lset columns end 1 [expr {max([lindex $columns end 1], [$box xMax])}]
+      } else {
+        lappend columns [list [$box xMin] [$box xMax]]
+      }
+    }
+    for {set i 1} {$i < [llength $columns]} {incr i} {
+      set gap [um [expr {[lindex $columns $i 0] - [lindex $columns [expr {$i - 1}] 1]}]]
+      lappend widths $gap
+      if {$gap > 12.0} { lappend problems [format "band column %d-%d:%.3f" [expr {$i - 1}] $i $gap] }
+    }
+    if {[llength $columns] != 10} { lappend problems "found [llength $columns] SRAM columns, not 10" }
+
+    # Measure each row's channel to the band, taken as its 180 um centred between the rows
+    # The band holds the SRAMs with a margin of logic around them, so its edge is no macro
+    # edge. Every SRAM must then lie inside the band.
+    set south_top [tcl::mathfunc::max {*}[lmap partition [lsearch -all -inline -index 0 $partitions 0] { lindex $partition 4 }]]
+    set north_bottom [tcl::mathfunc::min {*}[lmap partition [lsearch -all -inline -index 0 $partitions 1] { lindex $partition 2 }]]
+    set band_half [expr {90.0 * $units}]
+    set band_low [expr {($south_top + $north_bottom) / 2.0 - $band_half}]
+    set band_high [expr {($south_top + $north_bottom) / 2.0 + $band_half}]
+    foreach {side gap} [list south [um [expr {$band_low - $south_top}]] north [um [expr {$north_bottom - $band_high}]]] {
+      lappend widths $gap
+      if {$gap > 12.0 || $gap < 0} { lappend problems [format "%s row-band:%.3f" $side $gap] }
+    }
+    set outside 0
+    foreach box $banks {
+      if {[$box yMin] < $band_low || [$box yMax] > $band_high} { incr outside }
+    }
+    if {$outside} { lappend problems "$outside SRAMs outside the 180 um band" }
   }
-  set widest [expr {[llength $widths] ? [format "%.1f um" [tcl::mathfunc::max {*}$widths]] : "none measured"}]
-  verdict channel_width [expr {[llength $widths] == 14 && ![llength $problems]}] "widest $widest of [llength $widths] channels (at most 12 um) [lrange $problems 0 3]"
+  set range [expr {[llength $widths] ? [format "%.3f to %.3f um" [tcl::mathfunc::min {*}$widths] [tcl::mathfunc::max {*}$widths]] : "none measured"}]
+  verdict channel_width [expr {[llength $widths] == 17 && ![llength $problems]}] "$range over [llength $widths] channels (at most 12 um), [llength $problems] wider [lrange $problems 0 3]"
 }
 
-# Routing layers
-set limit [[$tech findLayer $top_layer] getRoutingLevel]
+# Routing layers (specification, Floorplan)
+# The top's layer is the locked limit's, and the partition's is its own flow setting, which
+# may not exceed M6.
 set above {}
 set settings [file join $repository flow $level settings.tcl]
+set stated ""
 if {[file readable $settings]} {
-  set reader [interp create -safe]
   set channel [open $settings]
-  $reader eval [read $channel]
+  regexp -line {^\s*set\s+max_routing_layer\s+(\S+)} [read $channel] -> stated
   close $channel
-  if {[$reader eval {info exists max_routing_layer}]} {
-    set stated [$reader eval {set max_routing_layer}]
-    set layer [$tech findLayer $stated]
-    if {$layer eq "NULL" || [$layer getRoutingLevel] > $limit} { lappend above "settings:$stated" }
-  } else {
-    lappend above "settings:no_max_routing_layer"
+}
+if {$level eq "ashlar_ipt"} {
+  set limits_file [file join $repository signoff ashlar_ipt.limits.toml]
+  set top_layer ""
+  if {[file readable $limits_file]} {
+    set channel [open $limits_file]
+    regexp {\[routing\][^\[]*?top_layer\s*=\s*"([^"]+)"} [read $channel] -> top_layer
+    close $channel
   }
-  interp delete $reader
+  if {$top_layer eq ""} {
+    lappend above "no top_layer under \[routing\] in $limits_file"
+    set top_layer M7
+  }
 } else {
-  lappend above "settings:missing"
+  set top_layer [expr {$stated eq "" ? "M6" : $stated}]
+  if {[$tech findLayer $top_layer] eq "NULL" || [[$tech findLayer $top_layer] getRoutingLevel] > [[$tech findLayer M6] getRoutingLevel]} {
+    lappend above "settings:$top_layer above M6"
+  }
+}
+if {[$tech findLayer $top_layer] eq "NULL"} {
+  lappend above "unknown layer $top_layer"
+  set top_layer M6
+}
+set limit [[$tech findLayer $top_layer] getRoutingLevel]
+if {$stated eq ""} {
+  lappend above "settings:no_max_routing_layer"
+} elseif {[$tech findLayer $stated] eq "NULL" || [[$tech findLayer $stated] getRoutingLevel] > $limit} {
+  lappend above "settings:$stated"
 }
 if {[$block getMaxRoutingLayer] > $limit} { lappend above "block:[$block getMaxRoutingLayer]" }
 foreach bterm [$block getBTerms] {
@@ -416,9 +487,14 @@ foreach net [$block getNets] {
   }
 }
 if {$mode eq "final" && $wired == 0} { lappend above "no_routed_nets" }
-verdict routing_layers [expr {![llength $above]}] "[llength $above] pins, nets or settings above $top_layer, $wired routed nets read [lrange $above 0 3]"
+verdict routing_layers [expr {![llength $above]}] "top layer $top_layer, $wired routed nets read, [llength $above] findings above it or missing [lrange $above 0 3]"
 
-# Scan chains
+# Scan chains (specification, Scan)
+set ports_in [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*\]}]]
+set ports_out [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_out\[*\]}]]
+set wanted_ports [expr {$level eq "ashlar_ipt" ? 40 : 4}]
+verdict scan_ports [expr {$ports_in == $wanted_ports && $ports_out == $wanted_ports}] \
+  "$ports_in scan inputs and $ports_out scan outputs (exactly $wanted_ports)"
 set chains [trace_chains $block $chain_count]
 set lengths {}
 set broken {}
@@ -449,12 +525,13 @@ if {$level eq "ashlar_ipt"} {
   }
 }
 
-# Hold buffers and SLVT share, on the final database
+# Hold buffers and SLVT share, on the final database (specification, Budgets)
 if {$mode eq "final"} {
   set cell_um2 0.0
   set hold_um2 0.0
   set hold_count 0
   set slvt 0
+  set slvt_um2 0.0
   foreach inst $logic {
     set master [$inst getMaster]
     set area [area_um2 $master]
@@ -464,13 +541,20 @@ if {$mode eq "final"} {
       set hold_um2 [expr {$hold_um2 + $area}]
       incr hold_count
     }
-    if {[string match *_SL [$master getName]]} { incr slvt }
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+      set slvt_um2 [expr {$slvt_um2 + $area}]
+    }
   }
   set hold_pct [expr {100.0 * $hold_um2 / $cell_um2}]
   verdict hold_buffer_area [expr {$hold_pct <= $hold_budget_pct}] \
     [format "%.2f%% of %.0f um2 cell area in %d hold buffers (at most %.0f%%)" $hold_pct $cell_um2 $hold_count $hold_budget_pct]
+
+  # Hold the SLVT share to 28% both of the cells and of their area
   set slvt_pct [expr {100.0 * $slvt / [llength $logic]}]
-  verdict slvt_share [expr {$slvt_pct <= 28.0}] [format "%.1f%% of %d cells are SLVT (at most 28%%)" $slvt_pct [llength $logic]]
+  set slvt_area_pct [expr {100.0 * $slvt_um2 / $cell_um2}]
+  verdict slvt_share [expr {$slvt_pct <= 28.0 && $slvt_area_pct <= 28.0}] \
+    [format "%.1f%% of %d cells and %.1f%% of their area are SLVT (at most 28%%)" $slvt_pct [llength $logic] $slvt_area_pct]
 }
 
 puts "targets: $measured items, $failures failed"

@@ -3,9 +3,9 @@ include = "signoff/ashlar_ipt.limits.toml"
 design = "design.json"
 related_clocks = [["mclk", "fclk"]]
 
-# The partition's views, from its own build unless given with -D port_views=...
+# The partition's final views, unless given with -D port_views=...
 [vars]
-port_views = "build/ashlar_port"
+port_views = "build/ashlar_port/views"
 
 [files]
 synth = "build/ashlar_ipt/synth.v"

@@ -221,6 +221,10 @@ module ashlar_tb;
   bit window_active = 0;
   int window_count = 0;
 
+  // Responses of a link in delivery order, kept while a directed check reads them
+  bit keep_responses [8];
+  logic [31:0] kept_responses [8][$];
+
   // Record a request transfer
   task automatic take_request(int p);
     lookup_record record;
@@ -289,6 +293,9 @@ module ashlar_tb;
     outstanding[p][found].latency = pclk_cycle[p] - outstanding[p][found].accept_cycle;
     outstanding[p].delete(found);
     delivered_count[p]++;
+    if (keep_responses[p]) begin
+      kept_responses[p].push_back(data);
+    end
     if (window_active) begin
       window_count++;
     end
@@ -389,11 +396,12 @@ module ashlar_tb;
     rsp_held_data[p] = rsp_data[p];
 
     // Transfers at this edge
-    if (req_valid[p] && req_ready[p] === 1'b1) begin
+    // Before the resets have acted the outputs are undefined, so no transfer is counted then.
+    if (outputs_live && req_valid[p] && req_ready[p] === 1'b1) begin
       take_request(p);
       offering[p] = 0;
     end
-    if (rsp_valid[p] === 1'b1 && rsp_ready[p] === 1'b1) begin
+    if (outputs_live && rsp_valid[p] === 1'b1 && rsp_ready[p] === 1'b1) begin
       take_response(p);
     end
 
@@ -820,6 +828,8 @@ module ashlar_tb;
       host_release_wait[p] = 0;
       rsp_held[p] = 0;
       rsp_held_data[p] = 0;
+      keep_responses[p] = 0;
+      kept_responses[p].delete();
       request_queue[p].delete();
       traffic_keys[p].delete();
       outstanding[p].delete();

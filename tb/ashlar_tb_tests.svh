@@ -229,6 +229,202 @@
     end
     insert(keys[1], blocks[1], 1, 1);
     lookup_expect(1, keys[1], 2'd0, CODE_OK, record);
+
+    // The clear emptied every victim cache
+    victim_capacity();
+  endtask
+
+  // Check the victim misses of a step by the PROBES counter, with every other link idle
+  task automatic expect_misses(input logic [31:0] count_before, input int misses, input string what);
+    logic [31:0] probes;
+    read_ok(REG_PROBES, probes);
+    if (probes - count_before !== 32'(misses)) begin
+      fail($sformatf("%s: %0d lookups reached the table, expected %0d", what, probes - count_before, misses));
+    end
+  endtask
+
+  // Look up each key of a list once on one link
+  task automatic lookup_all(input int p, input logic [28:0] keys [$]);
+    lookup_record record;
+    foreach (keys[i]) begin
+      lookup(p, keys[i], 2'(random_below(2)), record);
+    end
+  endtask
+
+  // Victim cache of link 0 from empty: every entry takes a key, then 48 replacements, then fills of freed entries
+  task automatic victim_capacity();
+    localparam int WAYS = 48;
+    logic [28:0] first [$];
+    logic [28:0] second [$];
+    logic [28:0] late [$];
+    logic [28:0] kept [$];
+    logic [28:0] key;
+    logic [31:0] count_before;
+    lookup_record record;
+    int dropped [3] = '{5, 40, 33};
+
+    // Map 99 keys of link 0, key 0 among them
+    $display("bench: victim cache of link 0, %0d entries", WAYS);
+    key = '0;
+    while (late.size() < 3) begin
+      if (!mappings.exists(key)) begin
+        insert_free(key);
+        if (!mappings.exists(key)) begin
+          key = random_key(3'd0);
+          continue;
+        end
+        if (first.size() < WAYS) begin
+          first.push_back(key);
+        end
+        else if (second.size() < WAYS) begin
+          second.push_back(key);
+        end
+        else begin
+          late.push_back(key);
+        end
+      end
+      key = random_key(3'd0);
+    end
+
+    // Fill every entry, then hit on each of them
+    read_ok(REG_PROBES, count_before);
+    lookup_all(0, first);
+    expect_misses(count_before, WAYS, "first use of 48 mapped keys");
+    read_ok(REG_PROBES, count_before);
+    lookup_all(0, first);
+    expect_misses(count_before, 0, "48 keys in a 48-entry victim cache");
+
+    // Replace: each new key hits right after its fill, and 48 replacements in turn evict every old key
+    $display("bench: victim replacement in round-robin order");
+    read_ok(REG_PROBES, count_before);
+    foreach (second[i]) begin
+      lookup(0, second[i], 2'd0, record);
+      lookup(0, second[i], 2'd1, record);
+    end
+    expect_misses(count_before, WAYS, "48 new keys into a full victim cache, each looked up twice");
+    read_ok(REG_PROBES, count_before);
+    lookup_all(0, second);
+    expect_misses(count_before, 0, "48 keys after 48 replacements");
+
+    // Free three entries by deletes: the next fills take them and evict nothing
+    $display("bench: victim fills after invalidations");
+    foreach (dropped[i]) begin
+      remove(second[dropped[i]]);
+    end
+    foreach (second[i]) begin
+      if (i != dropped[0] && i != dropped[1] && i != dropped[2]) begin
+        kept.push_back(second[i]);
+      end
+    end
+    read_ok(REG_PROBES, count_before);
+    foreach (late[i]) begin
+      lookup(0, late[i], 2'd0, record);
+      lookup(0, late[i], 2'd0, record);
+    end
+    lookup_all(0, kept);
+    lookup_all(0, late);
+    expect_misses(count_before, 3, "three fills after three invalidations");
+
+    // Free each entry in turn: the key's own refill takes the freed entry and hits after it
+    $display("bench: every victim entry freed and refilled");
+    foreach (late[i]) begin
+      kept.push_back(late[i]);
+    end
+    foreach (kept[i]) begin
+      remove(kept[i]);
+      insert_free(kept[i]);
+      read_ok(REG_PROBES, count_before);
+      lookup(0, kept[i], 2'd0, record);
+      lookup(0, kept[i], 2'd1, record);
+      expect_misses(count_before, 1, $sformatf("refill of a freed victim entry by key %h", kept[i]));
+    end
+  endtask
+
+  // Misses of one key that meet its insert: only a miss with no older miss of that key may fill the victim cache.
+  // The first miss walks a 15-entry chain and answers last, so every follower that finds the new head has an
+  // older miss in the tracker. The burst is moved until the head write falls just behind the first miss.
+  task automatic older_miss_race(input int p);
+    localparam int FOLLOWERS = 14;
+    logic [12:0] bucket;
+    logic [28:0] key;
+    logic [31:0] count_before;
+    logic [2:0] expected;
+    logic [2:0] result;
+    lookup_record record;
+    mapping_t mapping;
+    realtime offset;
+    logic [2:0] code;
+    bit first_unmapped;
+    bit first_last;
+    int unmapped;
+    int checked;
+    int closest;
+
+    $display("bench: misses of one key against its insert on link %0d", p);
+    bucket = free_bucket(-1);
+    for (int i = 0; i < 15; i++) begin
+      insert_free(colliding_key(bucket, 3'(i % 8)));
+    end
+    key = colliding_key(bucket, 3'(p));
+    offset = 30.0;
+    checked = 0;
+    closest = FOLLOWERS;
+    for (int attempt = 0; attempt < 16 && closest > 1; attempt++) begin
+      kept_responses[p].delete();
+      keep_responses[p] = 1;
+      mapping = make_mapping(free_block_in_bank(3'(attempt)), 1, attempt % 8);
+      expected = expected_result(COMMAND_INSERT, key, mapping);
+      command_start(COMMAND_INSERT, key, mapping);
+      #(offset);
+      for (int i = 0; i <= FOLLOWERS; i++) begin
+        send(p, key, 2'd0, 10'(700 + i));
+      end
+      command_finish(COMMAND_INSERT, key, mapping, expected, result);
+      drain();
+      keep_responses[p] = 0;
+
+      // Read the order: the first miss, then the followers that missed the new head
+      first_unmapped = 0;
+      first_last = 0;
+      unmapped = 0;
+      foreach (kept_responses[p][i]) begin
+        code = kept_responses[p][i][26:24];
+        if (kept_responses[p][i][9:0] == 10'd700) begin
+          first_unmapped = code == CODE_UNMAPPED;
+          first_last = i == kept_responses[p].size() - 1;
+        end
+        else if (code == CODE_UNMAPPED) begin
+          unmapped++;
+        end
+      end
+      $display("bench: burst at +%0.1f ns: first miss %s%s, %0d of %0d followers unmapped", offset,
+               first_unmapped ? "unmapped" : "found", first_last ? " and last" : "", unmapped, FOLLOWERS);
+
+      // No miss of the burst filled, so the next lookup misses and the one after it hits
+      if (first_unmapped && first_last && unmapped < FOLLOWERS) begin
+        read_ok(REG_PROBES, count_before);
+        lookup(p, key, 2'd0, record);
+        lookup(p, key, 2'd1, record);
+        expect_misses(count_before, 1, "lookups after a burst whose found misses all had an older miss");
+        checked++;
+        closest = unmapped < closest ? unmapped : closest;
+      end
+
+      // Move the burst toward the head write
+      if (!first_unmapped) begin
+        offset -= 4.0;
+      end
+      else if (unmapped == FOLLOWERS) begin
+        offset += 6.0;
+      end
+      else begin
+        offset += unmapped;
+      end
+      remove(key);
+    end
+    if (checked == 0) begin
+      fail("no burst met the insert between its first miss and its followers");
+    end
   endtask
 
   // Chain helpers: the head is the last key inserted
@@ -446,6 +642,8 @@
     if (hoplimit !== 0) begin
       fail($sformatf("HOPLIMIT counter %0d on a table built by inserts", hoplimit));
     end
+
+    older_miss_race(5);
   endtask
 
   // Latency of victim hits, chain heads and each further hop

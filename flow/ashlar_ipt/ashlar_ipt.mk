@@ -9,7 +9,7 @@ TOP_FLOW := flow/ashlar_ipt
 .PHONY: ipt-synth ipt-floorplan ipt-pdn ipt-place ipt-early
 
 # Synthesis, with the partition and the SRAMs read as Liberty cells
-$(TOP_BUILD)/synth.sha: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_SDC) $(TOP_PORT_VIEWS) FORCE
+$(TOP_BUILD)/synth.sha: $(TOP_RTL) $(TOP_FLOW)/config.mk flow/common/synth_clock_gates.tcl $(TOP_SDC) $(TOP_PORT_VIEWS) FORCE
 	$(call flow_stamp,$(FLOW_DONT_USE))
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sha
 	$(call flow_synth,ashlar_ipt,TOP_SDC=$(CURDIR)/$(TOP_SDC) PORT_VIEWS=$(abspath $(PORT_VIEWS)))
@@ -27,7 +27,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sha | $(TOP_BUILD)/floorplan.odb
 	$(call flow_openroad,ashlar_ipt,pdn,$(TOP_FLOW)/pdn.tcl,$(TOP_SDC))
 ipt-pdn: $(TOP_BUILD)/pdn.odb
 
-$(TOP_BUILD)/place.sha: $(TOP_BUILD)/pdn.sha $(TOP_FLOW)/place.tcl flow/common/scan.tcl FORCE
+$(TOP_BUILD)/place.sha: $(TOP_BUILD)/pdn.sha $(TOP_FLOW)/place.tcl $(TOP_FLOW)/clock_gates.tcl flow/common/scan.tcl FORCE
 	$(call flow_stamp)
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha | $(TOP_BUILD)/pdn.odb
 	$(call flow_openroad,ashlar_ipt,place,$(TOP_FLOW)/place.tcl,$(TOP_SDC))

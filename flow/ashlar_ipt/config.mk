@@ -33,3 +33,16 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_REPEATABLE_BUILD = 1
+
+# Gate the clocks of enabled flops ahead of flop mapping
+# ASAP7 has no enable flop, so every enabled bit would otherwise keep a hold mux. Groups of
+# fewer than eight flops keep their muxes.
+export SYNTH_SCRIPT = $(REPO_DIR)/flow/common/synth_clock_gates.tcl
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# Gate only where the enable has room
+# A gate's clock pin is reached about 140 ps ahead of its flops once the tree is built, and
+# its enable loses that time. At placement the inverted banks' queues, the skid registers and
+# the input queues had under 150 ps of slack at their gates' enables, so they keep their muxes.
+# The anchor banks' queues, the update engine and the command synchronizer had 149 to 757 ps.
+export CLOCK_GATE_FLOPS = *g_anchor*u_bank.queue* *u_engine.* *u_command_sync.*

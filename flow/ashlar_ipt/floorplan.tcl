@@ -73,7 +73,9 @@ set anchors [instances_of fakeram_256x64 {g_anchor\\?\[(\d+)}]
 # for the host pins' buffers and the pclk muxes.
 set row_height 0.270
 set site_width 0.054
-set channel 12.0
+# Channels sit a little under 12 um, because each macro's position snaps to the nearest site
+# and the gaps came out up to 0.05 um wider than the nominal 12 um.
+set channel 11.9
 set side_strip 10.5
 set edge_strip 11.0
 set band_height 180.0

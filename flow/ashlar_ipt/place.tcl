@@ -16,6 +16,9 @@ source $flow_dir/ashlar_ipt/groups.tcl
 # Only the top's own chains end at scan_out[7:0]; the others come from the partitions' pins.
 scan_swap scan_en {scan_out\[[0-7]\]}
 
+# Give the inferred clock gates scan_en as their test enable
+source $flow_dir/ashlar_ipt/clock_gates.tcl
+
 # Remove synthesis buffers
 remove_buffers
 

@@ -55,7 +55,7 @@ foreach clock [all_clocks] {
   lappend groups [get_name $clock]
 }
 foreach {check scene} {max SS min TT min FF} {
-  puts $out "\n[expr {$check eq "max" ? "setup" : "hold"}] at $scene by path group (ns, ideal clocks)"
+  puts $out "\n[expr {$check eq "max" ? "setup" : "hold"}] at $scene by path group (ns, [expr {$stage eq "place" ? "ideal" : "propagated"}] clocks)"
   foreach group $groups {
     set paths [find_timing_paths -path_delay $check -scenes $scene -path_group $group \
                  -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9]

@@ -20,8 +20,8 @@ if {$step eq "final"} {
   write_db $build_dir/final.odb
   write_def $build_dir/final.def
   # Leave fill out of the netlist by master name, since fill cells have no Liberty view
-  write_verilog -remove_cells $filler_cells $build_dir/views/ashlar_port.v
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/ashlar_port.lef
+  write_verilog -remove_cells $filler_cells $build_dir/views/$level.v
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
 }
 
 # Extract the wires
@@ -42,14 +42,14 @@ switch $step {
   final {
     # Write one parasitics file per corner
     foreach corner $corners {
-      file copy -force $spef $build_dir/views/ashlar_port_$corner.spef
+      file copy -force $spef $build_dir/views/${level}_$corner.spef
     }
     report_stage final $path_groups
   }
   mode {
     # Write this mode's constraints with the arrivals resolved, and its timing at every corner
     set mode $::env(FINISH_MODE)
-    write_sdc -no_timestamp $build_dir/views/ashlar_port_$mode.sdc
+    write_sdc -no_timestamp $build_dir/views/${level}_$mode.sdc
     set report $build_dir/reports/final_$mode.rpt
     set out [open $report w]
     puts $out "final, mode $mode, constraints $::env(SDC_FILE)"
@@ -66,7 +66,7 @@ switch $step {
   liberty {
     # Write this session's one corner
     set corner [lindex $corners 0]
-    write_timing_model -library_name ashlar_port_$corner $build_dir/views/ashlar_port_$corner.lib
+    write_timing_model -library_name ${level}_$corner $build_dir/views/${level}_$corner.lib
   }
 }
 file delete $spef

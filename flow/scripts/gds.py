@@ -1,5 +1,6 @@
 # GDS merge
 
+import fnmatch
 import sys
 
 import pya
@@ -15,12 +16,25 @@ layout.read(design_def, options)
 print(f"gds: read {design_def}")
 
 # Empty the LEF views of the cells, keeping the vias, so that the kit's layouts replace them
+# A macro without a layout of its own (the fakeram SRAMs) keeps its LEF view.
+keep_names = globals().get("keep", "").split()
 top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
-        cell.clear()
+    if cell.cell_index() == top_index or cell.name.startswith("VIA_"):
+        continue
+    if any(fnmatch.fnmatch(cell.name, pattern) for pattern in keep_names):
+        print(f"gds: kept the LEF view of {cell.name}")
+        continue
+    cell.clear()
+
+# Read the hardened blocks, then the kit's cells, each replacing a cell of the same name
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in globals().get("blocks", "").split():
+    layout.read(path, merge_options)
+    print(f"gds: merged block {path}")
 for path in cells.split():
-    layout.read(path)
+    layout.read(path, merge_options)
     print(f"gds: merged {path}")
 
 # Copy the design's tree alone into the output

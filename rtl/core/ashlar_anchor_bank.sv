@@ -178,8 +178,15 @@ module ashlar_anchor_bank
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, since gate-level runs start from random state
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(push && !room));
       assert (!(head_taken && !head_ready));
       assert (!(credit_give && !credit_need));
@@ -187,5 +194,6 @@ module ashlar_anchor_bank
       assert (!(read_stage.valid && selected_lane.reserved));
     end
   end
+`endif
 
 endmodule

@@ -277,11 +277,19 @@ module ashlar_core
     .entry_report_word   (entry_report_word)
   );
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, since gate-level runs start from random state
+  logic reset_seen = 1'b0;
+
   // only one engine walk is ever in flight
   always @(posedge mclk) begin
-    if (mrst_n) begin
+    if (!mrst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (mrst_n && reset_seen) begin
       assert ((engine_retire & (engine_retire - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule

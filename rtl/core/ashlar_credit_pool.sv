@@ -57,10 +57,18 @@ module ashlar_credit_pool
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, since gate-level runs start from random state
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (free <= CREDITS);
     end
   end
+`endif
 
 endmodule

@@ -40,11 +40,19 @@ module ashlar_epoch_tracker
 
     assign epoch_idle[e] = (outstanding == 6'd0);
 
+`ifndef SYNTHESIS
+    // Check only after the first reset, since gate-level runs start from random state
+    logic reset_seen = 1'b0;
+
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+      if (rst_n && reset_seen) begin
         assert (outstanding <= 6'd32);
       end
     end
+`endif
   end
 
 endmodule

@@ -51,11 +51,19 @@ module ashlar_input_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, since gate-level runs start from random state
+  logic reset_seen = 1'b0;
+
   // port holds four credits, so the queue never overflows
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == 3'd4));
     end
   end
+`endif
 
 endmodule

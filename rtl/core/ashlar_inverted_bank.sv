@@ -171,11 +171,19 @@ module ashlar_inverted_bank
   assign report_entry = {read_stage.probe.row, BANK[2:0]};
   assign report_word = read_data;
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, since gate-level runs start from random state
+  logic reset_seen = 1'b0;
+
   // eight credits keep a queue from overflowing
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(push && !issue_queue && queue_count == 4'd8));
     end
   end
+`endif
 
 endmodule

@@ -52,12 +52,20 @@ module ashlar_skid_queue #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, since gate-level runs start from random state
+  logic reset_seen = 1'b0;
+
   // issue rule keeps three places enough
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == 2'd3));
       assert (!(pop && count == 2'd0));
     end
   end
+`endif
 
 endmodule

@@ -454,12 +454,20 @@ module ashlar_update_engine
   assign walk.lane = bucket_lane;
   assign walk.row = hash[10:3];
 
+`ifndef SYNTHESIS
+  // Check only after the first reset, since gate-level runs start from random state
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(state == STATE_WALK_ANCHOR && !anchor_report_valid[bucket_bank]));
       assert ((entry_report_valid & (entry_report_valid - 1'b1)) == '0);
       assert (!(state == STATE_WALK_HEAD && head_lane.reserved));
     end
   end
+`endif
 
 endmodule

@@ -1,0 +1,68 @@
+# Top level from placement to hand-off, included after ashlar_ipt.mk and finish.mk
+
+TOP_VIEW_DIR := $(TOP_BUILD)/views
+TOP_FINISH_SETTINGS := $(TOP_FLOW)/finish_settings.tcl $(TOP_FLOW)/groups.tcl $(TOP_FLOW)/report.tcl
+
+# From the clock tree on, the top reads the partition's final views. Synthesis and placement
+# read the views written at the partition's placement, whose abstract has the same outline,
+# pins and obstructions, so that the top can start before the partition is routed.
+TOP_FINAL_VIEWS := $(abspath $(PORT_VIEW_DIR))
+TOP_FINAL_VIEW_FILES := $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.gds \
+  $(foreach corner,$(PORT_CORNERS),$(PORT_VIEW_DIR)/ashlar_port_$(corner).lib)
+TOP_STAGE = PORT_VIEWS=$(TOP_FINAL_VIEWS) $(call flow_openroad,ashlar_ipt,$(1),$(2),$(3))
+
+.PHONY: ipt-cts ipt-route ipt-eco ipt-finish ipt-gds ipt-sdc ipt-handoff
+
+# Clock tree
+$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place.sha $(TOP_FLOW)/cts.tcl $(TOP_FINISH_SETTINGS) $(TOP_SDC) \
+  constraints/ashlar_ipt_func.sdc $(TOP_FINAL_VIEW_FILES) FORCE
+	$(call flow_stamp)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha | $(TOP_BUILD)/place.odb
+	$(call TOP_STAGE,cts,$(TOP_FLOW)/cts.tcl,$(TOP_SDC))
+ipt-cts: $(TOP_BUILD)/cts.odb
+
+# Routing and fill
+$(TOP_BUILD)/route.sha: $(TOP_BUILD)/cts.sha flow/scripts/route.tcl FORCE
+	$(call flow_stamp)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha | $(TOP_BUILD)/cts.odb
+	$(call TOP_STAGE,route,flow/scripts/route.tcl,$(TOP_SDC))
+ipt-route: $(TOP_BUILD)/route.odb
+
+# ECO on the routed database
+$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/route.sha flow/scripts/eco.tcl FORCE
+	$(call flow_stamp)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha | $(TOP_BUILD)/route.odb
+	$(call TOP_STAGE,eco,flow/scripts/eco.tcl,$(TOP_SDC))
+ipt-eco: $(TOP_BUILD)/eco.odb
+
+# Final database, DEF, netlist and parasitics
+$(TOP_BUILD)/final.sha: $(TOP_BUILD)/eco.sha flow/scripts/finish.tcl FORCE
+	$(call flow_stamp)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sha | $(TOP_BUILD)/eco.odb
+	mkdir -p $(TOP_VIEW_DIR)
+	FINISH_STEP=final $(call TOP_STAGE,final,flow/scripts/finish.tcl,$(TOP_SDC))
+ipt-finish: $(TOP_BUILD)/final.odb
+
+# GDS, merged with the partition's and the kit's cell layouts
+# The fakeram SRAMs have no layout of their own and keep their LEF views.
+TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(TOP_FINAL_VIEWS)/ashlar_port.lef
+$(TOP_BUILD)/gds.sha: $(TOP_BUILD)/final.sha $(PORT_BUILD)/gds.sha flow/scripts/gds.py FORCE
+	$(call flow_stamp)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sha | $(TOP_BUILD)/final.odb
+	$(FLOW_RUN) ashlar_ipt gds klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(PORT_CELL_LEFS) $(TOP_MACRO_LEFS)" -rd design_def=$(TOP_BUILD)/final.def \
+	  -rd blocks=$(TOP_FINAL_VIEWS)/ashlar_port.gds -rd keep="fakeram*" \
+	  -rd cells="$(PORT_CELL_GDS)" -rd top=ashlar_ipt -rd out=$@ \
+	  -r flow/scripts/gds.py || { rm -f $@; exit 1; }
+ipt-gds: $(TOP_BUILD)/final.gds
+
+# Constraints and timing of each mode on the final wires
+$(TOP_BUILD)/handoff.sha: $(TOP_BUILD)/final.sha $(foreach mode,func shift,constraints/ashlar_ipt_$(mode).sdc) FORCE
+	$(call flow_stamp)
+$(TOP_VIEW_DIR)/ashlar_ipt_%.sdc: $(TOP_BUILD)/handoff.sha | $(TOP_BUILD)/final.odb
+	FINISH_STEP=mode FINISH_MODE=$* \
+	  $(call TOP_STAGE,mode_$*,flow/scripts/finish.tcl,constraints/ashlar_ipt_$*.sdc)
+ipt-sdc: $(foreach mode,func shift,$(TOP_VIEW_DIR)/ashlar_ipt_$(mode).sdc)
+
+ipt-handoff: ipt-gds ipt-sdc ipt-finish
