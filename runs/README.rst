@@ -98,6 +98,36 @@ give.
      - -
      - -
      - ``bench_design_faults.rst``
+   * - Partition rebuilt on the current RTL, ECO, hand-off, whole sign-off
+     - ``ashlar_port``
+     - GDS, sign-off
+     - +0.073
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0 (drc passes)
+     - 3,284
+     - ``port_final.rst``
+   * - Clock tree trials: partition views, tree depth, clock gates
+     - ``ashlar_ipt``
+     - clock tree (trials)
+     - -0.209
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_clock_tree.rst``
+   * - Placement and clock tree, 36 clock gates, final partition views
+     - ``ashlar_ipt``
+     - clock tree, stopped in hold repair
+     - -0.263
+     - -
+     - -0.147 (all)
+     - -
+     - -
+     - 8,533 (placed)
+     - ``top_clock_tree.rst``
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
 ``ashlar_ipt_place.png``, from the runs above.

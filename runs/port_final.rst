@@ -65,7 +65,13 @@ Final figures
    * - power (signoff, workload)
      - 3.80 mW
 
-The targets script (``make targets-port``) passed all nine items on ``final.odb``.
+The targets script (``make targets-port``) passed all nine items on ``final.odb``, and the scan-shift
+simulation (``make scan-shift-port``) shifted a pattern through all four chains of the final netlist
+(1,120, 1,120, 1,120 and 1,121 flops, the last one inverted, as stitched).
+
+After this build, ``flow/scripts/route.tcl`` and ``flow/scripts/eco.tcl`` gained a guard that lets the
+top skip setup repair. The guard is inactive for the partition, and the partition's stage outputs
+were marked current instead of rebuilt.
 
 Sign-off
 --------
@@ -80,3 +86,7 @@ removed. Two checks were open:
   were still being applied, when the netlist's outputs are undefined. The bench now counts
   transfers only once its reset sequence has reached the point where it judges outputs.
 - record: no recorded run yet.
+
+A second run, ``signoff run signoff/ashlar_port.toml --only design,bench,gatesim``, then passed gatesim
+on the synthesized and the final netlist from every start; it failed only on the stale pending row,
+which is removed.

@@ -109,6 +109,39 @@ stays above the specification's estimate of 18,000 cells.
 The balancing of ``fclk`` against ``mclk`` worked in the gated trial: 20 BUFx4 at the root of
 ``fclk`` brought its mean arrival to 667.6 ps against 676.4 ps.
 
+Clock tree stage on the current netlist
+---------------------------------------
+
+Run: ``make ipt-place FLOW_CORES=6``, then the clock tree stage of ``flow/ashlar_ipt/cts.tcl`` on 8
+threads with the partition's final views, started by hand with the environment that
+``flow/ashlar_ipt/finish.mk`` sets (a make call would have rebuilt the partition, whose stage
+scripts had just changed). Synthesis gave 52,868 cells with 36 clock gates, and placement 59,089
+cells with setup at SS of -75 ps (crossbar hop -65 ps, anchor address -64 ps, 4,736 mclk
+endpoints failing, TNS -131.7 ns), with ideal clocks.
+
+The tree gave a mean register arrival of 698 ps for ``mclk`` and, with 21 buffers at its root,
+696 ps for ``fclk``. At SS after the constraints were read again::
+
+  Clock mclk
+   385.19         network latency u_port6/mclk
+           804.92 network latency u_core.g_inverted[0].u_bank.u_sram.u_macro/clk
+  Clock fclk
+   594.18         network latency u_ahb_slave.command_key[14]$_SDFF_PN0_/CLK
+           703.25 network latency u_command_sync.request_toggle$_SDFFE_PN0P_/CLK
+
+The partitions' pins are reached at 385 to 430 ps, so their flops follow at about 560 to 660 ps.
+The SRAM clock pins hang on leaf buffers up to 30 um away and are reached up to 100 ps after the
+leaf's registers.
+
+Setup then failed at 7,234 endpoints, by up to 263 ps at the anchor queues' gate enables. A
+first run with unbounded repair stood at its first row for over five minutes, and a bounded one
+(``-repair_tns 0 -max_passes 20``) had reached -173 ps after 20 passes when it was stopped. The
+stage now leaves setup unrepaired at this level. Hold repair then found 4,399 endpoints failing by
+up to 147 ps at every corner, the worst at the inverted banks' SRAM data pins, and had not left its
+first row after ten minutes, when the run was stopped. No clock tree database was written.
+
+The top's timing is therefore not closed at the clock tree, and it was not routed.
+
 Not judged here
 ---------------
 

@@ -196,7 +196,9 @@ foreach clock $clock_group {
 
 # Repair slew, capacitance and setup at SS
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+if {$repair_setup_after_tree} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
 
 # Repair hold at every corner, with the HB delay cells freed for this step alone
 unset_dont_use $hold_cells

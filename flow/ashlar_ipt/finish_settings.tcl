@@ -30,6 +30,12 @@ set clock_balance_limit 40
 # Timing repair
 # The hold margin covers the gap between the flow's estimate and extracted parasitics.
 set setup_margin 20
+
+# Leave setup as the tree leaves it
+# After the tree 7,234 endpoints failed setup by up to 263 ps, and repair_timing spent over five
+# minutes on its first endpoint, unbounded and with -repair_tns 0 alike. Setup is recorded, not
+# repaired, at this level until the tree's spread is brought down.
+set repair_setup_after_tree 0
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 20

@@ -66,7 +66,9 @@ proc write_eco_summary {lines} {
 }
 
 # Pass the routed database through when nothing is to be repaired
-if {$setup_before >= $eco_setup_margin && $hold_before >= $hold_margin && $drv_before == 0} {
+# A level whose settings leave setup unrepaired passes on its hold and slew alone.
+set repair_setup [expr {![info exists repair_setup_after_tree] || $repair_setup_after_tree}]
+if {(!$repair_setup || $setup_before >= $eco_setup_margin) && $hold_before >= $hold_margin && $drv_before == 0} {
   file copy -force $build_dir/route.odb $build_dir/eco.odb
   write_eco_summary [list \
     "eco: nothing to repair, eco.odb is a copy of route.odb" \
@@ -95,8 +97,10 @@ foreach inst [$block getInsts] {
 # Setup is repaired by sizing, threshold and pin swaps alone. Rebuffering reads the routed
 # nets' guides and stopped with RSZ-0074 on a net whose guide reached one pin of two.
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {$repair_setup} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

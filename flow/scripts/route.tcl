@@ -21,7 +21,9 @@ estimate_parasitics -global_routing
 # Repair with global-route wires
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+if {![info exists repair_setup_after_tree] || $repair_setup_after_tree} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

@@ -7,12 +7,13 @@ top level. The top level walks the hash anchor table (eight 256x64 SRAM banks) a
 passes through on `mclk`. The target is ASAP7 at 1.0 GHz, as one port partition (`ashlar_port`) placed eight times
 and a top level (`ashlar_ipt`).
 
-![Placed top level with its eight partitions and sixteen SRAMs](runs/ashlar_ipt_place.png)
+![Routed port partition](runs/ashlar_port_route.png)
 
-The picture shows the placed top level (runs/top_place.rst): partitions in rows of four on the north and south
-edges, and the band of inverted banks in mirrored pairs with the anchor group in the middle. The design is not
-signed off. The partition is routed and streamed to GDS with timing met at every corner (runs/port_route.rst), and the
-top level is placed with ideal clocks. The top has no clock tree, routing or GDS yet.
+The picture shows the routed port partition (runs/port_final.rst), 67.5 by 92.9 um, which is placed eight times
+at the top. The partition is routed, streamed to GDS and passes every sign-off check but the record of a whole run. The
+top level is placed (runs/ashlar_ipt_place.png on an earlier netlist), and its clock tree stage ran, but it
+missed setup by up to 263 ps and hold by up to 147 ps after the tree, and its repair did not finish, so the top
+is not routed or signed off (runs/top_clock_tree.rst). The design is not signed off.
 
 ## Targets and results
 
@@ -21,36 +22,45 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained workload, all ports | at least 3,980 requests per 1,000 cycles | 4,002 | bench `test=workload` |
-| Bench runs | all pass | 9 of 9 pass at both levels, 13 s of simulation | `make function` |
-| Mutants | 85% of 30, 70% of 20 in control | top: passes both bars; partition: 24 of 30 and 12 of 20, open | `make mutants` |
+| Bench runs | all pass, under 40 s | 9 of 9 pass at both levels, about 10 s of simulation | `make function` |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 15 of 20; top 27 of 30 and 14 of 20 | `make mutants` |
+| Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.2% / 98.2% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
-| Partition cells | 26,000 estimated | 16,092 placed with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_trial_synthesis.rst |
-| Top's own cells | 18,000 estimated, 36,000 ceiling | 46,427 at Yosys synthesis; 67,029 placed on the earlier RTL | runs/top_cell_count.rst, runs/top_place.rst |
-| Partition placed setup at SS | WNS no worse than -50 ps | +91 ps, TNS 0 | runs/port_place.rst |
-| Top placed setup at SS | WNS no worse than -50 ps | -30 ps; crossbar hop -18 ps | runs/top_place.rst |
-| Partition utilization | 58% | 51.5% at placement, 56.4% routed | runs/port_place.rst, runs/port_route.rst |
-| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain; about 1,212 per top chain | runs/port_place.rst, runs/top_place.rst |
-| Early sign-off | every group that `--early` runs | passes at both levels | runs/port_place.rst, runs/top_place.rst |
-| Partition routed timing | setup and hold met at SS, TT and FF in both modes | setup +78.9 ps (SS), hold +4.7 ps (FF), TNS 0 | runs/port_route.rst |
-| Partition hold buffers | at most 8% of cell area | 4.4% | runs/port_route.rst |
-| Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 237 ps, skew 65 ps; pclk 84 to 106 ps, skew 22 ps (SS) | runs/port_route.rst |
-| Partition LVS, equivalence, grid | pass | pass in the first sign-off run; DRC not yet judged | runs/port_route.rst |
-| Top hold, insertion, skew, IR drop, DRC, LVS | as specified | not measured | |
+| Partition cells | 26,000 estimated | 15,719 at synthesis, 18,319 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_final.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,868 at synthesis with 36 clock gates; 59,089 placed | runs/top_clock_tree.rst |
+| Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +72.7 ps, hold +9.9 ps (FF), TNS 0 | runs/port_final.rst |
+| Partition hold buffers | at most 8% of cell area | 4.36% | runs/port_final.rst |
+| Partition utilization | 58% | 55.9% routed | runs/port_final.rst |
+| Partition SLVT share | at most 28% | 11.8% of cells, 7.4% of area | runs/port_final.rst |
+| Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 231 ps, skew 59 ps; pclk 84 to 103 ps (SS) | runs/port_final.rst |
+| Partition DRC, LVS, IR, power | pass | pass in `signoff run`; power 3.80 mW on the workload | runs/port_final.rst |
+| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,189 per top chain; the shift simulation passes all 40 chains on an earlier netlist pair | runs/port_final.rst |
+| Top placed setup at SS | WNS no worse than -50 ps | -75 ps; crossbar hop -65 ps, anchor address -64 ps | runs/top_clock_tree.rst |
+| Top after the clock tree | setup and hold met | setup -263 ps at the anchor queues' clock-gate enables (7,234 endpoints), hold -147 ps at SRAM data pins (4,399 endpoints) | runs/top_clock_tree.rst |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | top registers and SRAM pins up to 805 ps, partition pins 385 to 430 ps; fclk 594 to 703 ps | runs/top_clock_tree.rst |
+| Top routing, hold, flat insertion and skew, IR drop, DRC, LVS | as specified | not measured | |
 
 ## Open items
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The partition's mutants fall short of both bars. The survivors lie in the victim cache's free-entry choice and
-  fill filter, the tracker's flush and older-miss logic, and the FIFO reset handshake, and need sharper bench
-  checks.
-
-- The top's own logic is far above its estimate and the ceiling of 36,000 cells. ASAP7 has no enable flop, so each
-  queued bit costs a hold mux, and the queues and skid registers alone come to about 30,000 cells
-  (runs/top_cell_count.rst). Clock gates on queue entries and a probe context table are the next cuts.
-- The partition's ECO stage crashes in detailed routing on the reloaded routed database, and its `mclk` skew of
-  65 ps at SS leaves little of the flat 100 ps for the top's tree (runs/port_route.rst).
-- The top has no clock tree, routing or GDS yet, and no whole sign-off run has finished at either level.
+- The top misses setup and hold after its clock tree, and neither repair finished in a usable time. Its binary H-tree puts nine levels of about 35 ps between the root
+  and 9,600 registers (mean arrival 565 ps without clock gates, 696 ps with them), and its spread of about
+  80 ps costs the paths that placement closed with little margin. A clock gate's clock pin is reached about
+  140 ps ahead of its flops, which its enable loses. The repair after the tree did not finish in a usable time,
+  so the stage records setup instead of repairing it (`repair_setup_after_tree` in
+  `flow/ashlar_ipt/finish_settings.tcl`). Hold repair then stood at its first row for ten minutes, with
+  4,399 endpoints failing by up to 147 ps, the worst at the SRAM data pins.
+- The top is not routed, so it has no GDS, views or sign-off run, and the flat timing, scan-shift and final
+  targets scripts have not run on final databases of both levels.
+- The top's own logic is 52,868 cells at synthesis against the estimate of 18,000. The enabled queue and skid
+  registers cost a hold mux for each bit in a kit without enable flops. Clock gates on every enabled group cut
+  the count to 40,945, but cost too much setup after the tree, so only the anchor queues, the update engine and
+  the command synchronizer keep them (runs/top_clock_tree.rst).
+- The flat `mclk` insertion limit of 595 ps is out of reach with the top's tree as it stands. Without clock
+  gates the top's registers were reached at 543 to 627 ps at SS; with the 36 gates the SRAM clock pins are
+  reached at up to 805 ps.
+- RTL freeze is not declared, since the top's timing may still call for RTL changes.
 - The RTL differs from the specification in a few details. A table clear writes at once instead of waiting for
   earlier lookups. An `ahb_hresetn` clears the request toggle instead of loading it. A
   probe credit returns when its result is finished, not with the response. A chain start waits while any hop
@@ -70,12 +80,14 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
 - `make model-test`, the reference model's self-test.
 - `make function`, which is `signoff run --only lock,design,bench` at both levels.
 - `make xcheck`, the four-state reset simulation of the RTL in Icarus.
+- `make coverage`, which is `signoff run --only coverage` at both levels.
 - `make mutants`, which is `signoff run --only mutants` at both levels.
 - `make flow-ci`, which synthesizes, floorplans and places `ashlar_port` and runs the floorplan part of
   `scripts/targets.tcl` on it. It then runs `signoff run --early` on the placed partition, and on the top's
   synthesized netlist with the partition's views.
 
-A clean run of `make ci` takes about 30 minutes on 15 cores. The flow stops on an unconstrained endpoint, a
+A clean run of `make ci` took about 40 minutes on 15 cores, over the aim of 20, because the bench is built for
+the bench, coverage and mutant checks at both levels beside the partition's flow. The flow stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply (runs/port_flow_checks.rst).
 
@@ -88,8 +100,15 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 |---|---|
 | `make port-synth`, `port-floorplan`, `port-pdn`, `port-place` | partition through placement with scan |
 | `make port-timing`, `port-views` | placed timing per mode, abstract and one Liberty view per corner |
-| `make port-cts`, `port-route`, `port-eco`, `port-finish`, `port-handoff` | partition clock tree to hand-off views; the ECO stage crashes in detailed routing and is open |
-| `make ipt-synth`, `ipt-floorplan`, `ipt-pdn`, `ipt-place`, `ipt-early` | top level through placement |
+| `make port-cts`, `port-route`, `port-eco`, `port-finish`, `port-handoff` | partition clock tree to GDS and hand-off views, each Liberty corner in a session of its own |
+| `make ipt-synth`, `ipt-floorplan`, `ipt-pdn`, `ipt-place`, `ipt-early` | top level through placement, on the views written at the partition's placement |
+| `make ipt-cts`, `ipt-route`, `ipt-eco`, `ipt-finish`, `ipt-gds`, `ipt-handoff` | top level from the clock tree on, on the partition's final views |
+| `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, and the targets script on both final databases |
+| `make signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then `make xcheck checks` |
+
+The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separate OpenROAD session, because
+extraction rewrites every net's wiring and drops the router's patches, and then repairs, reroutes only the
+changed nets and refills. It passes the routed database through when nothing needs repair.
 
 ## Layout of the repository
 
@@ -102,7 +121,8 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | model | Python reference model and Murphi protocol models |
 | constraints | SDC by level and mode, and the flow's variants |
 | flow | synthesis settings and OpenROAD stage scripts by level |
-| scripts | targets script and the four-state check |
+| scripts | targets script, four-state check, scan-shift simulation and flat timing |
+| tests/scan | bench and clock-gate model of the scan-shift simulation |
 | doc | specification, interface, integration notes and the design review table |
 | runs | table of runs, run records and layout pictures |
 | signoff | sign-off configurations, the specification's limits and the open items |
