@@ -460,7 +460,12 @@ Crossings between ``pclk`` and ``mclk`` pass only through the asynchronous FIFOs
 and reset synchronizers, which use the two-flop ``ashlar_sync`` wrapper. Their
 paths are constrained with ``set_max_delay -ignore_clock_latency`` of one period
 and ``set_false_path -hold``. Clock gates (``ashlar_icg``, test enable on
-``scan_en``) sit on each victim entry and each tracker entry. The flow's
+``scan_en``) sit on each victim entry and each tracker entry. At the top, synthesis
+infers a clock gate for each entry of the anchor banks' probe queues and for the
+update engine's and command synchronizer's enabled registers, and placement joins
+their test enables to ``scan_en``. The other enabled registers of the top keep a
+hold mux, because a gate's enable must settle about 140 ps ahead of its flops'
+clock, which their enable paths cannot spare. The flow's
 constraints leave ``scan_en`` free, because OpenSTA passes no clock edge through
 a gate whose enable is held at 1, and the shift paths behind the gates would then
 get no hold repair.

@@ -100,7 +100,7 @@ give.
      - ``bench_design_faults.rst``
    * - Partition rebuilt on the current RTL, ECO, hand-off, whole sign-off
      - ``ashlar_port``
-     - GDS, sign-off
+     - GDS, SIGNOFF PASS
      - +0.073
      - 0
      - +0.010 (FF)
@@ -130,4 +130,5 @@ give.
      - ``top_clock_tree.rst``
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
-``ashlar_ipt_place.png``, from the runs above.
+``ashlar_ipt_place.png``, from the runs above. ``signoff.csv`` holds the figures of the recorded
+sign-off run and is written by ``signoff run --record``.

@@ -90,3 +90,17 @@ removed. Two checks were open:
 A second run, ``signoff run signoff/ashlar_port.toml --only design,bench,gatesim``, then passed gatesim
 on the synthesized and the final netlist from every start; it failed only on the stale pending row,
 which is removed.
+
+Recorded run
+------------
+
+``signoff run signoff/ashlar_port.toml -j 6 --record``, with the pending list holding no partition
+row, on the same databases::
+
+  PASS  drc          3 of 3 items passed, 2070 s
+  PASS  gatesim      18 of 18 items passed, 1932 s
+  PASS  mutants      2 of 2 items passed, 2281 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ashlar_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+``runs/signoff.csv`` is written by that command and committed as it wrote it.

@@ -16,7 +16,7 @@ set sram_clock_pin clk
 set clock_ports {mclk fclk pclk0 pclk1 pclk2 pclk3 pclk4 pclk5 pclk6 pclk7}
 
 # Clock muxes behind each pin, upsized from the AO21x1 that synthesis picks
-set clock_mux_nets {mclk_selected fclk_selected pclk_selected*}
+set clock_mux_nets {mclk_selected fclk_selected u_pclk*_mux.clk_out}
 set clock_mux_cell AO21x2_ASAP7_75t_L
 
 # mclk and fclk are balanced as one group. The second clock gets buffers at its root

@@ -10,10 +10,11 @@ and a top level (`ashlar_ipt`).
 ![Routed port partition](runs/ashlar_port_route.png)
 
 The picture shows the routed port partition (runs/port_final.rst), 67.5 by 92.9 um, which is placed eight times
-at the top. The partition is routed, streamed to GDS and passes every sign-off check but the record of a whole run. The
-top level is placed (runs/ashlar_ipt_place.png on an earlier netlist), and its clock tree stage ran, but it
+at the top. The partition is routed, streamed to GDS and signed off: `signoff run signoff/ashlar_port.toml --record` ends
+`SIGNOFF PASS ashlar_port: 26 passed` (runs/port_final.rst, figures in runs/signoff.csv). The
+top level is placed (runs/ashlar_ipt_place.png), and its clock tree stage ran, but it
 missed setup by up to 263 ps and hold by up to 147 ps after the tree, and its repair did not finish, so the top
-is not routed or signed off (runs/top_clock_tree.rst). The design is not signed off.
+is not routed or signed off (runs/top_clock_tree.rst). The design as a whole is not signed off.
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Partition utilization | 58% | 55.9% routed | runs/port_final.rst |
 | Partition SLVT share | at most 28% | 11.8% of cells, 7.4% of area | runs/port_final.rst |
 | Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 231 ps, skew 59 ps; pclk 84 to 103 ps (SS) | runs/port_final.rst |
-| Partition DRC, LVS, IR, power | pass | pass in `signoff run`; power 3.80 mW on the workload | runs/port_final.rst |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.80 mW on the workload | runs/port_final.rst |
 | Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,189 per top chain; the shift simulation passes all 40 chains on an earlier netlist pair | runs/port_final.rst |
 | Top placed setup at SS | WNS no worse than -50 ps | -75 ps; crossbar hop -65 ps, anchor address -64 ps | runs/top_clock_tree.rst |
 | Top after the clock tree | setup and hold met | setup -263 ps at the anchor queues' clock-gate enables (7,234 endpoints), hold -147 ps at SRAM data pins (4,399 endpoints) | runs/top_clock_tree.rst |
@@ -86,7 +87,7 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
   `scripts/targets.tcl` on it. It then runs `signoff run --early` on the placed partition, and on the top's
   synthesized netlist with the partition's views.
 
-A clean run of `make ci` took about 40 minutes on 15 cores, over the aim of 20, because the bench is built for
+A clean run of `make ci` took about 35 minutes on 15 cores, over the aim of 20, because the bench is built for
 the bench, coverage and mutant checks at both levels beside the partition's flow. The flow stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply (runs/port_flow_checks.rst).
