@@ -113,8 +113,8 @@ Clock tree stage on the current netlist
 ---------------------------------------
 
 Run: ``make ipt-place FLOW_CORES=6``, then the clock tree stage of ``flow/ashlar_ipt/cts.tcl`` on 8
-threads with the partition's final views, started by hand with the environment that
-``flow/ashlar_ipt/finish.mk`` sets (a make call would have rebuilt the partition, whose stage
+threads with the partition's final views, run through ``flow/scripts/run_stage.sh``
+with the environment that ``flow/ashlar_ipt/finish.mk`` sets (a make call would have rebuilt the partition, whose stage
 scripts had just changed). Synthesis gave 52,868 cells with 36 clock gates, and placement 59,089
 cells with setup at SS of -75 ps (crossbar hop -65 ps, anchor address -64 ps, 4,736 mclk
 endpoints failing, TNS -131.7 ns), with ideal clocks.
