@@ -85,8 +85,22 @@ set_output_delay {*}$fclk_outside -min 0 $ahb_outputs
 
 # Scan ports in the flow
 if {[info exists ::scan_enable_free]} {
-  set_input_delay {*}$mclk_outside -max 500 [get_ports {scan_en scan_in[*]}]
-  set_input_delay {*}$mclk_outside -min 0 [get_ports {scan_en scan_in[*]}]
+  # Time the input of each partition's chain 0, whose first flops run on pclk, against that pclk
+  set pclk_chain_inputs {}
+  for {set port 0} {$port < 8} {incr port} {
+    set chain_input [get_ports "scan_in\[[expr {8 + 4 * $port}]\]"]
+    lappend pclk_chain_inputs [get_full_name $chain_input]
+    set_input_delay -clock pclk$port -max 500 $chain_input
+    set_input_delay -clock pclk$port -min 0 $chain_input
+  }
+  set mclk_scan_inputs [get_ports scan_en]
+  foreach scan_input [get_ports {scan_in[*]}] {
+    if {[get_full_name $scan_input] ni $pclk_chain_inputs} {
+      lappend mclk_scan_inputs $scan_input
+    }
+  }
+  set_input_delay {*}$mclk_outside -max 500 $mclk_scan_inputs
+  set_input_delay {*}$mclk_outside -min 0 $mclk_scan_inputs
 
   # Give scan_en ten cycles: the tester changes it only between shift and capture, at least
   # one sclk period apart, and sign-off holds it constant in both modes. In one mclk cycle its

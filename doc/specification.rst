@@ -320,6 +320,15 @@ the crossbar is therefore never registered. A victim hit is written to the
 egress FIFO in cycle 3 and at the latest in cycle 6, when the merge gives way to
 miss responses.
 
+Cycles 5 and 7 arbitrate and select an SRAM address in one cycle, across the
+band. To keep the compare of a bank number out of them, the bank that a request
+or an unfinished result heads for is decoded one-hot in the cycle before, as the
+word is registered: ``lkp_`` at the top's input register (cycle 4) and an entry's
+next pointer beside its result register (cycle 8). An input queue also writes
+every arrival into its free place at the write pointer, whether or not the
+router takes it at once, so that the router's grant reaches only the queue's
+pointers.
+
 Table updates
 -------------
 

@@ -41,8 +41,9 @@ export SYNTH_SCRIPT = $(REPO_DIR)/flow/common/synth_clock_gates.tcl
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # Gate only where the enable has room
-# A gate's clock pin is reached about 140 ps ahead of its flops once the tree is built, and
-# its enable loses that time. At placement the inverted banks' queues, the skid registers and
-# the input queues had under 150 ps of slack at their gates' enables, so they keep their muxes.
-# The anchor banks' queues, the update engine and the command synchronizer had 149 to 757 ps.
-export CLOCK_GATE_FLOPS = *g_anchor*u_bank.queue* *u_engine.* *u_command_sync.*
+# A gate's clock pin is reached ahead of its flops by its own subtree's delay once the tree is
+# built, and its enable loses that time. At placement the inverted banks' queues and the skid
+# registers had under 150 ps of slack at their gates' enables, so they keep their muxes. The
+# anchor banks' queues, the update engine and the command synchronizer had 149 to 757 ps. The
+# input queues' entries are written on every arrival, so their enables start at flops.
+export CLOCK_GATE_FLOPS = *g_anchor*u_bank.queue* *u_engine.* *u_command_sync.* *u_input_queue.entries*

@@ -77,6 +77,7 @@ module ashlar_core
 
   logic [BANKS-1:0] result_valid;
   result_t [BANKS-1:0] result;
+  logic [BANKS-1:0][BANKS-1:0] hop_destination;
   logic [BANKS-1:0] hop_taken;
   logic [BANKS-1:0] response_taken;
   logic [BANKS-1:0] engine_retire;
@@ -97,7 +98,9 @@ module ashlar_core
     end
 
     always_ff @(posedge mclk) begin
-      arrival <= {lkp_id[4*p +: 4], lkp_hash[29*p +: 29]};
+      arrival.bank <= BANKS'(1) << lkp_hash[29*p +: 3];
+      arrival.id <= lkp_id[4*p +: 4];
+      arrival.hash <= lkp_hash[29*p +: 29];
     end
 
     ashlar_input_queue u_input_queue (
@@ -172,8 +175,8 @@ module ashlar_core
     .head_ready   (head_ready),
     .head         (head),
     .head_taken   (head_taken),
-    .result_valid (result_valid),
     .result       (result),
+    .hop_destination (hop_destination),
     .hop_taken    (hop_taken),
     .probe_valid  (probe_valid),
     .probe        (probe)
@@ -195,6 +198,7 @@ module ashlar_core
       .report_word       (entry_report_word[b]),
       .result_valid      (result_valid[b]),
       .result            (result[b]),
+      .hop_destination   (hop_destination[b]),
       .result_taken      (result_taken[b]),
       .credit_return     (credit_return[b])
     );

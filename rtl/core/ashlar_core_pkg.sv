@@ -12,11 +12,14 @@ package ashlar_core_pkg;
   localparam logic [1:0] STATUS_HOP_LIMIT = 2'd2;
 
   // request as held in a port's input queue
+  // The bank is also kept one-hot, decoded ahead of the boundary register, so that the
+  // router's requests start at flops.
   typedef struct packed {
-    logic [3:0]  id;
-    logic [28:0] hash;
+    logic [BANKS-1:0] bank;
+    logic [3:0]       id;
+    logic [28:0]      hash;
   } request_t;
-  localparam int REQUEST_BITS = 33;
+  localparam int REQUEST_BITS = 41;
 
   // lookup as held in an anchor bank's queue; the bank bits are implied
   typedef struct packed {

@@ -9,9 +9,9 @@ module ashlar_crossbar
   input  logic    [BANKS-1:0]       head_ready,
   input  head_t   [BANKS-1:0]       head,
   output logic    [BANKS-1:0]       head_taken,
-  // inverted results
-  input  logic    [BANKS-1:0]       result_valid,
+  // inverted results, with the bank of each one's next entry
   input  result_t [BANKS-1:0]       result,
+  input  logic    [BANKS-1:0][BANKS-1:0] hop_destination,
   output logic    [BANKS-1:0]       hop_taken,
   // inverted bank queues
   output logic    [BANKS-1:0]       probe_valid,
@@ -46,7 +46,7 @@ module ashlar_crossbar
 
     // request the bank named by entry bits 2 to 0
     for (genvar s = 0; s < BANKS; s++) begin : g_request
-      assign hop_request[d][s] = result_valid[s] && !result[s].done && (result[s].pointer[2:0] == d[2:0]);
+      assign hop_request[d][s] = hop_destination[s][d];
       assign start_request[d][s] = head_ready[s] && (head[s].bank == d[2:0]) && (hop_request[d] == '0);
     end
 

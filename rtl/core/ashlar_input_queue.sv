@@ -29,8 +29,11 @@ module ashlar_input_queue
   assign pop = head_taken && !stored_empty;
   assign push = arrival_valid && !(head_taken && stored_empty);
 
+  // Write every arrival into the free place at the write pointer, so that the router's grant
+  // does not reach the entries' enables. An arrival that leaves at once does not move the
+  // pointer, and its copy is overwritten later.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (arrival_valid) begin
       entries[write_pointer] <= arrival;
     end
   end

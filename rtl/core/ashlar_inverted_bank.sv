@@ -19,8 +19,9 @@ module ashlar_inverted_bank
   output logic [13:0] report_entry,
   output logic [38:0] report_word,
   // result side
-  output logic        result_valid,
-  output result_t     result,
+  output logic             result_valid,
+  output result_t          result,
+  output logic [BANKS-1:0] hop_destination,
   input  logic        result_taken,
   output logic        credit_return
 );
@@ -48,6 +49,8 @@ module ashlar_inverted_bank
   logic        match;
   logic        last_hop;
   result_t     arriving;
+  logic [BANKS-1:0] arriving_destination;
+  logic [BANKS-1:0] destination;
   logic [1:0]  skid_count;
   logic        skids_empty;
 
@@ -144,17 +147,22 @@ module ashlar_inverted_bank
     end
   end
 
-  ashlar_skid_queue #(.WIDTH(RESULT_BITS)) u_result (
+  // Keep the next entry's bank one-hot beside each result, so that the crossbar's requests
+  // start at flops. It is decoded from the word alone, to keep the compare out of its path.
+  assign arriving_destination = BANKS'(1) << word.next[2:0];
+
+  ashlar_skid_queue #(.WIDTH(RESULT_BITS + BANKS)) u_result (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (read_stage.valid),
-    .push_data   (arriving),
+    .push_data   ({arriving_destination, arriving}),
     .pop         (result_taken),
-    .head        (result),
+    .head        ({destination, result}),
     .count       (skid_count)
   );
 
   assign result_valid = (skid_count != 2'd0);
+  assign hop_destination = (result_valid && !result.done) ? destination : '0;
   assign skids_empty = (skid_count <= 2'd1);
 
   // free the credit once the probe has finished; it no longer needs a queue place

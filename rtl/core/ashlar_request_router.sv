@@ -27,9 +27,9 @@ module ashlar_request_router
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
 
-    // request the bank named by bucket bits 2 to 0
+    // request the bank named by bucket bits 2 to 0, kept one-hot
     for (genvar p = 0; p < PORTS; p++) begin : g_request
-      assign request[b][p] = head_valid[p] && (head[p].hash[2:0] == b[2:0]) && bank_room[b];
+      assign request[b][p] = head_valid[p] && head[p].bank[b] && bank_room[b];
     end
 
     ashlar_round_robin #(.WIDTH(PORTS)) u_arbiter (
