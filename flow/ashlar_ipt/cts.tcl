@@ -1,7 +1,7 @@
 # Top level clock tree and repair
 
 source $::env(FLOW_DIR)/common/open.tcl
-read_db $build_dir/place.odb
+read_db $build_dir/cts_gated.odb
 source $flow_dir/common/constraints.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/ashlar_ipt/finish_settings.tcl
@@ -61,17 +61,42 @@ proc clock_leaf_drivers {root_net} {
   return $leaves
 }
 
-# Upsize the clock gates
-set gate_master [[ord::get_db] findMaster $clock_gate_cell]
-set gates 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[string match ICG* $master_name] && $master_name ne $clock_gate_cell} {
-    $inst swapMaster $gate_master
-    incr gates
+# Return the first net above a clock net that a buffer or inverter does not drive
+proc clock_top_net {net} {
+  global tree_top
+  set chain {}
+  while {1} {
+    set name [$net getName]
+    if {[info exists tree_top($name)]} {
+      set top $tree_top($name)
+      break
+    }
+    lappend chain $name
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set top $name
+      break
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
+      set top $name
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
+  foreach name $chain {
+    set tree_top($name) $top
+  }
+  return $top
 }
-puts "cts: $gates clock gates set to $clock_gate_cell"
+
+# Return the mean of a list
+proc mean {values} {
+  if {[llength $values] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
 
 # Drop the port buffers of the clock pins
 # Port buffering put a buffer between each clock pin and its mux, about 30 ps of insertion.
@@ -101,6 +126,33 @@ foreach pattern $clock_mux_nets {
   }
 }
 
+# Move each balanced clock's mux beside its pin
+# Placement put the mclk mux among its 9,000 sinks at the die centre, 160 um from its pin. The
+# port's driver and the mux then drove that wire, about 110 ps with a slew of 150 ps. A buffer
+# of the flow's own behind the mux would stop the tree builder (CTS-0105), so the tree's wire
+# repair buffers the run from the mux to the root. The tree builder moves a placed root driver
+# back among its sinks, so the mux is held FIRM.
+set core [$block getCoreArea]
+foreach port $clock_group {
+  set bterm [$block findBTerm $port]
+  set port_box [$bterm getBBox]
+  set mux ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set mux [$iterm getInst]
+    }
+  }
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set mux_x [expr {min(max($port_x, [$core xMin] + 2000), [$core xMax] - 4000)}]
+  set mux_y [expr {min(max($port_y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+  $mux setLocation $mux_x $mux_y
+  $mux setPlacementStatus FIRM
+  puts [format "cts: %s mux %s moved to (%.1f, %.1f)" $port [$mux getName] \
+          [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0}]]
+}
+detailed_placement
+
 # Take the SRAM clock pins off their nets
 # The tree builder would put them on one macro tree with the partitions, clocked well
 # before the registers that feed them, so they join the register tree after it is built.
@@ -115,16 +167,41 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clock_nets] SRAM clock pins taken off the tree"
 
+# Take the clock gates off as well
+# The tree builder treats a clock gate with its subtree as a sink with insertion delay and puts it
+# on the partitions' macro tree, which it balances against the registers with the partitions' own
+# insertion. With 72 gates on it, that tree reached 4 to 5 levels and the registers were delayed
+# to 700 ps to match it. The gates' subtrees were built in a session of their own.
+set gate_clock_pins {}
+set gate_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend gate_clock_pins $iterm
+    dict set gate_clock_nets [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $gate_clock_pins] clock gates taken off the tree"
+
 # Build the trees
 # The partitions are macro sinks, and the tree builder reads their own insertion from
-# their views, so it delivers their clock early by that amount.
+# their views, so it delivers their clock early by that amount. With the gates' subtrees built
+# beforehand, the builder crashed placing dummy loads (signal 11 in placeDummyCell), so it
+# places none.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets -apply_ndr none
+  -macro_clustering_size 4 -macro_clustering_max_diameter $macro_cluster_diameter \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# Hang each SRAM on the nearest leaf buffer of its register tree
+# Clock each SRAM from a buffer of its own beside its clock pin
+# The buffer hangs on the net that feeds the nearest leaf buffer of the register tree, so that the
+# SRAM is clocked with that leaf's registers. Hung on the leaf itself, 25 fF and up to 30 um of
+# wire came on a net of 40 sinks, and the SRAM was clocked up to 100 ps after its registers,
+# which added that much hold at its data pins.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set leaf_cache {}
 dict for {sram net_name} $sram_clock_nets {
   if {![dict exists $leaf_cache $net_name]} {
@@ -145,9 +222,161 @@ dict for {sram net_name} $sram_clock_nets {
   if {$best eq ""} {
     utl::error FLW 20 "no register tree leaf found for $sram on $net_name"
   }
-  $iterm connect [[$best getFirstOutput] getNet]
-  puts [format "cts: %s clock from %s, %.1f um away" $sram [$best getName] [expr {$best_distance / 1000.0}]]
+  set feed [[$best findITerm A] getNet]
+  set name [string map {. _ [ _ ] _ \\ {}} $sram]_clock
+  set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_buffer]
+  set buffer_net [odb::dbNet_create $block $name]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  set sram_box [[$block findInst $sram] getBBox]
+  if {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set buffer_x [expr {[$sram_box xMin] - [$sram_buffer_master getWidth] - 1000}]
+  } else {
+    set buffer_x [expr {[$sram_box xMax] + 1000}]
+  }
+  $buffer setLocation $buffer_x [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock from %s beside it, fed from %s %.1f um away" $sram [$buffer getName] \
+          [$feed getName] [expr {$best_distance / 1000.0}]]
 }
+
+# Hang the clock gates on the register tree
+# Each gate gets a buffer beside it, fed from the register tree net whose arrival is nearest to
+# the registers' mean arrival less the gate's subtree and that buffer. A net that comes late
+# counts twice, since the wire to the gate only adds to it. The delays of the buffer with its
+# input wire and of the gate with its subtree are nominal, from a traced clock path.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_buffer_master [[ord::get_db] findMaster $clock_gate_buffer]
+
+# Return each clock tree's register arrivals and nets, by the net at the tree's top
+proc register_trees {} {
+  global tree_top
+  array unset tree_top
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match SDF* $master_name] && ![string match DFF* $master_name]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    dict lappend arrivals [clock_top_net $net] $arrival
+  }
+  set nets {}
+  foreach name [array names tree_top] {
+    dict lappend nets $tree_top($name) $name
+  }
+  return [list $arrivals $nets]
+}
+
+# Feed a gate's buffer from the tree net nearest to a target arrival
+proc feed_gate {buffer top target tree_nets reach} {
+  set block [ord::get_db_block]
+  lassign [[$buffer getFirstOutput] getAvgXY] found gate_x gate_y
+  set feed [[$buffer findITerm A] getNet]
+  set best ""
+  set best_error 1e12
+  foreach name [dict get $tree_nets $top] {
+    set net [$block findNet $name]
+    if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set distance [expr {max([$box xMin] - $gate_x, $gate_x - [$box xMax], 0) + \
+                        max([$box yMin] - $gate_y, $gate_y - [$box yMax], 0)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    set error [expr {$arrival > $target ? 2.0 * ($arrival - $target) : $target - $arrival}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 22 "no register tree net of $top passes near [$buffer getName]"
+  }
+  if {$feed ne "NULL"} {
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $best
+  return $best
+}
+
+lassign [register_trees] register_arrivals tree_nets
+set gate_tops {}
+foreach iterm $gate_clock_pins {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found gate_x gate_y
+  set clock_net [$block findNet [dict get $gate_clock_nets [$inst getName]]]
+  set top [clock_top_net $clock_net]
+  dict set gate_tops [$inst getName] $top
+  set buffer [odb::dbInst_create $block $gate_buffer_master [$inst getName]_clock_buffer]
+  set buffer_net [odb::dbNet_create $block [$inst getName]_clock]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  $buffer setLocation [expr {round($gate_x)}] [expr {round($gate_y)}]
+  $buffer setPlacementStatus PLACED
+  set target [expr {[mean [dict get $register_arrivals $top]] - $clock_gate_subtree_delay - $clock_gate_buffer_delay}]
+  set feed [feed_gate $buffer $top $target $tree_nets $clock_gate_reach]
+  set feed_arrival [get_property [get_pins [[[$feed getFirstOutput] getInst] getName]/Y] arrival_max_rise]
+  puts [format "cts: %s fed from %s at %.1f ps against a target of %.1f ps" [$inst getName] \
+          [$feed getName] $feed_arrival $target]
+}
+puts "cts: [llength $gate_clock_pins] clock gates hung on the register tree"
+
+# Remove the tree buffers left without sinks
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match BUF* $master_name] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" && ![string match clk* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend loads [$iterm getInst]
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach load $loads {
+      odb::dbInst_destroy $load
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+puts "cts: $removed tree buffers without sinks removed"
 
 # Balance the clock group
 set_propagated_clock [all_clocks]
@@ -159,13 +388,29 @@ dict for {clock root} $clock_group_roots {
   lassign [$driver getLocation] driver_x driver_y
   set location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]]
   set added 0
+  set step 0.0
   set arrival [clock_mean_arrival $clock]
   while {$target - $arrival > $clock_balance_tolerance && $added < $clock_balance_limit} {
-    insert_buffer -buffer_cell $clock_balance_cell -net $root -location $location \
-      -buffer_name ${clock}_balance_$added -net_name ${clock}_balance_$added
+    # Insert buffers for 70% of the gap at the last measured step, then measure again
+    # Each buffer in the chain delays a little more than the one before, so the chain is
+    # approached from below.
+    set count 1
+    if {$step > 0.0} {
+      set count [expr {min(max(1, int(0.7 * ($target - $arrival) / $step)), $clock_balance_limit - $added)}]
+    }
+    set before $arrival
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $clock_balance_cell -net $root -location $location \
+        -buffer_name ${clock}_balance_$added -net_name ${clock}_balance_$added
+      incr added
+    }
     estimate_parasitics -placement
     set arrival [clock_mean_arrival $clock]
-    incr added
+    set step [expr {($arrival - $before) / $count}]
+    puts [format "cts: %d buffers at the root of %s, mean arrival %.1f ps" $added $clock $arrival]
+    if {$step <= 0.0} {
+      utl::error FLW 23 "a buffer at the root of $clock did not delay it"
+    }
   }
   puts [format "cts: %d buffers at the root of %s, mean arrival %.1f ps against %.1f ps of %s" \
           $added $clock $arrival $target $reference_clock]
@@ -195,30 +440,15 @@ foreach clock $clock_group {
 }
 
 # Repair slew, capacitance and setup at SS
+# This session loads SS alone. With all three corners loaded, repair_timing had not finished its
+# first pass after five minutes; at SS alone a pass takes about six seconds.
 repair_design
 if {$repair_setup_after_tree} {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 0 \
+    -max_passes $setup_repair_passes
 }
 
-# Repair hold at every corner, with the HB delay cells freed for this step alone
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
-
-# Legalize and connect the added cells
+# Legalize and hand on to hold repair
 detailed_placement
-optimize_mirroring
-check_placement -verbose
 global_connect
-estimate_parasitics -placement
-
-# Check what the stage hands on
-check_supplies {VDD VSS}
-check_constrained
-
-write_db $build_dir/cts.odb
-report_stage cts $path_groups
-foreach corner $corners {
-  report_clock_skew -setup -scenes $corner
-  report_clock_latency -scenes $corner
-}
+write_db $build_dir/cts_setup.odb

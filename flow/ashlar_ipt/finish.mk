@@ -11,28 +11,35 @@ TOP_FINAL_VIEW_FILES := $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.gds \
   $(foreach corner,$(PORT_CORNERS),$(PORT_VIEW_DIR)/ashlar_port_$(corner).lib)
 TOP_STAGE = PORT_VIEWS=$(TOP_FINAL_VIEWS) $(call flow_openroad,ashlar_ipt,$(1),$(2),$(3))
 
+# The repairing stages load SS and FF, the corners that sign-off judges. With TT loaded as well,
+# repair_timing at this level did not finish its first pass in five minutes.
+TOP_REPAIR = CORNERS="SS FF" $(TOP_STAGE)
+
 .PHONY: ipt-cts ipt-route ipt-eco ipt-finish ipt-gds ipt-sdc ipt-handoff
 
 # Clock tree
-$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place.sha $(TOP_FLOW)/cts.tcl $(TOP_FINISH_SETTINGS) $(TOP_SDC) \
+$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place.sha $(TOP_FLOW)/cts_gated.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_hold.tcl \
+  $(TOP_FINISH_SETTINGS) $(TOP_SDC) \
   constraints/ashlar_ipt_func.sdc $(TOP_FINAL_VIEW_FILES) FORCE
 	$(call flow_stamp)
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha | $(TOP_BUILD)/place.odb
-	$(call TOP_STAGE,cts,$(TOP_FLOW)/cts.tcl,$(TOP_SDC))
+	CORNERS=SS $(call TOP_STAGE,cts_gated,$(TOP_FLOW)/cts_gated.tcl,$(TOP_SDC))
+	CORNERS=SS $(call TOP_STAGE,cts,$(TOP_FLOW)/cts.tcl,$(TOP_SDC))
+	$(call TOP_REPAIR,cts_hold,$(TOP_FLOW)/cts_hold.tcl,$(TOP_SDC))
 ipt-cts: $(TOP_BUILD)/cts.odb
 
 # Routing and fill
 $(TOP_BUILD)/route.sha: $(TOP_BUILD)/cts.sha flow/scripts/route.tcl FORCE
 	$(call flow_stamp)
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha | $(TOP_BUILD)/cts.odb
-	$(call TOP_STAGE,route,flow/scripts/route.tcl,$(TOP_SDC))
+	$(call TOP_REPAIR,route,flow/scripts/route.tcl,$(TOP_SDC))
 ipt-route: $(TOP_BUILD)/route.odb
 
 # ECO on the routed database
 $(TOP_BUILD)/eco.sha: $(TOP_BUILD)/route.sha flow/scripts/eco.tcl FORCE
 	$(call flow_stamp)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha | $(TOP_BUILD)/route.odb
-	$(call TOP_STAGE,eco,flow/scripts/eco.tcl,$(TOP_SDC))
+	$(call TOP_REPAIR,eco,flow/scripts/eco.tcl,$(TOP_SDC))
 ipt-eco: $(TOP_BUILD)/eco.odb
 
 # Final database, DEF, netlist and parasitics

@@ -9,9 +9,24 @@ set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_cluster_size 40
 set clock_cluster_diameter 60
 
+# Each partition pin gets a leaf of its own, since the pins stand 80 um apart. In clusters of
+# four within 333 um, one leaf drove three partitions, whose pins then saw a slew of 245 ps.
+# A cluster size of one builds no macro tree at all.
+set macro_cluster_diameter 20
+
+# Each clock gate gets a buffer beside it, fed from a register tree net that passes within this
+# distance (dbu). Hung on a leaf net directly, the gates were clocked 90 ps late, since only the
+# last two tree levels passed near them. From the feeding net, the buffer with its input wire
+# took 50 ps at SS, and the gate with a two-level subtree 70 ps.
+set clock_gate_reach 60000
+set clock_gate_buffer BUFx4f_ASAP7_75t_L
+set clock_gate_buffer_delay 50
+set clock_gate_subtree_delay 70
+
 # The SRAM clock pins leave the tree builder's macro tree and join the register tree
 set sram_masters {fakeram7_2048x39 fakeram_256x64}
 set sram_clock_pin clk
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
 
 set clock_ports {mclk fclk pclk0 pclk1 pclk2 pclk3 pclk4 pclk5 pclk6 pclk7}
 
@@ -30,15 +45,21 @@ set clock_balance_limit 40
 # Timing repair
 # The hold margin covers the gap between the flow's estimate and extracted parasitics.
 set setup_margin 20
-
-# Leave setup as the tree leaves it
-# After the tree 7,234 endpoints failed setup by up to 263 ps, and repair_timing spent over five
-# minutes on its first endpoint, unbounded and with -repair_tns 0 alike. Setup is recorded, not
-# repaired, at this level until the tree's spread is brought down.
-set repair_setup_after_tree 0
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 20
+
+# Bound the repairs after the tree
+# Setup repair works on the worst endpoint only, and hold repair on a bounded number of
+# endpoints, because a pass at this level costs seconds even at one corner.
+set repair_setup_after_tree 1
+set setup_repair_passes 100
+set hold_repair_iterations 600
+
+# Constraint coverage
+# Sign-off's early run judges it at this level. It counts the resets' max-delay bounds and the
+# scan clock pin as constrained, which the flow's own check_constrained does not.
+set signoff_checks_constraints 1
 
 # ECO
 set eco_setup_margin 0

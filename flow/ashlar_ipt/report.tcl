@@ -46,7 +46,7 @@ puts $out [format "own cells %d, flops %d, cell area %.1f um2, macro area %.1f u
 puts $out [format "rows %.1f um2, utilization of rows %.1f%%, SLVT %.1f%% of cells, HB cells %.1f um2" \
              $row_area [expr {100 * $cell_area / $row_area}] [expr {100.0 * $slvt / $cells}] $hold_area]
 
-# Sum slack per path group, setup at SS and hold at TT and FF
+# Sum slack per path group, setup at SS and hold at TT and FF, of the corners loaded
 set groups {}
 foreach group $path_groups {
   lappend groups $group
@@ -55,6 +55,9 @@ foreach clock [all_clocks] {
   lappend groups [get_name $clock]
 }
 foreach {check scene} {max SS min TT min FF} {
+  if {$scene ni $corners} {
+    continue
+  }
   puts $out "\n[expr {$check eq "max" ? "setup" : "hold"}] at $scene by path group (ns, [expr {$stage eq "place" ? "ideal" : "propagated"}] clocks)"
   foreach group $groups {
     set paths [find_timing_paths -path_delay $check -scenes $scene -path_group $group \

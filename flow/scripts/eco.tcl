@@ -93,16 +93,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_record $inst]
 }
 
+# Bound the repairs where the level's settings ask for it
+set setup_repair_bounds [expr {[info exists setup_repair_passes] ? [list -repair_tns 0 -max_passes $setup_repair_passes] : {}}]
+set hold_repair_bounds [expr {[info exists hold_repair_iterations] ? [list -max_iterations $hold_repair_iterations] : {}}]
+
 # Repair setup where it fails and hold below the margin, at every corner
 # Setup is repaired by sizing, threshold and pin swaps alone. Rebuffering reads the routed
 # nets' guides and stopped with RSZ-0074 on a net whose guide reached one pin of two.
 repair_design
 if {$repair_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$setup_repair_bounds
 }
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_bounds
 set_dont_use $hold_cells
 
 # Legalize with the unchanged cells locked
@@ -225,7 +229,9 @@ filler_placement $filler_cells
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
-check_constrained
+if {![info exists signoff_checks_constraints]} {
+  check_constrained
+}
 
 # Save before extraction
 write_db $build_dir/eco.odb

@@ -12,6 +12,10 @@ estimate_parasitics -placement
 read_checked_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Bound the repairs where the level's settings ask for it
+set setup_repair_bounds [expr {[info exists setup_repair_passes] ? [list -repair_tns 0 -max_passes $setup_repair_passes] : {}}]
+set hold_repair_bounds [expr {[info exists hold_repair_iterations] ? [list -max_iterations $hold_repair_iterations] : {}}]
+
 # Route globally
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
@@ -22,10 +26,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 if {![info exists repair_setup_after_tree] || $repair_setup_after_tree} {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_bounds
 }
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_bounds
 set_dont_use $hold_cells
 detailed_placement
 global_connect
