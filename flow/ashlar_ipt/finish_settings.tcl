@@ -67,6 +67,12 @@ set eco_setup_margin 0
 # Routing
 set global_route_adjustment 0.25
 
+# Leave the repair at global route out
+# In incremental global routing every repair move reroutes its nets and recounts the overflow
+# of the whole grid, so repair_design had not left its first row after ten minutes at this
+# level. Global routing itself took 43 minutes, 30 rounds to clear its overflow.
+set repair_after_global_route 0
+
 # Fill
 set filler_cells {}
 foreach vt {L R SL} {

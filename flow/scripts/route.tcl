@@ -22,19 +22,21 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $globa
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# Repair with global-route wires
-global_route -start_incremental
-repair_design
-if {![info exists repair_setup_after_tree] || $repair_setup_after_tree} {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_bounds
+# Repair with global-route wires, unless the level's settings leave it to the ECO stage
+if {![info exists repair_after_global_route] || $repair_after_global_route} {
+  global_route -start_incremental
+  repair_design
+  if {![info exists repair_setup_after_tree] || $repair_setup_after_tree} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_bounds
+  }
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_bounds
+  set_dont_use $hold_cells
+  detailed_placement
+  global_connect
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
 }
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_bounds
-set_dont_use $hold_cells
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
 report_stage global_route $path_groups
 
 # Check antennas before detailed routing
