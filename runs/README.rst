@@ -128,6 +128,16 @@ give.
      - -
      - 8,533 (placed)
      - ``top_clock_tree.rst``
+   * - One-hot netlist: placement, clock tree rebuilt, bounded repair
+     - ``ashlar_ipt``
+     - clock tree, global route stopped
+     - -0.064
+     - -32.735
+     - -0.095 (FF)
+     - -
+     - -
+     - 9,250
+     - ``top_closure.rst``
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
 ``ashlar_ipt_place.png``, from the runs above. ``signoff.csv`` holds the figures of the recorded

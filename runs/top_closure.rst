@@ -1,0 +1,199 @@
+Top-level placement and clock tree on the one-hot netlist
+=========================================================
+
+Runs: ``make ipt-place FLOW_CORES=8`` on the RTL of commit 411558c, then ``make ipt-cts
+FLOW_CORES=8`` and the later top-level stages with the partition's final views. Figures are at SS
+unless stated.
+
+Placement
+---------
+
+Three paths of cycles 5 and 7 failed the placed bar of -50 ps on the previous netlist: the
+crossbar hop (-65 ps), the anchor address (-64 ps) and the router's grant into the input queues'
+entries (-75 ps, 4,736 mclk endpoints). Each began with a compare of a bank number behind a
+register, or carried the router's grant to every entry's enable. The RTL now decodes the bank
+one-hot as the word is registered (``lkp_`` at the top's input register, the next pointer beside
+each result register), and each input queue writes every arrival at its write pointer. The input
+queues' entries then take clock gates, which keeps the netlist under the size bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous netlist
+     - One-hot netlist
+   * - Synthesized cells, clock gates
+     - 52,868, 36
+     - 52,319, 68
+   * - Placed cells, SLVT share
+     - 59,089, 18.0%
+     - 58,149, 16.2%
+   * - Crossbar hop
+     - -65 ps
+     - -5 ps
+   * - Anchor address
+     - -64 ps
+     - +1 ps
+   * - Inverted read
+     - +59 ps
+     - -2 ps
+   * - mclk WNS, TNS, failing endpoints
+     - -75 ps, -131.7 ns, 4,736
+     - -13 ps, -0.106 ns, 33
+
+Repair at placement started from -181 ps on 5,593 endpoints and ended at -4.9 ps on the repaired
+groups (``build/ashlar_ipt/logs/place.log``). The stage took 1,567 s on 8 threads. On the new RTL
+the top's bench passes its 22 items (sustained workload 4,002 requests per 1,000 cycles, as
+before), and its mutant check catches 27 of 30 and 14 of 20 in control logic, the same figures as
+before the change (1,530 s on 3 threads).
+
+Clock tree
+----------
+
+Trials on the previous placed netlist (scripts of the stage's commands, SS alone) traced where
+the top's insertion went. With the stage as it was, the mclk registers were reached at 630 to
+800 ps (median 692 ps)::
+
+     1   22.8   93.4   72.9   72.9 ^ mclk (in)
+     1   14.7   22.8   30.1  103.0 ^ wire27847/Y (BUFx12f_ASAP7_75t_SL)
+     2   14.0  153.0   84.0  187.0 ^ _93859_/Y (AO21x2_ASAP7_75t_L)
+     1    2.5   18.9   52.7  239.7 ^ delaybuf_42_mclk/Y (BUFx24_ASAP7_75t_L)
+     ...  six delay buffers, 155 ps, then seven tree levels
+    40   27.5   34.3  119.2  726.6 ^ clkbuf_leaf_112_mclk_selected_regs/Y (BUFx24_ASAP7_75t_L)
+
+and each partition pin at 447 to 483 ps, with a slew of 245 ps, since one leaf drove three
+partitions. The causes and the stage's answers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Change in ``flow/ashlar_ipt/cts.tcl``
+   * - Placement put the mclk mux at the die centre, 160 um from its pin, and the tree builder
+       moves a placed root driver back there
+     - the mux is moved beside its pin and held FIRM while the tree is built
+   * - Macro clusters of four within 333 um
+     - macro clusters within 20 um, so each partition pin has its own leaf
+   * - The tree builder puts each clock gate, with its subtree, on the partitions' macro tree and
+       balances that tree against the registers with the partitions' insertion (4 to 5 levels
+       with 72 gates; registers delayed to 700 ps)
+     - the gates' subtrees are built in a session of their own (``cts_gated.tcl``), the gates are
+       taken off for the main tree, then each is hung by a buffer of its own on the register
+       tree net whose arrival is nearest the registers' mean less the gate's path
+   * - An SRAM hung on a leaf of 40 sinks was clocked up to 100 ps after its registers
+     - each SRAM has a buffer of its own, fed from the net that feeds its nearest leaf
+
+Two tool faults were met on the way. A buffer of the flow's own behind the mux stops the tree
+builder (CTS-0105, the tree is then not built), and a second tree build in one session stopped
+with CTS-0065; with the gates' subtrees built beforehand the builder crashed placing dummy loads
+(signal 11 in ``placeDummyCell``), so the main build places none. The held mux is released before
+the hold stage's legalization, after one run stopped at ``DPL-0033`` on the two muxes.
+
+Arrivals at SS on ``build/ashlar_ipt/cts_setup.odb`` (after the tree and setup repair, before
+hold repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Min (ps)
+     - Median (ps)
+     - Max (ps)
+   * - mclk registers without a gate
+     - 7,478
+     - 448
+     - 499
+     - 558
+   * - mclk registers behind a gate
+     - 2,427
+     - 527
+     - 580
+     - 617
+   * - clock gate pins
+     - 72
+     - 443
+     - 495
+     - 530
+   * - ``fakeram_256x64`` clock pins
+     - 8
+     - 486
+     - 503
+     - 523
+   * - ``fakeram7_2048x39`` clock pins
+     - 8
+     - 478
+     - 531
+     - 539
+   * - partition ``mclk`` pins
+     - 8
+     - 306
+     - 345
+     - 353
+
+The partitions' own trees take 172 to 231 ps, so their flops follow at about 480 to 580 ps. The
+mean register arrival fell from 699 ps to 520 ps, and fclk was balanced to 535 ps with 16 root
+buffers. Flat over both levels the spread is still about 140 ps and the latest flops are at
+617 ps, against 100 ps and 595 ps. The gated registers come about 80 ps after the others: the
+stage takes 50 ps for a gate's buffer with its input wire and 70 ps for the gate with its
+subtree, where the traced paths give about 117 ps and 85 ps, because the feeding nets are the
+long upper-level nets. That nominal delay is the next change to the stage.
+
+Repair after the tree
+---------------------
+
+Setup is repaired at SS alone in the tree's session (``repair_timing -repair_tns 0 -max_passes
+100``) and hold at SS and FF in a session of its own (``-max_iterations 600``). Loaded with all
+three corners, the same repair had not finished its first pass after five minutes, while at SS
+alone a pass took about six seconds. The HB delay cells are freed for hold repair alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before
+     - After
+   * - Setup at SS, worst and failing endpoints
+     - -101.7 ps, 4,713
+     - -51.9 ps, 3,808
+   * - Hold at SS and FF, worst and TNS
+     - -119.1 ps, -86.6 ns (5,505 endpoints)
+     - -96.3 ps, -23.3 ns (6,058 buffers)
+
+On ``build/ashlar_ipt/cts.odb`` with placement parasitics, by path group (SS setup, FF hold)::
+
+    setup at SS by path group (ns, propagated clocks)
+      crossbar_hop    WNS   -0.035  TNS    -0.592  failing    43 of    88 endpoints
+      anchor_address  WNS   -0.058  TNS    -1.625  failing    55 of    64 endpoints
+      inverted_read   WNS   -0.043  TNS    -0.386  failing    20 of  1079 endpoints
+      mclk            WNS   -0.064  TNS   -32.735  failing  1912 of 30426 endpoints
+    hold at FF by path group (ns, propagated clocks)
+      to_partitions   WNS   -0.045  TNS    -7.766  failing   338 of   824 endpoints
+      mclk            WNS   -0.095  TNS   -14.717  failing   869 of 30426 endpoints
+
+The stage's own report stopped once on ``TT is not the name of a scene``, since the hold session
+loads SS and FF alone; the report now skips corners that are not loaded, and the table above
+comes from ``report_stage`` run again on the written database. Two runs of the hold session were
+lost before it wrote its database: one at ``DPL-0033`` on the held muxes, one at the flow's own
+``check_constrained``, which counts the resets' max-delay bounds and the scan clock pin as
+unconstrained, where sign-off's early run passes them. The top's stages leave that check to
+sign-off. The hold session that wrote the database ran on 12 threads, the others on 8.
+
+Scan chains
+-----------
+
+``make scan-shift-ipt CHECK_TOP_NETLIST=build/ashlar_ipt/place.v`` on the placed top netlist and the
+partition's final netlist passes all 40 chains: the top's eight chains hold 1,238 to 1,239 flops
+(one lockup latch, in chain 7), the partitions' 1,120 to 1,121, a spread of 9.6% over all 40.
+
+Routing
+-------
+
+The first routing run's global routing reached no overflow after 30 rounds of overflow removal,
+in 43 minutes (usage 20.8% over M2 to M7; M3 32.8%, M7 7.7%). Its repair with global-route wires
+then stood at its first row of ``repair_design`` for over ten minutes: in incremental global
+routing each repair move reroutes its nets and recounts the whole grid's overflow. The run was
+stopped, and the top now leaves that repair to its ECO stage (``repair_after_global_route``). The
+second run repeated global routing and was stopped at its 26th round, before detailed routing,
+when the session's time ran out. The top therefore has no routed database, GDS or sign-off run.
+An ECO stage built on incremental global routing will meet the same cost at this level.

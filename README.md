@@ -12,9 +12,9 @@ and a top level (`ashlar_ipt`).
 The picture shows the routed port partition (runs/port_final.rst), 67.5 by 92.9 um, which is placed eight times
 at the top. The partition is routed, streamed to GDS and signed off: `signoff run signoff/ashlar_port.toml --record` ends
 `SIGNOFF PASS ashlar_port: 26 passed` (runs/port_final.rst, figures in runs/signoff.csv). The
-top level is placed (runs/ashlar_ipt_place.png), and its clock tree stage ran, but it
-missed setup by up to 263 ps and hold by up to 147 ps after the tree, and its repair did not finish, so the top
-is not routed or signed off (runs/top_clock_tree.rst). The design as a whole is not signed off.
+top level is placed within the placed bar (runs/ashlar_ipt_place.png), and its clock tree stage now runs to
+its end, but setup and hold still miss after the tree and its bounded repair, and the top is not signed off
+(runs/top_closure.rst). The design as a whole is not signed off.
 
 ## Targets and results
 
@@ -28,39 +28,39 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.2% / 98.2% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
 | Partition cells | 26,000 estimated | 15,719 at synthesis, 18,319 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_final.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,868 at synthesis with 36 clock gates; 59,089 placed | runs/top_clock_tree.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,319 at synthesis with 68 clock gates; 58,149 placed, 65,093 after the clock tree | runs/top_closure.rst |
 | Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +72.7 ps, hold +9.9 ps (FF), TNS 0 | runs/port_final.rst |
 | Partition hold buffers | at most 8% of cell area | 4.36% | runs/port_final.rst |
 | Partition utilization | 58% | 55.9% routed | runs/port_final.rst |
 | Partition SLVT share | at most 28% | 11.8% of cells, 7.4% of area | runs/port_final.rst |
 | Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 231 ps, skew 59 ps; pclk 84 to 103 ps (SS) | runs/port_final.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.80 mW on the workload | runs/port_final.rst |
-| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,189 per top chain; the shift simulation passes all 40 chains on an earlier netlist pair | runs/port_final.rst |
-| Top placed setup at SS | WNS no worse than -50 ps | -75 ps; crossbar hop -65 ps, anchor address -64 ps | runs/top_clock_tree.rst |
-| Top after the clock tree | setup and hold met | setup -263 ps at the anchor queues' clock-gate enables (7,234 endpoints), hold -147 ps at SRAM data pins (4,399 endpoints) | runs/top_clock_tree.rst |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | top registers and SRAM pins up to 805 ps, partition pins 385 to 430 ps; fclk 594 to 703 ps | runs/top_clock_tree.rst |
+| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,238 to 1,239 per top chain; spread over all 40 chains 9.6%; the shift simulation passes all 40 chains on the placed top netlist with the final partition netlists | runs/top_closure.rst |
+| Top placed setup at SS | WNS no worse than -50 ps | -13 ps; crossbar hop -5 ps, anchor address +1 ps, inverted read -2 ps | runs/top_closure.rst |
+| Top after the clock tree | setup and hold met | setup -64 ps at SS (1,912 endpoints), hold -95 ps at FF (1,208 endpoints) after bounded repair | runs/top_closure.rst |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | top registers 448 to 617 ps, partition pins 306 to 353 ps (their flops about 480 to 580 ps); fclk balanced to a mean of 535 ps | runs/top_closure.rst |
 | Top routing, hold, flat insertion and skew, IR drop, DRC, LVS | as specified | not measured | |
 
 ## Open items
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The top misses setup and hold after its clock tree, and neither repair finished in a usable time. Its binary H-tree puts nine levels of about 35 ps between the root
-  and 9,600 registers (mean arrival 565 ps without clock gates, 696 ps with them), and its spread of about
-  80 ps costs the paths that placement closed with little margin. A clock gate's clock pin is reached about
-  140 ps ahead of its flops, which its enable loses. The repair after the tree did not finish in a usable time,
-  so the stage records setup instead of repairing it (`repair_setup_after_tree` in
-  `flow/ashlar_ipt/finish_settings.tcl`). Hold repair then stood at its first row for ten minutes, with
-  4,399 endpoints failing by up to 147 ps, the worst at the SRAM data pins.
-- The top is not routed, so it has no GDS, views or sign-off run, and the flat timing, scan-shift and final
-  targets scripts have not run on final databases of both levels.
-- The top's own logic is 52,868 cells at synthesis against the estimate of 18,000. The enabled queue and skid
-  registers cost a hold mux for each bit in a kit without enable flops. Clock gates on every enabled group cut
-  the count to 40,945, but cost too much setup after the tree, so only the anchor queues, the update engine and
-  the command synchronizer keep them (runs/top_clock_tree.rst).
-- The flat `mclk` insertion limit of 595 ps is out of reach with the top's tree as it stands. Without clock
-  gates the top's registers were reached at 543 to 627 ps at SS; with the 36 gates the SRAM clock pins are
-  reached at up to 805 ps.
+- The top misses setup and hold after its clock tree. The stage bounds both repairs (100 setup passes at SS,
+  600 hold endpoints at SS and FF), because a repair pass at this level takes seconds even at one corner and
+  did not finish at all with three corners loaded. The registers behind clock gates are clocked about 80 ps
+  after the others, since the stage's nominal delay for a gate's buffer and subtree (120 ps) is shorter than
+  the traced 200 ps. The worst hold miss is at a scan input of a gated anchor-queue register
+  (runs/top_closure.rst).
+- Flat `mclk` insertion and skew miss their limits at the top's clock tree: the latest flops are at about
+  617 ps against 595 ps, and the spread over both levels is about 140 ps against 100 ps.
+- The top's routing, GDS, views and whole sign-off run are open. Global routing reached no overflow (usage
+  20.8%), but took 43 minutes for 30 rounds of overflow removal, and the routing run was stopped before its
+  detailed routing. The flat timing and final targets scripts have not run on final databases of both
+  levels.
+- The top's own logic is 52,319 cells at synthesis against the estimate of 18,000. The enabled queue and skid
+  registers cost a hold mux for each bit in a kit without enable flops. Clock gates cover the anchor queues,
+  the input queues' entries, the update engine and the command synchronizer (68 gates), and keep the count
+  under the size bar of 54,000.
 - RTL freeze is not declared, since the top's timing may still call for RTL changes.
 - The RTL differs from the specification in a few details. A table clear writes at once instead of waiting for
   earlier lookups. An `ahb_hresetn` clears the request toggle instead of loading it. A
