@@ -283,6 +283,10 @@ proc feed_gate {buffer top target tree_nets reach} {
   set best ""
   set best_error 1e12
   foreach name [dict get $tree_nets $top] {
+    # Feed from the tree's own nets, never from another gate's or an SRAM's buffer
+    if {[string match *_clock $name]} {
+      continue
+    }
     set net [$block findNet $name]
     if {[$net getFirstOutput] eq "NULL"} {
       continue
@@ -308,7 +312,20 @@ proc feed_gate {buffer top target tree_nets reach} {
     [$buffer findITerm A] disconnect
   }
   [$buffer findITerm A] connect $best
+  # Stand the buffer beside the feeding net's driver, so that the shared tree net carries only
+  # its input pin, and the buffer drives the wire to the gate. Hung at the gate, each buffer
+  # added its stub of up to 60 um to an upper tree net, which delayed every register below it.
+  lassign [[[$best getFirstOutput] getInst] getLocation] driver_x driver_y
+  $buffer setLocation $driver_x $driver_y
   return $best
+}
+
+# Feed a gate's buffer from a given net, beside its driver
+proc feed_gate_net {buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  $buffer setLocation $driver_x $driver_y
 }
 
 lassign [register_trees] register_arrivals tree_nets
@@ -333,6 +350,49 @@ foreach iterm $gate_clock_pins {
           [$feed getName] $feed_arrival $target]
 }
 puts "cts: [llength $gate_clock_pins] clock gates hung on the register tree"
+
+# Correct each gate's feed by its registers' measured arrival
+# The nominal delays hold for a typical gate only: a gate on a long feeding net or with a large
+# subtree comes later. Each pass measures the mean arrival of each gate's registers against the
+# mean of the registers on its tree without a gate, and moves the gate's buffer to the net whose
+# arrival is earlier or later by that error. The gates' loads change the feeding nets' arrivals
+# in turn, so the passes repeat until no gate moves.
+for {set pass 1} {$pass <= $clock_gate_passes} {incr pass} {
+  estimate_parasitics -placement
+  lassign [register_trees] register_arrivals tree_nets
+  set moved 0
+  set worst 0.0
+  foreach iterm $gate_clock_pins {
+    set inst [$iterm getInst]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || ![dict exists $register_arrivals [$gated getName]]} {
+      continue
+    }
+    set top [dict get $gate_tops [$inst getName]]
+    set error [expr {[mean [dict get $register_arrivals [$gated getName]]] - \
+                     [mean [dict get $register_arrivals $top]]}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) <= $clock_gate_tolerance} {
+      continue
+    }
+    set buffer [$block findInst [$inst getName]_clock_buffer]
+    set feed [[$buffer findITerm A] getNet]
+    set feed_arrival [get_property [get_pins [[[$feed getFirstOutput] getInst] getName]/Y] arrival_max_rise]
+    set new_feed [feed_gate $buffer $top [expr {$feed_arrival - $error}] $tree_nets $clock_gate_reach]
+    # Keep the move only where it is expected to bring the registers nearer the mean
+    set new_arrival [get_property [get_pins [[[$new_feed getFirstOutput] getInst] getName]/Y] arrival_max_rise]
+    set expected [expr {$error + $new_arrival - $feed_arrival}]
+    if {[$new_feed getName] eq [$feed getName] || abs($expected) >= abs($error) - $clock_gate_tolerance / 2.0} {
+      feed_gate_net $buffer $feed
+      continue
+    }
+    incr moved
+  }
+  puts [format "cts: gate pass %d, worst gated register offset %.1f ps, %d gates moved" $pass $worst $moved]
+  if {$moved == 0} {
+    break
+  }
+}
 
 # Remove the tree buffers left without sinks
 set removed 0

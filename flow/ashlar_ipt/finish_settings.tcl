@@ -14,14 +14,18 @@ set clock_cluster_diameter 60
 # A cluster size of one builds no macro tree at all.
 set macro_cluster_diameter 20
 
-# Each clock gate gets a buffer beside it, fed from a register tree net that passes within this
-# distance (dbu). Hung on a leaf net directly, the gates were clocked 90 ps late, since only the
-# last two tree levels passed near them. From the feeding net, the buffer with its input wire
-# took 50 ps at SS, and the gate with a two-level subtree 70 ps.
+# Each clock gate gets a buffer of its own, fed from a register tree net that passes within this
+# distance (dbu), and standing beside that net's driver. Hung on a leaf net directly, the gates were clocked 90 ps late, since only the
+# last two tree levels passed near them. Traced at SS on the tree's upper nets, the buffer with
+# its input wire took about 117 ps, and the gate with a two-level subtree about 85 ps. Those
+# nominal delays place each gate first; then up to clock_gate_passes passes move each gate whose
+# registers' mean arrival is off the ungated registers' mean by more than the tolerance (ps).
 set clock_gate_reach 60000
-set clock_gate_buffer BUFx4f_ASAP7_75t_L
-set clock_gate_buffer_delay 50
-set clock_gate_subtree_delay 70
+set clock_gate_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_buffer_delay 117
+set clock_gate_subtree_delay 85
+set clock_gate_passes 8
+set clock_gate_tolerance 15
 
 # The SRAM clock pins leave the tree builder's macro tree and join the register tree
 set sram_masters {fakeram7_2048x39 fakeram_256x64}
@@ -54,7 +58,7 @@ set hold_buffer_percent 20
 # endpoints, because a pass at this level costs seconds even at one corner.
 set repair_setup_after_tree 1
 set setup_repair_passes 100
-set hold_repair_iterations 600
+set hold_repair_iterations 1500
 
 # Constraint coverage
 # Sign-off's early run judges it at this level. It counts the resets' max-delay bounds and the
