@@ -71,6 +71,15 @@ set eco_setup_margin 0
 # Routing
 set global_route_adjustment 0.25
 
+# Assign layers by wire resistance
+# With the stock layer assignment, global routing put long nets of the band on M2 and M3 and
+# around the crowded joins of the hub with the partition rows: setup at SS read -1,139 ps on
+# global-route parasitics, against -64 ps on placement estimates, with 787 nets over twice
+# their bounding box. On the same database, -resistance_aware read -236 ps with 355 such nets
+# and 8% less wire, M6 and M7 taking the long runs. Routing the 30% of nets with the worst slack
+# first (-critical_nets_percentage 30) read -1,460 ps, and CUGR left 42,307 overflow.
+set global_route_options {-resistance_aware}
+
 # Leave the repair at global route out
 # In incremental global routing every repair move reroutes its nets and recounts the overflow
 # of the whole grid, so repair_design had not left its first row after ten minutes at this

@@ -101,12 +101,29 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Place the partition rows
 # The north row stands upright with host pins on its north edge. The south row is mirrored
 # about the x axis, so its host pins face the south edge and its core pins the band.
-set row_x [snap [expr {($die_width - $row_width) / 2}] $site_width]
+# Each partition's x origin is a multiple of the site width and of the M5 pitch, so that the
+# pins, which the partition's own flow put on its M5 tracks, fall on the top's M5 tracks as
+# well. Placed on the site grid alone, three of the four columns stood 12 to 30 nm off the
+# tracks, and detailed routing found no access point for six partitions' core_ready pins
+# (DRT-0073). The column pitch is the largest multiple of that grid that keeps the channel
+# within the nominal one.
+set m5_pitch [[[$db getTech] findLayer M5] getPitch]
+set site_dbu [expr {round($site_width * $dbu)}]
+set macro_grid_dbu $site_dbu
+while {$macro_grid_dbu % $m5_pitch != 0} {
+  incr macro_grid_dbu $site_dbu
+}
+set macro_grid [expr {double($macro_grid_dbu) / $dbu}]
+set column_pitch [expr {floor(($port_width + $channel) / $macro_grid) * $macro_grid}]
+set row_width [expr {4 * $port_width + 3 * ($column_pitch - $port_width)}]
+set row_x [expr {floor(($die_width - $row_width) / 2 / $macro_grid) * $macro_grid}]
 set north_y [snap [expr {$die_height - $edge_strip - $port_height}] $row_height]
 set south_y [snap $edge_strip $row_height]
+puts [format "floorplan: partitions on a %.3f um grid, column pitch %.3f um, channel %.3f um" \
+        $macro_grid $column_pitch [expr {$column_pitch - $port_width}]]
 for {set index 0} {$index < 8} {incr index} {
   set column [expr {$index % 4}]
-  set x [snap [expr {$row_x + $column * ($port_width + $channel)}] $site_width]
+  set x [expr {$row_x + $column * $column_pitch}]
   if {$index < 4} {
     fix_macro [lindex $ports $index] $x $north_y R0
   } else {

@@ -19,7 +19,10 @@ set hold_repair_bounds [expr {[info exists hold_repair_iterations] ? [list -max_
 # Route globally
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+# A level's settings may add options, such as resistance-aware layer assignment
+set global_route_options [expr {[info exists global_route_options] ? $global_route_options : {}}]
+global_route {*}$global_route_options -congestion_iterations 30 \
+  -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # Repair with global-route wires, unless the level's settings leave it to the ECO stage
