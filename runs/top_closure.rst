@@ -139,6 +139,97 @@ stage takes 50 ps for a gate's buffer with its input wire and 70 ps for the gate
 subtree, where the traced paths give about 117 ps and 85 ps, because the feeding nets are the
 long upper-level nets. That nominal delay is the next change to the stage.
 
+Clock gate feeds by measured arrival
+------------------------------------
+
+Commit 127572f changed how each gate is hung. A first try with the traced delays (117 ps and
+85 ps) and passes that moved each gate by its registers' measured offset diverged: the worst
+gated offset went 128, 201, 178, 201 ps over four passes and the mclk mean rose to 579 ps,
+because each gate's buffer stood at the gate and added its stub of up to 60 um to an upper tree
+net, which delayed every register below that net. The buffer (now ``BUFx12f``) stands beside
+the feeding net's driver instead, and a pass keeps a move only where it is expected to bring
+the gate's registers nearer the ungated mean. On the same placed database the worst offset then
+went 170, 75, 39, 34 ps. In the run below (the floorplan of commit a5ef26e, ``make ipt-cts
+FLOW_CORES=8``) the eight passes gave 129, 128, 42, 29, 28, 37, 29 and 29 ps, with one or two
+gates still moving between two nets at the end.
+
+Arrivals at SS on ``build/ashlar_ipt/cts.odb`` of that run (placement parasitics, after setup
+and hold repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Min (ps)
+     - Median (ps)
+     - Max (ps)
+   * - mclk registers without a gate
+     - 7,384
+     - 462
+     - 505
+     - 616
+   * - mclk registers behind a gate
+     - 2,427
+     - 482
+     - 515
+     - 545
+   * - fclk registers
+     - 94
+     - 508
+     - 512
+     - 518
+   * - clock gate pins
+     - 68
+     - 364
+     - 419
+     - 437
+   * - ``fakeram_256x64`` clock pins
+     - 8
+     - 494
+     - 530
+     - 533
+   * - ``fakeram7_2048x39`` clock pins
+     - 8
+     - 510
+     - 543
+     - 558
+   * - partition ``mclk`` pins
+     - 8
+     - 306
+     - 344
+     - 351
+
+The gated registers now sit within the ungated ones. The latest registers are the 288 of
+``u_pass_stage2`` at the east edge (615 ps), farthest from the mclk pin on the west edge; the
+rest of the ungated registers end by about 560 ps. With the partitions' own trees (172 to
+231 ps) their flops fall at about 480 to 580 ps, so flat insertion reaches about 616 ps and
+the spread about 150 ps, against 595 ps and 100 ps. After the bounded repairs (setup at SS,
+hold at SS and FF, 5,741 hold buffers) the stage report reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Previous gate hanging
+     - Measured gate feeds
+   * - Setup at SS, mclk
+     - -64 ps, 1,912 endpoints
+     - -52 ps, 2,512 endpoints
+   * - Setup at SS, crossbar hop / anchor address / inverted read
+     - -35 / -58 / -43 ps
+     - -28 / -19 / -24 ps
+   * - Hold at FF, mclk
+     - -95 ps, 869 endpoints
+     - -68 ps, 711 endpoints
+   * - Hold at FF, to the partitions
+     - -45 ps, 338 endpoints
+     - -45 ps, 342 endpoints
+
+The hold repair ends with ``RSZ-0064`` (unable to repair all hold checks within the margin),
+bounded at 1,500 iterations; before it the worst endpoint was a partition's scan input
+(``u_port1/scan_in[0]``, -105 ps).
+
 Repair after the tree
 ---------------------
 
@@ -189,11 +280,60 @@ partition's final netlist passes all 40 chains: the top's eight chains hold 1,23
 Routing
 -------
 
-The first routing run's global routing reached no overflow after 30 rounds of overflow removal,
-in 43 minutes (usage 20.8% over M2 to M7; M3 32.8%, M7 7.7%). Its repair with global-route wires
-then stood at its first row of ``repair_design`` for over ten minutes: in incremental global
-routing each repair move reroutes its nets and recounts the whole grid's overflow. The run was
-stopped, and the top now leaves that repair to its ECO stage (``repair_after_global_route``). The
-second run repeated global routing and was stopped at its 26th round, before detailed routing,
-when the session's time ran out. The top therefore has no routed database, GDS or sign-off run.
-An ECO stage built on incremental global routing will meet the same cost at this level.
+The first routing run of the session (on the previous floorplan) reached no overflow in global
+routing after 26 extra rounds, then stopped at pin access in detailed routing::
+
+    [ERROR DRT-0073] No access point for u_port0/core_ready (ashlar_port).
+    ... the same for u_port1, u_port3, u_port4, u_port5 and u_port7
+
+The partition's flow puts its pins on its own M5 tracks (all 208 pins at 12 nm past a multiple
+of the 48 nm pitch). The top placed the partitions on the 54 nm site grid alone, so in three of
+the four columns their pins stood 30, 18 and 0 nm past the top's M5 tracks, and only column 2
+(x = 168.048 um, a multiple of 432 nm) was on them. The floorplan now puts each partition's x
+origin on a multiple of both (0.432 um), with a column pitch of 79.056 um, which makes the
+channels between partitions 11.556 um. Placement on that floorplan read -37 ps at SS (crossbar
+hop -37 ps, anchor address -17 ps, 1,511 mclk endpoints), within the placed bar of -50 ps.
+
+The same run's global routing read setup -1,615 ps at SS (6,657 mclk endpoints) on
+global-route parasitics, against -59 ps on placement estimates. Scripts on a copy of the
+previous clock tree database (``global_route`` alone, then ``estimate_parasitics
+-global_routing``) traced it:
+
+- On the previous placed database, with congestion allowed and no rounds of overflow removal,
+  18,005 of the 23,900 overflow stood in GCells of no horizontal capacity along the partition
+  rows' pin edges, and the largest part of the rest where the hub's column meets the south row
+  (x 140 to 200 um, y 80 to 120 um).
+- After the 30 rounds, 787 nets with more than 80 um of wire had over twice their bounding
+  box; one of 56 um carried 50 fF, and each such net cost up to 450 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing of the previous tree database
+     - Setup at SS
+     - Nets over twice their box
+     - Time
+   * - stock layer assignment
+     - -1,139 ps
+     - 787
+     - about 32 min
+   * - ``-resistance_aware``
+     - -236 ps
+     - 355
+     - 39 min
+   * - ``-critical_nets_percentage 30``
+     - -1,460 ps
+     - 880
+     - 33 min
+   * - ``-use_cugr``
+     - -2,956 ps, 42,307 overflow left
+     - -
+     - 1 min
+
+Resistance-aware layer assignment moved the long runs to M6 and M7 (M7 usage 7.7% to 13.9%) and
+cut the wire by 8%. The top's settings now give it to the route stage (commit a5ef26e).
+
+A floorplan with the anchor columns turned to face outward (pins toward the channels beside the
+inverted pairs, instead of toward the hub) was placed and globally routed as a trial. It placed
+as well (-9 ps), but with no rounds of overflow removal its overflow outside the pin edges rose
+from 5,895 to 15,884, in the channels beside the anchor group, so the hub stays as specified.
