@@ -140,23 +140,33 @@ set bank_y [snap [expr {$band_y + ($band_height - $bank_height) / 2}] $row_heigh
 set anchor_gap 1.080
 set anchor_stack [expr {4 * $anchor_height + 3 * $anchor_gap}]
 set anchor_y [snap [expr {$band_y + ($band_height - $anchor_stack) / 2}] $row_height]
-set x [expr {($die_width - $band_width) / 2}]
+# Each SRAM's x origin is on the same grid as the partitions' (0.432 um), so that its pins, 24 nm
+# wide at the pin edge, cross an M3 and an M5 track in either orientation. On the site grid
+# alone, banks 1, 3, 5 and 6 had no M3 track through their pins, and detailed routing stopped on
+# pins of banks 1 and 3 (DRT-0255, no path from the pin). Each macro stands at the last grid
+# point that keeps its channel within 12 um, so channels come out between 11.57 and 12 um.
+set max_channel 12.0
+proc next_on_grid {x} {
+  global macro_grid
+  return [expr {floor($x / $macro_grid + 1e-9) * $macro_grid}]
+}
+set x [next_on_grid [expr {($die_width - $band_width) / 2}]]
 set pair 0
 foreach group {pair pair anchor pair pair} {
   if {$group eq "pair"} {
-    fix_macro [lindex $inverted [expr {2 * $pair}]] [snap $x $site_width] $bank_y MY
-    set east_x [expr {$x + $bank_width + $channel}]
-    fix_macro [lindex $inverted [expr {2 * $pair + 1}]] [snap $east_x $site_width] $bank_y R0
-    set x [expr {$x + $pair_width + $channel}]
+    fix_macro [lindex $inverted [expr {2 * $pair}]] $x $bank_y MY
+    set east_x [next_on_grid [expr {$x + $bank_width + $max_channel}]]
+    fix_macro [lindex $inverted [expr {2 * $pair + 1}]] $east_x $bank_y R0
+    set x [next_on_grid [expr {$east_x + $bank_width + $max_channel}]]
     incr pair
   } else {
-    set hub_x [expr {$x + $anchor_width + $channel}]
+    set hub_x [next_on_grid [expr {$x + $anchor_width + $max_channel}]]
     for {set level 0} {$level < 4} {incr level} {
       set y [snap [expr {$anchor_y + $level * ($anchor_height + $anchor_gap)}] $row_height]
-      fix_macro [lindex $anchors $level] [snap $x $site_width] $y MY
-      fix_macro [lindex $anchors [expr {$level + 4}]] [snap $hub_x $site_width] $y R0
+      fix_macro [lindex $anchors $level] $x $y MY
+      fix_macro [lindex $anchors [expr {$level + 4}]] $hub_x $y R0
     }
-    set x [expr {$x + $anchor_group_width + $channel}]
+    set x [next_on_grid [expr {$hub_x + $anchor_width + $max_channel}]]
   }
 }
 

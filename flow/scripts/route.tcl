@@ -42,6 +42,9 @@ if {![info exists repair_after_global_route] || $repair_after_global_route} {
 }
 report_stage global_route $path_groups
 
+# Save the global routing, so that detailed routing can be tried again without it
+write_db $build_dir/route_global.odb
+
 # Check antennas before detailed routing
 # The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so this only reports.
 check_antennas
