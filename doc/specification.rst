@@ -620,7 +620,9 @@ pin edge, and the vertical run from the data pins falls in cycle 8. The
 pass-through runs west to east on M6 over the banks, with repeaters in the
 channels, and its first and last stages sit within 20 um of their pins. The
 AHB-Lite and ``dram_in_`` pins are on the west edge, ``dram_out_`` on the east
-edge. No channel at the top is wider than 12 um.
+edge. No channel at the top is wider than 12 um. Every partition and SRAM stands with its x
+origin on a 0.432 um grid, a multiple of both the site width and the M5 pitch, so that its
+pins fall on the top's M3 and M5 tracks; the channels then come out between 11.5 and 12 um.
 
 Power grid and IR drop
 ----------------------

@@ -138,7 +138,18 @@ give.
      - -
      - 9,250
      - ``top_closure.rst``
+   * - Measured gate feeds, partitions on the track grid, resistance-aware global routing
+     - ``ashlar_ipt``
+     - global route; detailed route stopped (DRT-0255)
+     - -0.094
+     - -23.909
+     - -0.061 (FF)
+     - 0
+     - -
+     - 9,248
+     - ``top_closure.rst``
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
-``ashlar_ipt_place.png``, from the runs above. ``signoff.csv`` holds the figures of the recorded
-sign-off run and is written by ``signoff run --record``.
+``ashlar_ipt_place.png`` (the placement of the last top-level run), from the runs above.
+``signoff.csv`` holds the figures of the recorded sign-off run and is written by ``signoff run
+--record``.

@@ -337,3 +337,49 @@ A floorplan with the anchor columns turned to face outward (pins toward the chan
 inverted pairs, instead of toward the hub) was placed and globally routed as a trial. It placed
 as well (-9 ps), but with no rounds of overflow removal its overflow outside the pin edges rose
 from 5,895 to 15,884, in the channels beside the anchor group, so the hub stays as specified.
+
+Routing run on the track-grid partitions
+----------------------------------------
+
+``make ipt-route FLOW_CORES=12`` on the floorplan and tree of commit a5ef26e, with
+``-resistance_aware``. Global routing reached no overflow after its rounds of overflow removal,
+in about 50 minutes beside a CI run (usage 18.7%; M6 28.8%, M7 12.9%; 1,112 mm of wire), and
+read, on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - After the tree (placement estimates)
+     - Global route
+   * - Setup at SS, mclk
+     - -52 ps, 2,512 endpoints
+     - -94 ps, 1,543 endpoints, TNS -23.9 ns
+   * - Setup at SS, crossbar hop / anchor address / inverted read
+     - -28 / -19 / -24 ps
+     - -27 / -35 / -39 ps
+   * - Hold at FF, mclk
+     - -68 ps, 711 endpoints
+     - -61 ps, 469 endpoints
+   * - Hold at FF, to / from the partitions
+     - -45 / -18 ps
+     - -41 / -27 ps
+
+Detailed routing found access points for every pin, partitions' included, then stopped in its
+first round::
+
+    Failed to find a path between pin u_core.g_inverted\[1\].u_bank.u_sram.u_macro/rd_out[9] and source aps:
+    ( 464 455 5 ) (Idx) / ( 43890 138640 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net u_core.g_inverted\[1\].u_bank.report_word\[9\]
+      in worker of routeBox ( 39900 135660 ) ( 43890 139650 ).
+
+42 pins failed before the stop: 32 of inverted banks 1 and 3 (``rd_out``, ``wd_in``,
+``addr_in``, ``clk``) and 10 others. The fakeram pins are 24 nm squares on M4 at the pin edge.
+A script on the floorplan database counted the tracks through each bank's ``rd_out[9]``: every
+bank had an M5 track through it, but banks 1, 3, 5 and 6 had no M3 track, since the banks stood
+on the 54 nm site grid. Banks 5 and 6 may not have been reached before the stop. The floorplan
+of commit b595b3c puts each SRAM on the partitions' 0.432 um grid, where the same script finds
+an M3 and an M5 track through the pin of every bank. That floorplan has not yet been placed,
+and the cause has not been confirmed by a routing run. The route stage now saves
+``route_global.odb`` after global routing, so that detailed routing can be tried again without
+it.

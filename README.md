@@ -12,9 +12,10 @@ and a top level (`ashlar_ipt`).
 The picture shows the routed port partition (runs/port_final.rst), 67.5 by 92.9 um, which is placed eight times
 at the top. The partition is routed, streamed to GDS and signed off: `signoff run signoff/ashlar_port.toml --record` ends
 `SIGNOFF PASS ashlar_port: 26 passed` (runs/port_final.rst, figures in runs/signoff.csv). The
-top level is placed within the placed bar (runs/ashlar_ipt_place.png), and its clock tree stage now runs to
-its end, but setup and hold still miss after the tree and its bounded repair, and the top is not signed off
-(runs/top_closure.rst). The design as a whole is not signed off.
+top level is placed within the placed bar (runs/ashlar_ipt_place.png), its clock tree stage runs to its end,
+and its global routing has no overflow, but setup and hold still miss after the tree and its bounded repair,
+detailed routing has not yet finished, and the top is not signed off (runs/top_closure.rst). The design as a
+whole is not signed off.
 
 ## Targets and results
 
@@ -28,7 +29,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.2% / 98.2% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
 | Partition cells | 26,000 estimated | 15,719 at synthesis, 18,319 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_final.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,319 at synthesis with 68 clock gates; 58,149 placed, 65,093 after the clock tree | runs/top_closure.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,319 at synthesis with 68 clock gates; 58,219 placed, 64,860 after the clock tree | runs/top_closure.rst |
 | Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +72.7 ps, hold +9.9 ps (FF), TNS 0 | runs/port_final.rst |
 | Partition hold buffers | at most 8% of cell area | 4.36% | runs/port_final.rst |
 | Partition utilization | 58% | 55.9% routed | runs/port_final.rst |
@@ -36,27 +37,31 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 231 ps, skew 59 ps; pclk 84 to 103 ps (SS) | runs/port_final.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.80 mW on the workload | runs/port_final.rst |
 | Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,238 to 1,239 per top chain; spread over all 40 chains 9.6%; the shift simulation passes all 40 chains on the placed top netlist with the final partition netlists | runs/top_closure.rst |
-| Top placed setup at SS | WNS no worse than -50 ps | -13 ps; crossbar hop -5 ps, anchor address +1 ps, inverted read -2 ps | runs/top_closure.rst |
-| Top after the clock tree | setup and hold met | setup -64 ps at SS (1,912 endpoints), hold -95 ps at FF (1,208 endpoints) after bounded repair | runs/top_closure.rst |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | top registers 448 to 617 ps, partition pins 306 to 353 ps (their flops about 480 to 580 ps); fclk balanced to a mean of 535 ps | runs/top_closure.rst |
-| Top routing, hold, flat insertion and skew, IR drop, DRC, LVS | as specified | not measured | |
+| Top placed setup at SS | WNS no worse than -50 ps | -37 ps on the track-grid floorplan; crossbar hop -37 ps, anchor address -17 ps, inverted read +30 ps | runs/top_closure.rst |
+| Top after the clock tree | setup and hold met | setup -52 ps at SS (2,512 endpoints), hold -68 ps at FF inside mclk (711 endpoints) and -45 ps into the partitions, after bounded repair | runs/top_closure.rst |
+| Top at global route | setup and hold met | no overflow; setup -94 ps at SS (1,543 endpoints), hold -61 ps at FF | runs/top_closure.rst |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | top registers 462 to 616 ps (gated ones 482 to 545 ps), partition pins 306 to 351 ps (their flops about 480 to 580 ps); fclk 508 to 518 ps | runs/top_closure.rst |
+| Top detailed routing, flat timing, IR drop, DRC, LVS | as specified | not measured: detailed routing stopped in its first round (DRT-0255) | runs/top_closure.rst |
 
 ## Open items
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
 - The top misses setup and hold after its clock tree. The stage bounds both repairs (100 setup passes at SS,
-  600 hold endpoints at SS and FF), because a repair pass at this level takes seconds even at one corner and
-  did not finish at all with three corners loaded. The registers behind clock gates are clocked about 80 ps
-  after the others, since the stage's nominal delay for a gate's buffer and subtree (120 ps) is shorter than
-  the traced 200 ps. The worst hold miss is at a scan input of a gated anchor-queue register
-  (runs/top_closure.rst).
-- Flat `mclk` insertion and skew miss their limits at the top's clock tree: the latest flops are at about
-  617 ps against 595 ps, and the spread over both levels is about 140 ps against 100 ps.
-- The top's routing, GDS, views and whole sign-off run are open. Global routing reached no overflow (usage
-  20.8%), but took 43 minutes for 30 rounds of overflow removal, and the routing run was stopped before its
-  detailed routing. The flat timing and final targets scripts have not run on final databases of both
-  levels.
+  1,500 hold iterations at SS and FF), because a repair pass at this level takes seconds even at one corner and
+  did not finish at all with three corners loaded. The clock gates are now fed by their registers' measured
+  arrival, and the gated registers sit within the ungated ones. The worst hold misses are at scan inputs of
+  the top's registers (-68 ps at FF) and at the partitions' inputs (-45 ps) (runs/top_closure.rst).
+- Flat `mclk` insertion and skew miss their limits at the top's clock tree: the latest flops (the east
+  pass-through stage) are at about 616 ps against 595 ps, and the spread over both levels is about 150 ps
+  against 100 ps.
+- The top's detailed routing stopped in its first round with `DRT-0255` (no path from the pin) on pins of
+  inverted banks 1 and 3, whose 24 nm pins had no M3 track through them. The floorplan now puts every SRAM and
+  partition on a 0.432 um grid that puts their pins on the M3 and M5 tracks; that floorplan has not yet been
+  placed or routed. Global routing with resistance-aware layer assignment has no overflow and reads setup
+  -94 ps at SS, where the stock assignment read -1,139 to -1,615 ps from detours and long wires on M2 and M3.
+  The top's ECO, GDS, views and whole sign-off run, the flat timing and the final targets scripts on final
+  databases of both levels are open.
 - The top's own logic is 52,319 cells at synthesis against the estimate of 18,000. The enabled queue and skid
   registers cost a hold mux for each bit in a kit without enable flops. Clock gates cover the anchor queues,
   the input queues' entries, the update engine and the command synchronizer (68 gates), and keep the count
