@@ -378,7 +378,7 @@ first round::
 A script on the floorplan database counted the tracks through each bank's ``rd_out[9]``: every
 bank had an M5 track through it, but banks 1, 3, 5 and 6 had no M3 track, since the banks stood
 on the 54 nm site grid. Banks 5 and 6 may not have been reached before the stop. The floorplan
-of commit b595b3c puts each SRAM on the partitions' 0.432 um grid, where the same script finds
+of commit ce09ea1 puts each SRAM on the partitions' 0.432 um grid, where the same script finds
 an M3 and an M5 track through the pin of every bank. That floorplan has not yet been placed,
 and the cause has not been confirmed by a routing run. The route stage now saves
 ``route_global.odb`` after global routing, so that detailed routing can be tried again without
