@@ -383,3 +383,13 @@ an M3 and an M5 track through the pin of every bank. That floorplan has not yet 
 and the cause has not been confirmed by a routing run. The route stage now saves
 ``route_global.odb`` after global routing, so that detailed routing can be tried again without
 it.
+
+Placement on the macro grid
+---------------------------
+
+``make ipt-route FLOW_CORES=12`` from the floorplan of commit ce09ea1. Placement read -16 ps at
+SS (crossbar hop -16 ps, anchor address +1 ps, inverted read +44 ps, 14 mclk endpoints), and
+the floorplan mode of ``scripts/targets.tcl`` on its database passed all eight items: channels
+11.556 to 11.792 um over 17 channels, 0 of 24 macros misoriented, 0 of 1,473 pins on the wrong
+edge, eight top chains of 1,238 to 1,239 flops. The placement picture in ``ashlar_ipt_place.png``
+is this run's.

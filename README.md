@@ -37,7 +37,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 231 ps, skew 59 ps; pclk 84 to 103 ps (SS) | runs/port_final.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.80 mW on the workload | runs/port_final.rst |
 | Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,238 to 1,239 per top chain; spread over all 40 chains 9.6%; the shift simulation passes all 40 chains on the placed top netlist with the final partition netlists | runs/top_closure.rst |
-| Top placed setup at SS | WNS no worse than -50 ps | -37 ps on the track-grid floorplan; crossbar hop -37 ps, anchor address -17 ps, inverted read +30 ps | runs/top_closure.rst |
+| Top placed setup at SS | WNS no worse than -50 ps | -16 ps on the macro-grid floorplan; crossbar hop -16 ps, anchor address +1 ps, inverted read +44 ps | runs/top_closure.rst |
 | Top after the clock tree | setup and hold met | setup -52 ps at SS (2,512 endpoints), hold -68 ps at FF inside mclk (711 endpoints) and -45 ps into the partitions, after bounded repair | runs/top_closure.rst |
 | Top at global route | setup and hold met | no overflow; setup -94 ps at SS (1,543 endpoints), hold -61 ps at FF | runs/top_closure.rst |
 | Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | top registers 462 to 616 ps (gated ones 482 to 545 ps), partition pins 306 to 351 ps (their flops about 480 to 580 ps); fclk 508 to 518 ps | runs/top_closure.rst |
