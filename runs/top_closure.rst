@@ -393,3 +393,14 @@ the floorplan mode of ``scripts/targets.tcl`` on its database passed all eight i
 11.556 to 11.792 um over 17 channels, 0 of 24 macros misoriented, 0 of 1,473 pins on the wrong
 edge, eight top chains of 1,238 to 1,239 flops. The placement picture in ``ashlar_ipt_place.png``
 is this run's.
+
+The clock tree stage of the same run (``build/ashlar_ipt/cts.odb``, placement parasitics, SS):
+mclk registers without a gate 434 to 574 ps (median 480 ps), behind a gate 443 to 517 ps, fclk
+registers 509 to 522 ps, clock gate pins 313 to 411 ps, SRAM clock pins 482 to 549 ps and
+partition ``mclk`` pins 300 to 343 ps, so the partitions' flops fall at about 472 to 574 ps.
+Flat insertion then reaches about 574 ps, within 595 ps, and the spread is about 140 ps against
+100 ps. The gate-feed passes ended at a worst gated offset of 57 ps, with nine gates still
+moving. After the bounded repairs (5,154 hold buffers) setup at SS reads -62 ps (1,793 mclk
+endpoints; anchor address -46 ps) and hold at FF -80 ps inside mclk (564 endpoints, worst at a
+scan input) and -45 ps into the partitions (340 endpoints). Its routing stage had started global
+routing when this record was written.

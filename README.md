@@ -29,7 +29,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.2% / 98.2% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
 | Partition cells | 26,000 estimated | 15,719 at synthesis, 18,319 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_final.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,319 at synthesis with 68 clock gates; 58,219 placed, 64,860 after the clock tree | runs/top_closure.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,319 at synthesis with 68 clock gates; 58,081 placed, 64,143 after the clock tree | runs/top_closure.rst |
 | Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +72.7 ps, hold +9.9 ps (FF), TNS 0 | runs/port_final.rst |
 | Partition hold buffers | at most 8% of cell area | 4.36% | runs/port_final.rst |
 | Partition utilization | 58% | 55.9% routed | runs/port_final.rst |
@@ -38,9 +38,9 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.80 mW on the workload | runs/port_final.rst |
 | Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,238 to 1,239 per top chain; spread over all 40 chains 9.6%; the shift simulation passes all 40 chains on the placed top netlist with the final partition netlists | runs/top_closure.rst |
 | Top placed setup at SS | WNS no worse than -50 ps | -16 ps on the macro-grid floorplan; crossbar hop -16 ps, anchor address +1 ps, inverted read +44 ps | runs/top_closure.rst |
-| Top after the clock tree | setup and hold met | setup -52 ps at SS (2,512 endpoints), hold -68 ps at FF inside mclk (711 endpoints) and -45 ps into the partitions, after bounded repair | runs/top_closure.rst |
-| Top at global route | setup and hold met | no overflow; setup -94 ps at SS (1,543 endpoints), hold -61 ps at FF | runs/top_closure.rst |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | top registers 462 to 616 ps (gated ones 482 to 545 ps), partition pins 306 to 351 ps (their flops about 480 to 580 ps); fclk 508 to 518 ps | runs/top_closure.rst |
+| Top after the clock tree | setup and hold met | macro-grid run: setup -62 ps at SS (1,793 endpoints), hold -80 ps at FF inside mclk (564 endpoints) and -45 ps into the partitions, after bounded repair | runs/top_closure.rst |
+| Top at global route | setup and hold met | track-grid run (before the SRAMs' grid): no overflow; setup -94 ps at SS (1,543 endpoints), hold -61 ps at FF | runs/top_closure.rst |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | macro-grid run, placement parasitics: top registers 434 to 574 ps (gated ones 443 to 517 ps), partition pins 300 to 343 ps (their flops about 472 to 574 ps), fclk 509 to 522 ps; flat insertion about 574 ps, spread about 140 ps | runs/top_closure.rst |
 | Top detailed routing, flat timing, IR drop, DRC, LVS | as specified | not measured: detailed routing stopped in its first round (DRT-0255) | runs/top_closure.rst |
 
 ## Open items
@@ -51,10 +51,9 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   1,500 hold iterations at SS and FF), because a repair pass at this level takes seconds even at one corner and
   did not finish at all with three corners loaded. The clock gates are now fed by their registers' measured
   arrival, and the gated registers sit within the ungated ones. The worst hold misses are at scan inputs of
-  the top's registers (-68 ps at FF) and at the partitions' inputs (-45 ps) (runs/top_closure.rst).
-- Flat `mclk` insertion and skew miss their limits at the top's clock tree: the latest flops (the east
-  pass-through stage) are at about 616 ps against 595 ps, and the spread over both levels is about 150 ps
-  against 100 ps.
+  the top's registers (-80 ps at FF) and at the partitions' inputs (-45 ps) (runs/top_closure.rst).
+- Flat `mclk` skew misses its limit at the top's clock tree: the spread over both levels is about 140 ps
+  against 100 ps. The latest flops are at about 574 ps, within 595 ps, on placement parasitics only.
 - The top's detailed routing stopped in its first round with `DRT-0255` (no path from the pin) on pins of
   inverted banks 1 and 3, whose 24 nm pins had no M3 track through them. The floorplan now puts every SRAM and
   partition on a 0.432 um grid that puts their pins on the M3 and M5 tracks; that floorplan has not yet been
