@@ -2,6 +2,9 @@
 include = "signoff/ashlar_ipt.limits.toml"
 design = "design.json"
 related_clocks = [["mclk", "fclk"]]
+# The flat top holds about 210,000 cells, eleven times the partition, whose power check alone took
+# 26 minutes: every tool of the run gets four times its time-out
+patience = 4
 
 # The partition's final views, unless given with -D port_views=...
 [vars]

@@ -356,10 +356,40 @@ puts "cts: [llength $gate_clock_pins] clock gates hung on the register tree"
 # subtree comes later. Each pass measures the mean arrival of each gate's registers against the
 # mean of the registers on its tree without a gate, and moves the gate's buffer to the net whose
 # arrival is earlier or later by that error. The gates' loads change the feeding nets' arrivals
-# in turn, so the passes repeat until no gate moves.
+# in turn, so the passes repeat until no gate moves. Since one gate's move shifts its neighbours'
+# arrivals, the passes can cycle; the feeds of the pass with the smallest worst offset are kept.
+# Return the feeding net of every gate's buffer
+proc gate_feeds {gate_clock_pins} {
+  set block [ord::get_db_block]
+  set feeds {}
+  foreach iterm $gate_clock_pins {
+    set buffer [$block findInst [[$iterm getInst] getName]_clock_buffer]
+    dict set feeds [$buffer getName] [[[$buffer findITerm A] getNet] getName]
+  }
+  return $feeds
+}
+# Return the worst offset of a gate's registers' mean arrival from its tree's ungated mean
+proc worst_gate_offset {gate_clock_pins gate_tops register_arrivals} {
+  set worst 0.0
+  foreach iterm $gate_clock_pins {
+    set inst [$iterm getInst]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || ![dict exists $register_arrivals [$gated getName]]} {
+      continue
+    }
+    set top [dict get $gate_tops [$inst getName]]
+    set worst [expr {max($worst, abs([mean [dict get $register_arrivals [$gated getName]]] - \
+                                     [mean [dict get $register_arrivals $top]]))}]
+  }
+  return $worst
+}
+set best_offset 1e12
+set best_feeds {}
+set moved 0
 for {set pass 1} {$pass <= $clock_gate_passes} {incr pass} {
   estimate_parasitics -placement
   lassign [register_trees] register_arrivals tree_nets
+  set feeds [gate_feeds $gate_clock_pins]
   set moved 0
   set worst 0.0
   foreach iterm $gate_clock_pins {
@@ -389,8 +419,33 @@ for {set pass 1} {$pass <= $clock_gate_passes} {incr pass} {
     incr moved
   }
   puts [format "cts: gate pass %d, worst gated register offset %.1f ps, %d gates moved" $pass $worst $moved]
+  if {$worst < $best_offset} {
+    set best_offset $worst
+    set best_feeds $feeds
+  }
   if {$moved == 0} {
     break
+  }
+}
+# Measure the last pass's moves, and go back to the best feeds where they were better
+if {$moved > 0} {
+  estimate_parasitics -placement
+  lassign [register_trees] register_arrivals tree_nets
+  set worst [worst_gate_offset $gate_clock_pins $gate_tops $register_arrivals]
+  puts [format "cts: after the last gate pass, worst gated register offset %.1f ps" $worst]
+  if {$best_offset < $worst} {
+    set restored 0
+    dict for {buffer_name feed_name} $best_feeds {
+      set buffer [$block findInst $buffer_name]
+      if {[[[$buffer findITerm A] getNet] getName] ne $feed_name} {
+        feed_gate_net $buffer [$block findNet $feed_name]
+        incr restored
+      }
+    }
+    estimate_parasitics -placement
+    lassign [register_trees] register_arrivals tree_nets
+    puts [format "cts: %d gates fed again as in the best pass, worst gated register offset %.1f ps (%.1f ps then)" \
+            $restored [worst_gate_offset $gate_clock_pins $gate_tops $register_arrivals] $best_offset]
   }
 }
 

@@ -136,14 +136,55 @@ for {set index 0} {$index < 8} {incr index} {
 # face the channel between them. The west anchor column is mirrored, the east column upright,
 # both facing the hub of the request router and the credit pool.
 set band_y [expr {$south_y + $port_height + $channel}]
-set bank_y [snap [expr {$band_y + ($band_height - $bank_height) / 2}] $row_height]
+
+# Each SRAM's y origin is on the row grid and puts its pins' centres on M4 tracks
+# The pins are 24 nm squares on M4 at the pin edge, inside the macro's M4 obstruction. With the
+# origin on the row grid alone, the M4 tracks passed 6 to 24 nm off the pins' centres (DRT-0419
+# on every bank, DRT-0418 where no track crossed a pin at all), and detailed routing stopped in
+# its first round on pins of inverted banks 1 and 3 and anchor banks 0 to 3 (DRT-0255).
+set m4_layer [[$db getTech] findLayer M4]
+lassign [[$block findTrackGrid $m4_layer] getGridPatternY 0] m4_origin m4_count m4_pitch
+set row_dbu [expr {round($row_height * $dbu)}]
+# Return the offset, modulo the M4 pitch, of every signal pin centre of a master from its origin
+proc pin_track_offset {master_name} {
+  global m4_pitch
+  set master [[ord::get_db] findMaster $master_name]
+  set offsets {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$mterm getBBox]
+    dict set offsets [expr {(([$box yMin] + [$box yMax]) / 2) % $m4_pitch}] 1
+  }
+  if {[dict size $offsets] != 1} {
+    utl::error FLW 40 "pins of $master_name lie at [dict size $offsets] offsets from the M4 pitch"
+  }
+  return [lindex [dict keys $offsets] 0]
+}
+# Return the y (um) nearest to a given one, or the first at or above it, on the row grid with the
+# master's pin centres on M4 tracks
+proc y_on_tracks {y master_name {mode nearest}} {
+  global dbu row_dbu m4_origin m4_pitch
+  set offset [pin_track_offset $master_name]
+  set base [expr {$mode eq "nearest" ? round($y * $dbu / $row_dbu) : int(ceil($y * $dbu / $row_dbu - 1e-9))}]
+  for {set step 0} {$step < 2 * $m4_pitch} {incr step} {
+    foreach row [expr {$mode eq "nearest" ? [list [expr {$base - $step}] [expr {$base + $step}]] : [list [expr {$base + $step}]]}] {
+      if {(($row * $row_dbu + $offset - $m4_origin) % $m4_pitch + $m4_pitch) % $m4_pitch == 0} {
+        return [expr {double($row * $row_dbu) / $dbu}]
+      }
+    }
+  }
+  utl::error FLW 41 "no row puts the pins of $master_name on M4 tracks"
+}
+set bank_y [y_on_tracks [expr {$band_y + ($band_height - $bank_height) / 2}] fakeram7_2048x39]
 set anchor_gap 1.080
 set anchor_stack [expr {4 * $anchor_height + 3 * $anchor_gap}]
-set anchor_y [snap [expr {$band_y + ($band_height - $anchor_stack) / 2}] $row_height]
-# Each SRAM's x origin is on the same grid as the partitions' (0.432 um), so that its pins, 24 nm
-# wide at the pin edge, cross an M3 and an M5 track in either orientation. On the site grid
-# alone, banks 1, 3, 5 and 6 had no M3 track through their pins, and detailed routing stopped on
-# pins of banks 1 and 3 (DRT-0255, no path from the pin). Each macro stands at the last grid
+set anchor_y [y_on_tracks [expr {$band_y + ($band_height - $anchor_stack) / 2}] fakeram_256x64]
+# Each SRAM's x origin is on the same grid as the partitions' (0.432 um), so that an M5 track
+# crosses its pins in either orientation, through the centre where it is upright. This grid
+# alone did not cure DRT-0255: the M4 tracks through the pins' centres did (see above). M3 lies
+# under the macro's obstruction and gives no access. Each macro stands at the last grid
 # point that keeps its channel within 12 um, so channels come out between 11.57 and 12 um.
 set max_channel 12.0
 proc next_on_grid {x} {
@@ -161,14 +202,37 @@ foreach group {pair pair anchor pair pair} {
     incr pair
   } else {
     set hub_x [next_on_grid [expr {$x + $anchor_width + $max_channel}]]
+    set y $anchor_y
     for {set level 0} {$level < 4} {incr level} {
-      set y [snap [expr {$anchor_y + $level * ($anchor_height + $anchor_gap)}] $row_height]
       fix_macro [lindex $anchors $level] $x $y MY
       fix_macro [lindex $anchors [expr {$level + 4}]] $hub_x $y R0
+      set y [y_on_tracks [expr {$y + $anchor_height + $anchor_gap}] fakeram_256x64 up]
     }
     set x [next_on_grid [expr {$hub_x + $anchor_width + $max_channel}]]
   }
 }
+
+# Check that every SRAM pin centre lies on an M4 track and that an M5 track crosses each pin
+set off_track 0
+lassign [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_pitch
+foreach inst [concat $inverted $anchors] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set first_track [expr {$m5_origin + int(ceil(double([$box xMin] - $m5_origin) / $m5_pitch)) * $m5_pitch}]
+    set m5_crossed [expr {$first_track <= [$box xMax]}]
+    if {(($centre_y - $m4_origin) % $m4_pitch) != 0 || !$m5_crossed} {
+      incr off_track
+    }
+  }
+}
+if {$off_track > 0} {
+  utl::error FLW 42 "$off_track SRAM pins have their centre off the M4 tracks or no M5 track through them"
+}
+puts "floorplan: every SRAM pin centre is on an M4 track, with an M5 track through the pin"
 
 # Cut rows under macros with a halo around each
 # The 1.08 um halo keeps cells off the SRAM pin edges and the partitions' pin rows, so that
