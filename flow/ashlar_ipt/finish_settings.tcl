@@ -67,6 +67,12 @@ set signoff_checks_constraints 1
 
 # ECO
 set eco_setup_margin 0
+# Reroute every signal net after the ECO's repair
+# Rerouting only the 7,765 changed nets stopped in the router's first round with DRT-1231, no
+# access point for the scan-enable pin of a flop whose own net the repair had not touched.
+# With every signal wire destroyed, the router works from the global routing guides alone,
+# as the first detailed routing did.
+set eco_reroute_all 1
 
 # Routing
 set global_route_adjustment 0.25

@@ -200,6 +200,17 @@ if {$changed_cells == 0} {
 
 # Reroute the changed nets
 # Their old wires are destroyed first, because the router keeps a routed net's wires as they are.
+# A level whose settings ask for it reroutes every signal net on its global routing guides.
+set reroute_all [expr {[info exists eco_reroute_all] && $eco_reroute_all}]
+if {$reroute_all} {
+  set reroute {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend reroute $net
+    }
+  }
+  puts "eco: every signal net is rerouted ([llength $reroute] nets), as the level's settings ask"
+}
 foreach net $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
