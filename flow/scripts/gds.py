@@ -11,6 +11,10 @@ technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
+# Take each macro's geometry from its LEF even where the LEF names a FOREIGN cell. By default
+# such a macro is read as an empty cell that waits for a layout, and the fakeram SRAMs have none,
+# so their kept views came out empty and the merge stopped.
+options.lefdef_config.macro_resolution_mode = 1
 layout = pya.Layout()
 layout.read(design_def, options)
 print(f"gds: read {design_def}")
