@@ -67,6 +67,11 @@ stage = "layout"
 reason = "scan flops, the top's chains and lockup latches are inserted by the flow after synthesis"
 
 [[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the AHB-Lite registers are 32-bit words, so the byte offset haddr[1:0] is not decoded; a transfer is active on htrans[1] alone, since sequential and non-sequential transfers are handled alike; the widest register field is the 29-bit key, so hwdata[31:29] is not stored"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup*"]
 reason = "DLLx1 lockup latches where a chain passes between fclk and mclk flops"

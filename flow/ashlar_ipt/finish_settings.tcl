@@ -109,3 +109,10 @@ proc report_stage {stage path_groups} {
     source $flow_dir/ashlar_ipt/report.tcl
   }
 }
+# The final stage's mode reports call report_timing_groups with a report file. The shared one
+# takes groups with their endpoints, while the top names its groups alone and defines them in
+# groups.tcl (given the top's list, the shared one stopped with STA-0392), so the top writes
+# its own stage report into that file.
+proc report_timing_groups {report path_groups} {
+  report_stage [file rootname [file tail $report]] $path_groups
+}
