@@ -622,7 +622,9 @@ channels, and its first and last stages sit within 20 um of their pins. The
 AHB-Lite and ``dram_in_`` pins are on the west edge, ``dram_out_`` on the east
 edge. No channel at the top is wider than 12 um. Every partition and SRAM stands with its x
 origin on a 0.432 um grid, a multiple of both the site width and the M5 pitch, so that its
-pins fall on the top's M3 and M5 tracks; the channels then come out between 11.5 and 12 um.
+pins fall on the top's M5 tracks; the channels then come out between 11.5 and 12 um. Each
+SRAM's y origin is on a row of a 2.16 um grid (270 nm rows and the 48 nm M4 pitch), which puts
+the centre of every SRAM pin on an M4 track.
 
 Power grid and IR drop
 ----------------------

@@ -148,8 +148,29 @@ give.
      - -
      - 9,248
      - ``top_closure.rst``
+   * - SRAM pins on the M4 tracks: routed top, before its ECO (extracted)
+     - ``ashlar_ipt``
+     - detailed route, 0 router violations
+     - -0.574
+     - -1,073.6
+     - -0.058 (SS and FF)
+     - 0
+     - 0 (router)
+     - 9,213
+     - ``top_closure.rst``
+   * - Same top after its ECO (every signal net rerouted), GDS, hand-off views
+     - ``ashlar_ipt``
+     - GDS; sign-off run not ended at this record
+     - -0.761
+     - -584.585
+     - -0.034 (FF)
+     - 0
+     - 0 (router)
+     - 9,443
+     - ``top_closure.rst``
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
-``ashlar_ipt_place.png`` (the placement of the last top-level run), from the runs above.
+``ashlar_ipt_place.png`` (a placement on the macro grid) and ``ashlar_ipt_route.png`` (the routed top
+before its ECO), from the runs above.
 ``signoff.csv`` holds the figures of the recorded sign-off run and is written by ``signoff run
 --record``.

@@ -402,5 +402,180 @@ Flat insertion then reaches about 574 ps, within 595 ps, and the spread is about
 100 ps. The gate-feed passes ended at a worst gated offset of 57 ps, with nine gates still
 moving. After the bounded repairs (5,154 hold buffers) setup at SS reads -62 ps (1,793 mclk
 endpoints; anchor address -46 ps) and hold at FF -80 ps inside mclk (564 endpoints, worst at a
-scan input) and -45 ps into the partitions (340 endpoints). Its routing stage had started global
-routing when this record was written.
+scan input) and -45 ps into the partitions (340 endpoints). Its routing stage was stopped in global
+routing, and its detailed routing was never reached.
+
+Routing with the SRAM pins on the M4 tracks
+-------------------------------------------
+
+The machine was replaced between sessions, so every result below was rebuilt from committed
+files: ``make port-handoff FLOW_CORES=8`` and ``signoff run signoff/ashlar_port.toml -j 3
+--record`` (SIGNOFF PASS, 26 passed, with the same figures in ``signoff.csv`` as before), then
+the top with ``make ipt-route FLOW_CORES=12``.
+
+The macro-grid floorplan of commit ce09ea1 was routed first. Global routing reached no overflow,
+and detailed routing stopped again in its first round with DRT-0255, on 63 pins: 19 of inverted
+bank 1, 15 of bank 3, 21 of anchor banks 0 to 3 and 8 of cells beside them. The M3 track that the
+macro grid put through each pin was not the cause, since M3 lies under the macro's M1 to M4
+obstruction and gives no access. The router's own warnings named it: no track passed through
+the centre of any SRAM pin (DRT-0419 on every bank), and no track crossed the pins of anchor
+banks 2, 3, 6 and 7 at all (DRT-0418). The pins are 24 nm squares on M4 at 12 nm past a multiple
+of 48 nm from the macro's origin, and the M4 tracks lie at 12 nm past a multiple of 48 nm. With
+the y origins on the 270 nm row grid, the banks' pin centres stood 12 nm (inverted banks), 6 nm
+(anchors 0, 1, 4, 5) and 24 nm (anchors 2, 3, 6, 7) off the tracks, and a via or wire on the
+nearest track overhung the pin into the obstruction.
+
+The floorplan of commit 5a99d0d puts each SRAM's y origin on a row whose pins' centres lie on
+M4 tracks (a 2.16 um grid, the least common multiple of 270 and 48 nm; the anchor gap becomes
+1.2 um) and stops with FLW-0042 when any SRAM pin centre is off the M4 tracks or has no M5 track
+through it. Run on the previous positions, the check stopped on all 1,848 SRAM pins. The same
+commit keeps the clock-gate feeds of the pass with the smallest worst offset, since the passes
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS setup, FF hold)
+     - Result
+     - Time
+   * - placement
+     - setup -13 ps (crossbar hop; 8 mclk endpoints), 58,182 cells
+     - 753 s
+   * - clock tree, gate passes
+     - worst gated offset 127.8 ps at the first pass, 39.4 ps after the last, 30.3 ps with the
+       best pass's feeds restored
+     - 262 s
+   * - clock tree, bounded repair
+     - setup -53 ps (1,633 mclk endpoints), hold -81 ps inside mclk (463), -45 ps into the
+       partitions (330); 5,386 hold buffers, RSZ-0064 at 1,500 iterations; 64,486 cells
+     - 478 s
+   * - global routing
+     - no overflow after 28 of 30 extra rounds; usage M2 13.6%, M3 27.0%, M4 11.4%, M5 17.1%,
+       M6 30.0%, M7 14.9%; 1,146 mm; setup -233 ps (4,289 mclk endpoints), hold -72 ps
+     - about 32 min
+   * - detailed routing
+     - no DRT-0418, DRT-0419 or DRT-0255; violations 22,461, 4,778, 3,892, 287, 63, 19, 1, 1,
+       0 over nine rounds; 1,007 mm, 800,919 vias
+     - about 36 min
+
+The whole route stage took 71 minutes. The routed picture is ``ashlar_ipt_route.png``.
+
+The routed top is slower than its global routing. Extracted, the ECO stage read setup -574 ps
+at SS (4,972 mclk endpoints, TNS -1,074 ns) and 1,032 slew or capacitance violations. A script
+on ``route.odb`` found 118 nets over 50 um whose wire is more than three times their bounding
+box; 63 of them lie in the junction of the hub with the south partition row (x 150 to 215 um,
+y 80 to 160 um), where the router's and credit pool's logic fills the channel between
+partitions 5 and 6 and the channel under the band. There, nets of 50 to 90 um were routed 330
+to 450 um long. The worst path starts outside that region, at a register of inverted bank 3 whose
+output net carried 80.6 fF with a slew of 1,045 ps; that net was not traced.
+
+ECO on the routed top
+---------------------
+
+``make ipt-handoff FLOW_CORES=12`` from the routed database above (``flow/scripts/eco.tcl``, SS
+and FF loaded). Extracted, the routed top read setup -574.3 ps at SS and hold -58.0 ps, with
+1,032 slew or capacitance violations. The repair went as follows:
+
+- ``repair_design`` found 266 slew and 4 capacitance violations on its estimates, inserted 125
+  buffers and resized 35 cells;
+- the setup repair (sizing, threshold and pin swaps alone, 100 passes on the worst endpoint)
+  resized 996 cells, 967 of them by threshold, and left -111.9 ps on its estimate (942 endpoints);
+- the hold repair inserted 350 buffers and ended with RSZ-0064 at -34.2 ps;
+- in all, 2,840 cells were added, 1,017 resized and 3,024 rewired, and 7,765 nets were to be
+  rerouted.
+
+The first run rerouted only those nets. Its detailed routing stopped in its first round with
+``[ERROR DRT-1231] Pin u_core.g_inverted\[3\].u_bank.queue\[6\]\[6\]$_DFFE_PP_/SE does not have
+access point``, on a flop whose net the repair had not touched. Commit 64dbbab lets a level's
+ECO destroy every signal net's wires, so that the router works from the global routing guides
+alone, and the top's settings ask for it. The second run rerouted all 69,492 signal nets with no
+router violations (first round 22,240, then down to 3 and 0), and the stage took 2,045 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (extracted)
+     - Routed, before the ECO
+     - After the ECO
+   * - Setup at SS, mclk
+     - -574 ps, 4,972 endpoints, TNS -1,073.6 ns
+     - -761 ps, 4,610 endpoints, TNS -584.6 ns
+   * - Setup at SS, crossbar hop / anchor address / inverted read
+     - -375 / -58 / -44 ps
+     - -177 / -36 / -35 ps
+   * - Hold at FF, mclk / from the partitions / to the partitions
+     - -56 / -41 / -46 ps
+     - -34 / -16 / +3 ps
+   * - Own cells, SLVT share
+     - 64,486, 16.4%
+     - 67,326, 17.1%
+
+The repair halved the total negative slack and the hold misses, but the full reroute made the
+worst path worse. The cause lies before the ECO: global routing already read -233 ps with 4,289
+failing endpoints, and detailed routing put nets of the crowded hub junction several times their
+bounding box. The next step is the placement in that junction (room for the router's and credit
+pool's logic outside the channels between partitions 5 and 6 and under the band), judged at
+global routing before detailed routing is run again.
+
+The GDS merge then stopped on empty fakeram cells: their LEFs name a FOREIGN cell, so KLayout
+read them as empty cells waiting for a layout that the kit does not ship. ``gds.py`` now takes
+every macro's geometry from its LEF (commit 2c8c7dd). The top's ``mode_func`` step stopped with
+STA-0392, since ``finish.tcl`` called the shared ``report_timing_groups`` with the top's list of
+group names; the top now writes its own stage report there (commit 7c6d086).
+
+Sign-off run on the routed top before its ECO
+---------------------------------------------
+
+To learn the top's sign-off failures while the ECO ran, the routed database before the ECO was
+finished and streamed outside the flow (``finish.tcl`` with ``FINISH_STEP=final`` at SS on a
+copy of ``route.odb``, and ``gds.py`` with the LEF geometry of the SRAMs), and ``signoff run`` was
+given a copy of ``signoff/ashlar_ipt.toml`` that points ``[files]`` at those results (``-j 3``,
+its own ``--out``). It is no sign-off of the flow's final database. Its groups, in the order they
+ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result on the routed database before the ECO
+   * - lock, placement, size, design, bench, coverage
+     - pass
+   * - antenna, grid, equiv, crossings, parasitics, corners, macros, power, routing, rtl, gatesim
+     - pass, apart from the pending row each still had (rows now removed)
+   * - structure
+     - six unread inputs not listed: ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:29]``,
+       each unread by design; now listed under ``[[allow]]`` (commit 7c6d086)
+   * - slack
+     - setup -574 ps (func, SS; 5,035 endpoints), hold -56 ps (func, FF), hold -189 ps in shift
+       mode from ``scan_in[20]`` into ``u_port3``
+   * - electrical
+     - 1,022 pins over the 0.32 ns slew limit at SS (worst 2.16 ns), 9 to 11 over the capacitance
+       limit (worst 80.6 fF)
+   * - ir
+     - static drop 2.91% on VDD and 3.01% on VSS against 2%, worst at the east edge (x 322.8 um)
+   * - lvs
+     - the wells item reports 1,344 n-wells without a tap (below)
+
+The n-wells that the lvs check reports all stand at x = 280.422 um and the like, the centre of a
+partition. A KLayout script on the partition's GDS (``build/ashlar_port/final.gds``, layer 1/0,
+merged) counted 168 n-wells, all centred at x = 33.75 um in the partition, and 8 x 168 is 1,344: the
+check counts the partitions' n-wells, inside blocks that it traces only to their pins, and none
+of the top's own rows. The partition's own sign-off run passes its wells item. The item stays
+open as a 'tool:' row in ``signoff/pending``.
+
+Checks on the final databases
+-----------------------------
+
+On the final databases of this run (``make targets-ipt targets-port``, ``make scan-shift-ipt``,
+``make flat-timing-func-SS flat-timing-func-FF``):
+
+- the targets script passes all ten items of the top (hold buffers 6.27% of cell area against
+  10%, SLVT 17.1% of cells against 28%, channels 11.556 to 11.792 um, eight chains of 1,238 to
+  1,239 flops, 32 partition chains pin to pin, no pin on the wrong edge, no macro misoriented,
+  nothing above M7) and all nine of the partition;
+- the scan-shift simulation passes all 40 chains on the final top netlist with the final
+  partition netlists (1,120 to 1,239 flops, spread 9.6%);
+- flat timing in func mode: setup -761 ps at SS and -401 ps at FF, hold +15 ps at SS and -33.5 ps
+  at FF; mclk insertion 514 ps (earliest 386 ps) within 595 ps, mclk skew 127.9 ps over 42,572
+  registers against 100 ps, fclk 480 ps and 31 ps, every pclk within 158 ps and 20 ps. The shift
+  mode and TT sessions were not run.

@@ -11,11 +11,14 @@ and a top level (`ashlar_ipt`).
 
 The picture shows the routed port partition (runs/port_final.rst), 67.5 by 92.9 um, which is placed eight times
 at the top. The partition is routed, streamed to GDS and signed off: `signoff run signoff/ashlar_port.toml --record` ends
-`SIGNOFF PASS ashlar_port: 26 passed` (runs/port_final.rst, figures in runs/signoff.csv). The
-top level is placed within the placed bar (runs/ashlar_ipt_place.png), its clock tree stage runs to its end,
-and its global routing has no overflow, but setup and hold still miss after the tree and its bounded repair,
-detailed routing has not yet finished, and the top is not signed off (runs/top_closure.rst). The design as a
-whole is not signed off.
+`SIGNOFF PASS ashlar_port: 26 passed` (runs/port_final.rst, figures in runs/signoff.csv).
+
+![Routed top level, before its ECO](runs/ashlar_ipt_route.png)
+
+The top level is routed with no router violations, repaired by its ECO stage, streamed to GDS and written out as
+hand-off views, but it misses setup by 761 ps at SS on extracted parasitics, and it is not signed off
+(runs/top_closure.rst). Nets in the junction of the hub with the south partition row are routed several times their
+bounding box, which global routing already showed (-233 ps). The design as a whole is not signed off.
 
 ## Targets and results
 
@@ -29,7 +32,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.2% / 98.2% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
 | Partition cells | 26,000 estimated | 15,719 at synthesis, 18,319 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_final.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,319 at synthesis with 68 clock gates; 58,081 placed, 64,143 after the clock tree | runs/top_closure.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,319 at synthesis with 68 clock gates; 58,182 placed, 64,486 after the clock tree, 67,326 after the ECO | runs/top_closure.rst |
 | Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +72.7 ps, hold +9.9 ps (FF), TNS 0 | runs/port_final.rst |
 | Partition hold buffers | at most 8% of cell area | 4.36% | runs/port_final.rst |
 | Partition utilization | 58% | 55.9% routed | runs/port_final.rst |
@@ -37,30 +40,38 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 231 ps, skew 59 ps; pclk 84 to 103 ps (SS) | runs/port_final.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.80 mW on the workload | runs/port_final.rst |
 | Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,238 to 1,239 per top chain; spread over all 40 chains 9.6%; the shift simulation passes all 40 chains on the placed top netlist with the final partition netlists | runs/top_closure.rst |
-| Top placed setup at SS | WNS no worse than -50 ps | -16 ps on the macro-grid floorplan; crossbar hop -16 ps, anchor address +1 ps, inverted read +44 ps | runs/top_closure.rst |
-| Top after the clock tree | setup and hold met | macro-grid run: setup -62 ps at SS (1,793 endpoints), hold -80 ps at FF inside mclk (564 endpoints) and -45 ps into the partitions, after bounded repair | runs/top_closure.rst |
-| Top at global route | setup and hold met | track-grid run (before the SRAMs' grid): no overflow; setup -94 ps at SS (1,543 endpoints), hold -61 ps at FF | runs/top_closure.rst |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | macro-grid run, placement parasitics: top registers 434 to 574 ps (gated ones 443 to 517 ps), partition pins 300 to 343 ps (their flops about 472 to 574 ps), fclk 509 to 522 ps; flat insertion about 574 ps, spread about 140 ps | runs/top_closure.rst |
-| Top detailed routing, flat timing, IR drop, DRC, LVS | as specified | not measured: detailed routing stopped in its first round (DRT-0255) | runs/top_closure.rst |
+| Top placed setup at SS | WNS no worse than -50 ps | -13 ps with the SRAM pins on the M4 tracks (crossbar hop -13 ps, mclk -9 ps) | runs/top_closure.rst |
+| Top after the clock tree | setup and hold met | setup -53 ps at SS (1,633 endpoints), hold -81 ps at FF inside mclk (463 endpoints) and -45 ps into the partitions, after bounded repair | runs/top_closure.rst |
+| Top at global route | setup and hold met | no overflow after 28 of 30 rounds; setup -233 ps at SS (4,289 endpoints), hold -72 ps at FF | runs/top_closure.rst |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; setup -761 ps at SS (4,610 endpoints, TNS -584.6 ns), hold -34 ps at FF (before the ECO: -574 ps and -56 ps) | runs/top_closure.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 6.27% of cell area, SLVT 17.1% of cells, channels 11.556 to 11.792 um | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | at the clock tree, placement parasitics: top registers 438 to 575 ps, partition pins 299 to 346 ps (their flops about 471 to 577 ps), fclk 509 to 517 ps; flat insertion about 577 ps, spread about 139 ps | runs/top_closure.rst |
+| Top sign-off | SIGNOFF PASS | not reached; a run on the routed database before its ECO failed slack, electrical, ir (drop 3.01% against 2%) and lvs (wells, a 'tool:' row) and passed 17 other groups (some failing only on a pending row, now removed); the run on the final database had not ended at this commit | runs/top_closure.rst |
+| Flat timing and scan shift on the final databases | as specified | func mode at SS and FF: setup -761 ps, hold -33.5 ps (FF), mclk insertion 514 ps, mclk skew 127.9 ps against 100 ps, fclk and pclk within limits; all 40 chains shift | `make flat-timing-func-SS flat-timing-func-FF scan-shift-ipt` |
 
 ## Open items
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The top misses setup and hold after its clock tree. The stage bounds both repairs (100 setup passes at SS,
-  1,500 hold iterations at SS and FF), because a repair pass at this level takes seconds even at one corner and
-  did not finish at all with three corners loaded. The clock gates are now fed by their registers' measured
-  arrival, and the gated registers sit within the ungated ones. The worst hold misses are at scan inputs of
-  the top's registers (-80 ps at FF) and at the partitions' inputs (-45 ps) (runs/top_closure.rst).
-- Flat `mclk` skew misses its limit at the top's clock tree: the spread over both levels is about 140 ps
-  against 100 ps. The latest flops are at about 574 ps, within 595 ps, on placement parasitics only.
-- The top's detailed routing stopped in its first round with `DRT-0255` (no path from the pin) on pins of
-  inverted banks 1 and 3, whose 24 nm pins had no M3 track through them. The floorplan now puts every SRAM and
-  partition on a 0.432 um grid that puts their pins on the M3 and M5 tracks; that floorplan has not yet been
-  placed or routed. Global routing with resistance-aware layer assignment has no overflow and reads setup
-  -94 ps at SS, where the stock assignment read -1,139 to -1,615 ps from detours and long wires on M2 and M3.
-  The top's ECO, GDS, views and whole sign-off run, the flat timing and the final targets scripts on final
-  databases of both levels are open.
+- The routed top misses setup by 761 ps at SS after its ECO (4,610 endpoints) and hold by 34 ps at FF. Global
+  routing already read -233 ps, and detailed routing put nets of the hub's junction with the south partition
+  row (x 150 to 215 um, y 80 to 160 um) at three to seven times their bounding box. The next step is the
+  placement there, judged at global routing. Before the ECO, 1,022 pins missed the slew limit at SS
+  (runs/top_closure.rst).
+- Static IR drop at the top read 2.91% on VDD and 3.01% on VSS against 2% on the routed database before the ECO,
+  worst at the east edge, with each rail fed over its 51 M7 pins.
+- The top's repairs are bounded (100 setup passes at SS, 1,500 hold iterations at SS and FF), because a pass at
+  this level takes seconds even at one corner. Hold repair ends each time with RSZ-0064.
+- Flat `mclk` skew misses its limit at the top's clock tree: the spread over both levels is about 139 ps
+  against 100 ps. The latest flops are at about 577 ps, within 595 ps, on placement parasitics.
+- The top's ECO reroutes every signal net, since rerouting only the changed nets stopped with DRT-1231 on an
+  untouched pin. That reroute made the worst path worse (-574 to -761 ps) while it halved the total negative
+  slack.
+- `signoff run` on the top: a run on the routed database before its ECO (outside the flow) passed 17 groups, some failing only on a pending row that is now removed,
+  and failed slack, electrical, ir and lvs. The lvs wells item reports 1,344 n-wells without a tap, all inside the
+  partitions, which the check traces only to their pins. It stays open as a 'tool:' row in `signoff/pending`, and
+  the partition's own sign-off run, which passes its wells, stands in for it. The run on the final database had not
+  ended when this was committed.
 - The top's own logic is 52,319 cells at synthesis against the estimate of 18,000. The enabled queue and skid
   registers cost a hold mux for each bit in a kit without enable flops. Clock gates cover the anchor queues,
   the input queues' entries, the update engine and the command synchronizer (68 gates), and keep the count
