@@ -579,3 +579,38 @@ On the final databases of this run (``make targets-ipt targets-port``, ``make sc
   at FF; mclk insertion 514 ps (earliest 386 ps) within 595 ps, mclk skew 127.9 ps over 42,572
   registers against 100 ps, fclk 480 ps and 31 ps, every pclk within 158 ps and 20 ps. The shift
   mode and TT sessions were not run.
+
+Sign-off run on the final top
+-----------------------------
+
+``signoff run signoff/ashlar_ipt.toml -j 8`` on the flow's final database and GDS of this run,
+started before the pending list above was rewritten, so groups that pass failed only on their
+old pending rows. Groups that ended before this record, with the time into the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result on the final top
+   * - lock, size, placement, design, bench, coverage, exceptions, constrained, sdc, mutants
+     - pass (mutants after 2,334 s)
+   * - antenna, structure, grid, crossings, parasitics, corners, equiv, power, macros, routing,
+       gatesim, rtl
+     - pass, apart from their old pending rows; rtl notes that 4 of 32,430 compare points rest on
+       20,000 random cycles
+   * - slack
+     - setup -761 ps at SS (func; 4,667 of 21,675 endpoints), -540 ps at TT, -401 ps at FF; hold
+       -34 ps at FF and -12 ps at TT (func); hold -146 ps at FF in shift mode from ``scan_in[20]``
+       into ``u_port3``; two scan outputs -39 ps
+   * - electrical
+     - 661 pins over the slew limit at SS (worst 2.16 ns), one or two over the capacitance limit
+       (58.2 fF)
+   * - clocks
+     - clock slew 101 ps at TT against 60 ps on 132 of 9,906 register clock pins; the other 11
+       items pass
+   * - ir
+     - static drop 2.91% on VDD and 3.01% on VSS against 2%
+   * - lvs
+     - the wells item as above (1,344 n-wells, the partitions'); the other six items pass
+
+The drc group had not ended when this was written; it is listed as open.
