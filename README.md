@@ -46,7 +46,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; setup -761 ps at SS (4,610 endpoints, TNS -584.6 ns), hold -34 ps at FF (before the ECO: -574 ps and -56 ps) | runs/top_closure.rst |
 | Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 6.27% of cell area, SLVT 17.1% of cells, channels 11.556 to 11.792 um | `make targets-ipt` |
 | Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | at the clock tree, placement parasitics: top registers 438 to 575 ps, partition pins 299 to 346 ps (their flops about 471 to 577 ps), fclk 509 to 517 ps; flat insertion about 577 ps, spread about 139 ps | runs/top_closure.rst |
-| Top sign-off | SIGNOFF PASS | not reached; on the final database slack, electrical, clocks (clock slew 101 ps at TT against 60 ps), ir (drop 3.01% against 2%) and lvs (wells, a 'tool:' row) fail, 22 other groups pass apart from old pending rows, and drc had not ended at this commit | runs/top_closure.rst |
+| Top sign-off | SIGNOFF PASS | not reached; on the final database slack, electrical, clocks (clock slew 101 ps at TT against 60 ps), ir (drop 3.01% against 2%) and lvs (wells, a 'tool:' row) fail, 22 other groups pass apart from old pending rows, and drc finds 404 M4 spacing markers at SRAM pin edges | runs/top_closure.rst |
 | Flat timing and scan shift on the final databases | as specified | func mode at SS and FF: setup -761 ps, hold -33.5 ps (FF), mclk insertion 514 ps, mclk skew 127.9 ps against 100 ps, fclk and pclk within limits; all 40 chains shift | `make flat-timing-func-SS flat-timing-func-FF scan-shift-ipt` |
 
 ## Open items
@@ -67,8 +67,8 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
 - The top's ECO reroutes every signal net, since rerouting only the changed nets stopped with DRT-1231 on an
   untouched pin. That reroute made the worst path worse (-574 to -761 ps) while it halved the total negative
   slack.
-- `signoff run` on the final top fails slack, electrical, clocks, ir and lvs, and its drc group had not ended when
-  this was committed. The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions'
+- `signoff run` on the final top fails slack, electrical, clocks, ir, drc (404 M4 spacing markers at the SRAM pin
+  edges) and lvs. The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions'
   n-wells, inside blocks that the check traces only to their pins. It stays open as a 'tool:' row in
   `signoff/pending`, and the partition's own sign-off run, which passes its wells, stands in for it.
 - The top's own logic is 52,319 cells at synthesis against the estimate of 18,000. The enabled queue and skid
