@@ -615,7 +615,6 @@ old pending rows. Groups that ended before this record, with the time into the r
 
 The drc group then ended open: 404 markers of M4.S.2 (horizontal M4 spacing of 40 nm) on the 278
 of 1,386 windows that the deck ran, the first at (166.80, 125.63) um, at the pin edge of anchor
-bank 4, where the router's M4 wires reach SRAM pins that stand 48 nm apart; the other three items
-passed. The run ended ``SIGNOFF FAIL ashlar_ipt: 11 passed``, the failed groups being those that
+bank 4; their cause is not yet traced. The other three items passed. The run ended ``SIGNOFF FAIL ashlar_ipt: 11 passed``, the failed groups being those that
 failed only on their old pending rows, and levels on its old row; power reads 135.19 mW. The run
 was not recorded (no ``--record``), so the record item stays open.
