@@ -1,5 +1,6 @@
 # Translator top level sign-off
-include = "signoff/ashlar_ipt.limits.toml"
+# The supply feed points are generated from the power grid (scripts/power_sources.py)
+include = ["signoff/ashlar_ipt.limits.toml", "signoff/ashlar_ipt.sources.toml"]
 design = "design.json"
 related_clocks = [["mclk", "fclk"]]
 # The flat top holds about 210,000 cells, eleven times the partition, whose power check alone took

@@ -15,7 +15,7 @@ TOP_STAGE = PORT_VIEWS=$(TOP_FINAL_VIEWS) $(call flow_openroad,ashlar_ipt,$(1),$
 # repair_timing at this level did not finish its first pass in five minutes.
 TOP_REPAIR = CORNERS="SS FF" $(TOP_STAGE)
 
-.PHONY: ipt-cts ipt-route ipt-eco ipt-finish ipt-gds ipt-sdc ipt-handoff
+.PHONY: ipt-cts ipt-route ipt-eco ipt-finish ipt-gds ipt-sdc ipt-sources ipt-handoff
 
 # Clock tree
 $(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place.sha $(TOP_FLOW)/cts_gated.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_hold.tcl \
@@ -51,10 +51,11 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sha | $(TOP_BUILD)/eco.odb
 ipt-finish: $(TOP_BUILD)/final.odb
 
 # GDS, merged with the partition's and the kit's cell layouts
-# The fakeram SRAMs have no layout of their own and keep their LEF views.
+# The fakeram SRAMs have no layout of their own and keep only their outline.
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(TOP_FINAL_VIEWS)/ashlar_port.lef
-$(TOP_BUILD)/gds.sha: $(TOP_BUILD)/final.sha $(PORT_BUILD)/gds.sha flow/scripts/gds.py FORCE
+$(TOP_BUILD)/gds.sha: $(TOP_BUILD)/final.sha $(PORT_BUILD)/gds.sha flow/scripts/gds.py \
+  $(TOP_FLOW)/sram_outlines.py FORCE
 	$(call flow_stamp)
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sha | $(TOP_BUILD)/final.odb
 	$(FLOW_RUN) ashlar_ipt gds klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -62,6 +63,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sha | $(TOP_BUILD)/final.odb
 	  -rd blocks=$(TOP_FINAL_VIEWS)/ashlar_port.gds -rd keep="fakeram*" \
 	  -rd cells="$(PORT_CELL_GDS)" -rd top=ashlar_ipt -rd out=$@ \
 	  -r flow/scripts/gds.py || { rm -f $@; exit 1; }
+	$(FLOW_RUN) ashlar_ipt gds_srams klayout -zz -rd gds=$@ -rd patterns="fakeram*" -rd outline_layer=235/0 \
+	  -r $(TOP_FLOW)/sram_outlines.py || { rm -f $@; exit 1; }
 ipt-gds: $(TOP_BUILD)/final.gds
 
 # Constraints and timing of each mode on the final wires
@@ -72,4 +75,16 @@ $(TOP_VIEW_DIR)/ashlar_ipt_%.sdc: $(TOP_BUILD)/handoff.sha | $(TOP_BUILD)/final.
 	  $(call TOP_STAGE,mode_$*,flow/scripts/finish.tcl,constraints/ashlar_ipt_$*.sdc)
 ipt-sdc: $(foreach mode,func shift,$(TOP_VIEW_DIR)/ashlar_ipt_$(mode).sdc)
 
-ipt-handoff: ipt-gds ipt-sdc ipt-finish
+# Supply feed points of sign-off, held to the power grid
+# signoff/ashlar_ipt.sources.toml is generated from the grid and committed, since sign-off
+# reads it from the configuration. This stops when the grid has changed and the file is stale.
+$(TOP_BUILD)/sources.toml: $(TOP_BUILD)/pdn.sha scripts/power_sources.py signoff/ashlar_ipt.sources.toml \
+  | $(TOP_BUILD)/pdn.odb
+	openroad -no_init -python -exit scripts/power_sources.py $(TOP_BUILD)/pdn.odb $@.new
+	cmp -s $@.new signoff/ashlar_ipt.sources.toml || { \
+	  echo "sources: signoff/ashlar_ipt.sources.toml does not match the grid of $(TOP_BUILD)/pdn.odb"; \
+	  diff $@.new signoff/ashlar_ipt.sources.toml | head; exit 1; }
+	mv $@.new $@
+ipt-sources: $(TOP_BUILD)/sources.toml
+
+ipt-handoff: ipt-gds ipt-sdc ipt-finish ipt-sources

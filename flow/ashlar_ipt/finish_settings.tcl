@@ -2,12 +2,14 @@
 
 # Clock tree
 # The tree builder's H-tree is binary, so every level costs a buffer of about 35 ps. Large
-# leaf clusters on strong buffers keep 9,600 registers to eight levels.
+# leaf clusters on strong buffers keep 9,600 registers to eight levels. Routed, leaves of 40
+# sinks within 60 um carried up to 100 um of wire, whose resistance gave a clock slew of 101 ps
+# at TT on 132 register pins, against 60 ps, so leaves are smaller.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_gate_cell ICGx4_ASAP7_75t_L
-set clock_cluster_size 40
-set clock_cluster_diameter 60
+set clock_cluster_size 30
+set clock_cluster_diameter 40
 
 # Each partition pin gets a leaf of its own, since the pins stand 80 um apart. In clusters of
 # four within 333 um, one leaf drove three partitions, whose pins then saw a slew of 245 ps.
@@ -76,6 +78,12 @@ set eco_reroute_all 1
 
 # Routing
 set global_route_adjustment 0.25
+# Derate the horizontal layers and the upper vertical ones less
+# With 0.25 on every layer, global routing needed 28 of its 30 rounds of overflow removal and
+# read setup -233 ps at SS (4,289 endpoints), and nets in the strip under the band ran several
+# times their box. With 0.10 on M4 and M6 and 0.15 on M5 and M7, on the same tree database, it
+# needed 19 rounds and read -148 ps (1,796 endpoints), with 8% less wire.
+set global_route_layer_adjustments {M4 0.10 M5 0.15 M6 0.10 M7 0.15}
 
 # Assign layers by wire resistance
 # With the stock layer assignment, global routing put long nets of the band on M2 and M3 and

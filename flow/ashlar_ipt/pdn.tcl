@@ -11,12 +11,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails on M1 and M2, straps on M5 and M6, and M7 straps over the whole die
 # The M7 straps are the top's supply pins and cross every partition, whose M6 straps they join.
+# With M7 every 21.6 um, fed where the chip's straps cross it every 43.2 um, static drop read
+# 3.7% at TT, worst at the east edge, which no M7 strap crossed; every 10.8 um it read 2.5%.
+# The east edge also gets its own M5 pair, since the last regular pair stands 5.9 um inside it
+# beside the pass-through's output buffers.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+set core [[ord::get_db_block] getCoreArea]
+set east_offset [expr {([$core dx] - 780) / 1000.0}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $east_offset \
+  -number_of_straps 1
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 5.4 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 5.4 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -42,10 +42,16 @@ write_db $build_dir/global_place.odb
 scan_stitch $scan_chains $scan_domains scan_in scan_out $synchronizer_first_stage $scan_cell_vt
 global_connect
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports and repair slew, capacitance and fanout, with the test controls free
 buffer_ports
 estimate_parasitics -placement
+foreach port $design_repair_free_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
+foreach port $design_repair_free_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin 20 -skip_last_gasp

@@ -19,7 +19,19 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Placement
-set place_density 0.60
+# At a target density of 0.60 the strips beside the band filled to it with the response
+# network's cells, and routed, the strip under the band carried M4 on 80 to 90% of its tracks,
+# where nets ran three to seven times their box. At 0.45 those cells spread into the band's
+# channels, and global routing of the same flow read setup -94 ps at SS against -148 ps, in 14
+# rounds of overflow removal against 19, for 6% more wire.
+set place_density 0.45
+
+# Test controls left free for design repair
+# The clock muxes' scan-clock and scan-mode inputs are constant in the functional mode that the
+# flow times, so repair_design skipped their two nets, each about 890 um long to the ten muxes
+# (slew up to 3.1 ns at SS). In shift mode the late scan clock at the far pclk muxes then missed
+# hold at the partitions' scan inputs by 146 ps.
+set design_repair_free_ports {scan_mode}
 
 # Scan chains of the top's own flops, mclk first, then fclk behind one lockup latch
 set scan_chains 8

@@ -31,6 +31,12 @@ remove_fillers
 # with EST-0104. The kit has one set of extraction rules, so each corner reads the same file.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+# A level's settings may derate some layers otherwise
+if {[info exists global_route_layer_adjustments]} {
+  dict for {layer adjustment} $global_route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners {

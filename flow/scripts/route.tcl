@@ -19,6 +19,12 @@ set hold_repair_bounds [expr {[info exists hold_repair_iterations] ? [list -max_
 # Route globally
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+# A level's settings may derate some layers otherwise
+if {[info exists global_route_layer_adjustments]} {
+  dict for {layer adjustment} $global_route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 # A level's settings may add options, such as resistance-aware layer assignment
 set global_route_options [expr {[info exists global_route_options] ? $global_route_options : {}}]
 global_route {*}$global_route_options -congestion_iterations 30 \
