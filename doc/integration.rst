@@ -184,10 +184,14 @@ an estimate carried by a 10% derate.
 Power
 -----
 
-VDD and VSS enter on the block's M7 straps. The block's own static IR drop is
-held to 2.0% of the supply, the partitions' to 1.0%, so your grid can spend the
-rest of the chip's budget above the block's pins. The SRAMs are counted at 3 mW
-for each ``fakeram7_2048x39`` and 1.5 mW for each ``fakeram_256x64``.
+VDD and VSS enter on the block's M7 straps, one pair every 10.8 um across the
+whole die. The block's own static IR drop is held to 2.0% of the supply, the
+partitions' to 1.0%, so your grid can spend the rest of the chip's budget above
+the block's pins. That figure assumes that your grid feeds every M7 strap where
+one of its own east-west straps crosses it, every 43.2 um, as listed in
+``signoff/ashlar_ipt.sources.toml``. A sparser feed raises the block's drop. The
+SRAMs are counted at 3 mW for each ``fakeram7_2048x39`` and 1.5 mW for each
+``fakeram_256x64``.
 
 Hand-off views
 --------------
@@ -201,7 +205,9 @@ The Makefile builds these views from the final databases of both levels:
    * - View
      - Content
    * - GDS
-     - The top level with the partitions and macros merged
+     - The top level with the partitions and the standard cells merged. The
+       SRAM cells hold only their outline, since the kit has no layout for
+       them, and you merge the SRAM layouts by cell name
    * - LEF
      - Abstract of ``ashlar_ipt``: outline, pins and obstructions
    * - Liberty

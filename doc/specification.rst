@@ -631,10 +631,12 @@ Power grid and IR drop
 
 The partition has standard-cell rails on M1 and M2 and straps on M5 and M6, and
 brings VDD and VSS out as M6 straps. The top has the same rails, straps on M5
-and M6, and M7 straps that join the partitions' M6 straps. The SRAM macros have
-their supply stripes on M4 across their full width, and the top's M5 straps over
-the band connect to them. The top's power sources stand for the chip grid's feed
-points on the M7 strap pitch.
+and M6 every 10.8 um, and M7 straps every 10.8 um that join the partitions' M6
+straps. An extra M5 pair runs along the east edge beside the pass-through's
+output buffers. The SRAM macros have their supply stripes on M4 across their full
+width, and the top's M5 straps over the band connect to them. The top's power
+sources stand for the chip grid's feed points: one on each M7 strap wherever an
+east-west strap of the chip grid crosses it, every 43.2 um, centred on the die.
 
 The drops of the two levels add, so the 3% limit on static IR drop is shared out
 as 1.0% in the partition and 2.0% at the top, measured at the typical corner

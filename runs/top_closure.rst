@@ -618,3 +618,68 @@ of 1,386 windows that the deck ran, the first at (166.80, 125.63) um, at the pin
 bank 4; their cause is not yet traced. The other three items passed. The run ended ``SIGNOFF FAIL ashlar_ipt: 11 passed``, the failed groups being those that
 failed only on their old pending rows, and levels on its old row; power reads 135.19 mW. The run
 was not recorded (no ``--record``), so the record item stays open.
+
+Causes of the routed top's failures
+-----------------------------------
+
+Scripts on the routed and final databases of the run above traced each failure of its sign-off
+run. Each cause and the change that followed:
+
+- **Setup and slew.** Routed wire per 4 um bin and layer showed M4 at 80 to 90% of its tracks,
+  and M6 at 60 to 80%, in the strip under the band between x = 100 and 220 um. Of the 46,390 um
+  of M4 and M6 wire in that strip, 42,900 um belonged to nets between cells placed in it, for
+  example the result register of inverted bank 0 at (106, 111) um feeding eight response muxes
+  at x = 147 to 199 um. The placer had filled both strips beside the band to its target density
+  of 0.60 with the response network and its buffers. The nets with the worst slew (up to 2.1 ns)
+  were buffered by the ECO and still ran four to seven times their box there.
+- **Shift-mode hold and the worst slew pins.** The scan-clock and scan-mode nets to the ten clock
+  muxes (``sclk`` through one AND gate, about 890 um each) were unbuffered: slew 2 to 3 ns at the
+  far muxes. They are constant in the functional mode that the flow times, so ``repair_design``
+  skipped them. In shift mode the scan clock then reached ``u_port3/pclk`` at 524 ps, against
+  344 ps at the top's registers, and its scan input missed hold by 146 ps.
+- **Clock slew.** The worst register clock pin sat on a leaf of 40 sinks with 103 um of wire
+  behind a ``BUFx24``: the wire's resistance, not the driver, set the 101 ps.
+- **IR drop.** Fed at the M7 pin shapes on the die edges, the drop read 2.9 to 3.0%. Fed where
+  the spec says (the chip grid's crossings with every M7 strap, every 43.2 um), it read 3.7% on
+  the same database, worst at the east edge's output buffers, which no M7 strap crossed, and in
+  the channels between partitions.
+- **DRC.** Every one of the 404 M4.S.2 markers is an edge pair between an SRAM signal pin and
+  the same SRAM's M4 supply bar: the kit's LEF puts ``rd_out[16]`` of ``fakeram_256x64`` at x = 0
+  to 0.024 um and the bars from x = 0.048 um, 24 nm apart against 40 nm. The GDS drew the LEF
+  abstract into the SRAM cells, since the kit has no layout for them.
+
+Trials on copies of the databases, each a script run outside the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - Global routing of the tree database, every layer derated 0.25 (the run above)
+     - setup -233 ps at SS (4,289 endpoints, TNS -313.7 ns), 28 rounds, 1,146 mm, 28 min
+   * - The same with 0.10 on M4 and M6 and 0.15 on M5 and M7
+     - -148 ps (1,796 endpoints, TNS -51.9 ns), 19 rounds, 1,059 mm, 12 min; detailed routing's
+       first round left 20,642 violations against 22,461
+   * - Placement at density 0.45, then tree and global routing as in the line above
+     - placement -21 ps, tree -69 ps; global routing -94 ps (1,919 endpoints, TNS -32.5 ns),
+       14 rounds, 1,123 mm, 9 min
+   * - Placement with partial blockages (30%) over both strips and the six channels between
+       partitions
+     - stopped in placement with DPL-0036
+   * - ``repair_design`` on the placed database with ``scan_mode`` free
+     - 17 buffers on the two nets, no other change
+   * - IR drop of the final database, feed points on the full-height M7 straps
+     - VDD 3.66%, VSS 3.75%
+   * - The same grid rebuilt with M7 every 10.8 um (pdngen on a copy)
+     - VDD 2.52%, VSS 2.52%, worst at the east edge's output buffers
+   * - M7 every 10.8 um and M5 every 5.4 um
+     - VDD 2.51% (worst at a clock-gate buffer in a band channel), VSS 2.14%
+   * - LVS of the final GDS with the SRAM cells cut to their outline
+     - six of seven items pass (the wells item as before); the SRAMs are taken as their LEF pins
+
+The flow of commit 00081d3 takes these changes: placement at a target density of 0.45,
+per-layer derating for global routing, design repair with ``scan_mode`` free, leaves of 30 sinks
+within 40 um, M7 straps every 10.8 um with an extra M5 pair along the east edge (rather than M5 every
+5.4 um, which would take M5 tracks from the hub's column), feed points generated
+from the grid (``scripts/power_sources.py``, held to ``pdn.odb`` by ``make ipt-sources``), and
+SRAM cells cut to their outline in the GDS (``flow/ashlar_ipt/sram_outlines.py``).
