@@ -169,8 +169,29 @@ give.
      - 9,443
      - ``top_closure.rst``
 
+   * - Spread placement, per-layer derating: routed top, before its ECO (extracted)
+     - ``ashlar_ipt``
+     - detailed route, 0 router violations
+     - -0.153
+     - -90.864
+     - -0.044 (FF)
+     - 0
+     - 0 (router)
+     - 9,160
+     - ``top_closure.rst``
+   * - Same top after its ECO, GDS, hand-off views, recorded sign-off run (SIGNOFF OPEN)
+     - ``ashlar_ipt``
+     - sign-off
+     - -0.105
+     - -42.3
+     - -0.052 (shift, FF)
+     - 0
+     - 0 (router, drc)
+     - 9,325
+     - ``top_closure.rst``
+
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
 ``ashlar_ipt_place.png`` (a placement on the macro grid) and ``ashlar_ipt_route.png`` (the routed top
-before its ECO), from the runs above.
+on the spread placement, before its ECO), from the runs above.
 ``signoff.csv`` holds the figures of the recorded sign-off run and is written by ``signoff run
 --record``.

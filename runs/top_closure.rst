@@ -683,3 +683,133 @@ within 40 um, M7 straps every 10.8 um with an extra M5 pair along the east edge 
 5.4 um, which would take M5 tracks from the hub's column), feed points generated
 from the grid (``scripts/power_sources.py``, held to ``pdn.odb`` by ``make ipt-sources``), and
 SRAM cells cut to their outline in the GDS (``flow/ashlar_ipt/sram_outlines.py``).
+
+Run on the spread placement
+---------------------------
+
+``make ipt-handoff FLOW_CORES=12`` on commit 00081d3, from the floorplan on (the partition's final
+views unchanged). Placement ran beside the trials above, so its time is longer than on an idle
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS setup, FF hold)
+     - Result
+     - Time
+   * - placement
+     - setup -21 ps (426 mclk endpoints; crossbar hop -7 ps, anchor address -14 ps), 59,193 cells;
+       the two scan nets to the clock muxes now buffered
+     - 1,162 s
+   * - clock tree
+     - gate passes from 130.1 ps to 35.5 ps of worst gated offset; setup -53 ps (3,207 mclk
+       endpoints), hold -28 ps inside mclk (220) and -45 ps into the partitions (334);
+       3,857 hold buffers (5,386 before), RSZ-0064 at 1,500 iterations; 64,089 cells
+     - 648 s
+   * - global routing
+     - no overflow after 12 of 30 rounds; usage M2 15.7%, M3 29.5%, M4 12.2%, M5 13.0%,
+       M6 23.7%, M7 7.6%; 1,122 mm; setup -80 ps (691 mclk endpoints, TNS -10.0 ns), hold
+       -42 ps into the partitions
+     - 9 min
+   * - detailed routing
+     - violations 18,077, 2,852, 1,688, 68, 16, 16, 0 over seven rounds; 1,000 mm, 740,922 vias;
+       12 nets over 50 um with more than three times their box (118 before), none in the hub's
+       junction with the south row
+     - route stage 2,087 s
+   * - extracted, before the ECO
+     - setup -153 ps (3,245 mclk endpoints, TNS -90.9 ns; crossbar hop -68 ps), hold -44 ps,
+       84 slew or capacitance violations
+     -
+   * - ECO (every signal net rerouted)
+     - 2,201 cells added, 584 resized; 68,445 nets rerouted with 0 router violations; setup
+       -105 ps (1,928 mclk endpoints, TNS -41.6 ns; crossbar hop -49 ps), hold +6.4 ps, every
+       group's hold met at FF; 66,290 cells, SLVT 18.5%
+     - 2,138 s
+
+Against the previous run, the route stage took half the time, and the routed top's worst setup
+went from -761 ps to -105 ps and its total from -584.6 ns to -41.6 ns. On the final databases
+``make targets-ipt targets-port`` passes all ten and all nine items (hold buffers 4.71% of the top's
+cell area, SLVT 18.5% of cells, channels 11.556 to 11.792 um), and ``make scan-shift-ipt``
+passes all 40 chains (1,120 to 1,239 flops, spread 9.6%). The routed picture,
+``ashlar_ipt_route.png``, is this run's.
+
+Sign-off run on the spread placement
+------------------------------------
+
+``signoff run signoff/ashlar_ipt.toml -j 10 --record`` on the flow's final database and GDS of the
+run above, with the pending list of that commit, ended ``SIGNOFF OPEN ashlar_ipt (not signed off):
+24 passed; open: ir, lvs, slack, clocks, electrical`` in 2,717 s, and wrote the top's figures to
+``signoff.csv`` for the first time. drc now passes: with the SRAM cells cut to their outline, no
+rule outside the stock list has a marker, and lvs takes the SRAMs as their LEF pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Previous final top
+     - This run
+   * - slack, setup at SS (func)
+     - -761 ps, 4,667 endpoints, 589 ns
+     - -105 ps, 1,973 endpoints, 42.3 ns
+   * - slack, hold (func)
+     - -34 ps at FF, -12 ps at TT
+     - met at SS, TT and FF
+   * - slack, hold (shift)
+     - -146 ps at FF, ``scan_in[20]`` into ``u_port3``
+     - scan inputs met; host response outputs -52 ps at FF (71 of 619 port endpoints), 6
+       endpoints inside the top at -0.6 ps
+   * - electrical, slew at SS
+     - 661 pins, worst 2.16 ns
+     - 8 pins, worst 0.355 ns; TT and FF pass
+   * - clocks, clock slew at TT
+     - 132 of 9,906 pins, worst 101 ps
+     - 1 pin, 69.1 ps; port skew 53.2 ps at 1 of 585 mclk port registers against 50 ps
+   * - ir, static drop (TT)
+     - 2.91% / 3.01%, fed at the M7 pins on the die edges
+     - 5.11% / 3.06%, fed at the chip grid's 274 crossings a rail
+   * - drc
+     - 404 M4.S.2 markers inside the SRAMs
+     - pass
+   * - lvs
+     - wells (the partitions' 1,344 n-wells, 'tool:' row)
+     - the same
+   * - power
+     - 135.19 mW
+     - 135.91 mW
+
+The scan-clock buffering moved the shift-mode hold from the partitions' scan inputs to their host
+response outputs. The scan clock now reaches the pclk muxes early, so the partitions launch in
+shift mode ahead of the top's mean arrival, against which the output ports are timed. The flow
+repairs the functional mode alone, which does not see either path.
+
+The IR figure rose although the grid is denser. A script on ``pdn.odb`` counted the vias of each
+rail: the row at y = 106.11 um, the first full row above the south partitions, has 19 vias to M5
+where a full row has 94. The top's M5 straps stop at the partitions' grid halo of 2.16 um, which
+ends exactly on that rail, so pdngen puts no via there. On this run's placement the strip's clock
+buffers (``clkbuf_4_0_0_mclk_selected_regs`` among them) stand on that row, and its cells read up
+to 35.8 mV. The next grid ends the halo off the row grid. It has not been run.
+
+Flat timing of both levels on the final databases (``make flat-timing``, all six sessions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+   * - func SS
+     - -104.9 ps (TNS -42.3 ns)
+     - +11.6 ps
+   * - func TT
+     - +128.6 ps
+     - +9.9 ps
+   * - func FF
+     - +163.7 ps
+     - -1.4 ps (TNS -6.5 ps)
+   * - shift SS / TT / FF
+     - met
+     - -20.2 / -34.1 / -47.2 ps, at the host response outputs
+
+At SS, mclk reaches the registers of both levels at 395.8 to 502.9 ps, a skew of 107.1 ps
+over 42,572 registers against 100 ps (127.9 ps before); fclk at 500.1 to 518.4 ps; every pclk
+within 146 ps and 13 ps.

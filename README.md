@@ -16,9 +16,9 @@ at the top. The partition is routed, streamed to GDS and signed off: `signoff ru
 ![Routed top level, before its ECO](runs/ashlar_ipt_route.png)
 
 The top level is routed with no router violations, repaired by its ECO stage, streamed to GDS and written out as
-hand-off views, but it misses setup by 761 ps at SS on extracted parasitics, and it is not signed off
-(runs/top_closure.rst). Nets in the junction of the hub with the south partition row are routed several times their
-bounding box, which global routing already showed (-233 ps). The design as a whole is not signed off.
+hand-off views. It misses setup by 105 ps at SS on extracted parasitics (1,973 endpoints, 42.3 ns in all), down
+from 761 ps once its placement was spread and global routing derated its layers less (runs/top_closure.rst). It
+is not signed off, and the design as a whole is not signed off.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.2% / 98.2% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
 | Partition cells | 26,000 estimated | 15,719 at synthesis, 18,319 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_final.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,319 at synthesis with 68 clock gates; 58,182 placed, 64,486 after the clock tree, 67,326 after the ECO | runs/top_closure.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,319 at synthesis with 68 clock gates; 59,193 placed, 64,089 after the clock tree, 66,290 after the ECO | runs/top_closure.rst |
 | Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +72.7 ps, hold +9.9 ps (FF), TNS 0 | runs/port_final.rst |
 | Partition hold buffers | at most 8% of cell area | 4.36% | runs/port_final.rst |
 | Partition utilization | 58% | 55.9% routed | runs/port_final.rst |
@@ -40,37 +40,39 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 231 ps, skew 59 ps; pclk 84 to 103 ps (SS) | runs/port_final.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.80 mW on the workload | runs/port_final.rst |
 | Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,238 to 1,239 per top chain; spread over all 40 chains 9.6%; the shift simulation passes all 40 chains on the placed top netlist with the final partition netlists | runs/top_closure.rst |
-| Top placed setup at SS | WNS no worse than -50 ps | -13 ps with the SRAM pins on the M4 tracks (crossbar hop -13 ps, mclk -9 ps) | runs/top_closure.rst |
-| Top after the clock tree | setup and hold met | setup -53 ps at SS (1,633 endpoints), hold -81 ps at FF inside mclk (463 endpoints) and -45 ps into the partitions, after bounded repair | runs/top_closure.rst |
-| Top at global route | setup and hold met | no overflow after 28 of 30 rounds; setup -233 ps at SS (4,289 endpoints), hold -72 ps at FF | runs/top_closure.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; setup -761 ps at SS (4,610 endpoints, TNS -584.6 ns), hold -34 ps at FF (before the ECO: -574 ps and -56 ps) | runs/top_closure.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 6.27% of cell area, SLVT 17.1% of cells, channels 11.556 to 11.792 um | `make targets-ipt` |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | at the clock tree, placement parasitics: top registers 438 to 575 ps, partition pins 299 to 346 ps (their flops about 471 to 577 ps), fclk 509 to 517 ps; flat insertion about 577 ps, spread about 139 ps | runs/top_closure.rst |
-| Top sign-off | SIGNOFF PASS | not reached; on the final database slack, electrical, clocks (clock slew 101 ps at TT against 60 ps), ir (drop 3.01% against 2%) and lvs (wells, a 'tool:' row) fail, 22 other groups pass apart from old pending rows, and drc finds 404 M4 spacing markers at SRAM pin edges | runs/top_closure.rst |
-| Flat timing and scan shift on the final databases | as specified | func mode at SS and FF: setup -761 ps, hold -33.5 ps (FF), mclk insertion 514 ps, mclk skew 127.9 ps against 100 ps, fclk and pclk within limits; all 40 chains shift | `make flat-timing-func-SS flat-timing-func-FF scan-shift-ipt` |
+| Top placed setup at SS | WNS no worse than -50 ps | -21 ps at a target density of 0.45 (crossbar hop -7 ps, anchor address -14 ps) | runs/top_closure.rst |
+| Top after the clock tree | setup and hold met | setup -53 ps at SS (3,207 endpoints), hold -28 ps at FF inside mclk (220 endpoints) and -45 ps into the partitions, after bounded repair | runs/top_closure.rst |
+| Top at global route | setup and hold met | no overflow after 12 of 30 rounds; setup -80 ps at SS (691 endpoints), hold -42 ps at FF | runs/top_closure.rst |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; setup -105 ps at SS (1,928 endpoints, TNS -41.6 ns), hold +6.4 ps at FF (before the ECO: -153 ps and -44 ps) | runs/top_closure.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 4.71% of cell area, SLVT 18.5% of cells, channels 11.556 to 11.792 um | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 502.9 ps, skew 107.1 ps over 42,572 registers; fclk 518.4 ps, skew 18.3 ps; every pclk within 146 ps and 13 ps | `make flat-timing` |
+| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN`, 24 groups pass, drc among them; slack (setup -105 ps at SS, shift-mode hold -52 ps at the host response outputs), electrical (8 slew pins at SS), clocks (one pin at 69.1 ps of clock slew at TT, one port register 53.2 ps from the mean), ir (5.11% against 2%) and lvs (wells, a 'tool:' row) are open; power 135.9 mW | runs/top_closure.rst |
+| Flat timing and scan shift on the final databases | as specified | func: setup -104.9 ps at SS, +128.6 ps at TT, +163.7 ps at FF; hold +11.6 / +9.9 / -1.4 ps; shift: setup met, hold -20.2 / -34.1 / -47.2 ps (SS / TT / FF); all 40 chains shift | `make flat-timing scan-shift-ipt` |
 
 ## Open items
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The routed top misses setup by 761 ps at SS after its ECO (4,610 endpoints) and hold by 34 ps at FF. Global
-  routing already read -233 ps, and detailed routing put nets of the hub's junction with the south partition
-  row (x 150 to 215 um, y 80 to 160 um) at three to seven times their bounding box. The next step is the
-  placement there, judged at global routing. Before the ECO, 1,022 pins missed the slew limit at SS
-  (runs/top_closure.rst).
-- Static IR drop at the top read 2.91% on VDD and 3.01% on VSS against 2% on the routed database before the ECO,
-  worst at the east edge, with each rail fed over its 51 M7 pins.
+- The routed top misses setup by 105 ps at SS after its ECO (1,973 endpoints, 42.3 ns in all). The ECO repairs
+  setup by sizing and threshold swaps alone, on the worst endpoint for 100 passes, and a second round has not
+  been run. Setup at TT and FF and functional hold at every corner are met.
+- In shift mode the host response outputs miss hold by up to 52 ps at FF. Buffering the scan clock to the
+  pclk muxes cured the partitions' scan inputs (-146 ps before) and brought the partitions' shift launch ahead
+  of the top's. The flow's repairs time the functional mode alone.
+- Static IR drop reads 5.11% on VDD and 3.06% on VSS against 2%, fed at the chip grid's crossings with every M7
+  strap. The worst row, just above the south partitions, has 19 vias to M5 where a full row has 94, because the
+  top's M5 straps end on that rail where the partitions' grid halo ends. The fix (a halo that ends off the row
+  grid) has not been run.
+- Flat `mclk` skew is 107.1 ps against 100 ps over both levels. One register pin has 69.1 ps of clock slew at TT
+  against 60 ps, and one port register is 53.2 ps from the mean against 50 ps.
+- Eight pins exceed the 0.32 ns slew limit at SS (worst 0.355 ns).
 - The top's repairs are bounded (100 setup passes at SS, 1,500 hold iterations at SS and FF), because a pass at
-  this level takes seconds even at one corner. Hold repair ends each time with RSZ-0064.
-- Flat `mclk` skew misses its limit at the top's clock tree: the spread over both levels is about 139 ps
-  against 100 ps. The latest flops are at about 577 ps, within 595 ps, on placement parasitics.
-- The top's ECO reroutes every signal net, since rerouting only the changed nets stopped with DRT-1231 on an
-  untouched pin. That reroute made the worst path worse (-574 to -761 ps) while it halved the total negative
-  slack.
-- `signoff run` on the final top fails slack, electrical, clocks, ir, drc (404 M4 spacing markers at the SRAM pin
-  edges) and lvs. The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions'
-  n-wells, inside blocks that the check traces only to their pins. It stays open as a 'tool:' row in
-  `signoff/pending`, and the partition's own sign-off run, which passes its wells, stands in for it.
+  this level takes seconds even at one corner. Hold repair after the tree ends each time with RSZ-0064.
+- The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions' n-wells, inside blocks
+  that the check traces only to their pins. It stays open as a 'tool:' row in `signoff/pending`, and the
+  partition's own sign-off run, which passes its wells, stands in for it.
+- The GDS holds only the outline of each fakeram SRAM, since the kit has no layout for them and their LEF pins
+  stand 24 nm from their own supply bars, under the 40 nm of M4.S.2. Sign-off takes their pins from the LEF.
 - The top's own logic is 52,319 cells at synthesis against the estimate of 18,000. The enabled queue and skid
   registers cost a hold mux for each bit in a kit without enable flops. Clock gates cover the anchor queues,
   the input queues' entries, the update engine and the command synchronizer (68 gates), and keep the count
@@ -117,7 +119,7 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | `make port-timing`, `port-views` | placed timing per mode, abstract and one Liberty view per corner |
 | `make port-cts`, `port-route`, `port-eco`, `port-finish`, `port-handoff` | partition clock tree to GDS and hand-off views, each Liberty corner in a session of its own |
 | `make ipt-synth`, `ipt-floorplan`, `ipt-pdn`, `ipt-place`, `ipt-early` | top level through placement, on the views written at the partition's placement |
-| `make ipt-cts`, `ipt-route`, `ipt-eco`, `ipt-finish`, `ipt-gds`, `ipt-handoff` | top level from the clock tree on, on the partition's final views |
+| `make ipt-cts`, `ipt-route`, `ipt-eco`, `ipt-finish`, `ipt-gds`, `ipt-sources`, `ipt-handoff` | top level from the clock tree on, on the partition's final views; `ipt-sources` holds sign-off's supply feed points (`signoff/ashlar_ipt.sources.toml`, from `scripts/power_sources.py`) to the power grid |
 | `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, and the targets script on both final databases |
 | `make signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then `make xcheck checks` |
 
