@@ -787,7 +787,28 @@ rail: the row at y = 106.11 um, the first full row above the south partitions, h
 where a full row has 94. The top's M5 straps stop at the partitions' grid halo of 2.16 um, which
 ends exactly on that rail, so pdngen puts no via there. On this run's placement the strip's clock
 buffers (``clkbuf_4_0_0_mclk_selected_regs`` among them) stand on that row, and its cells read up
-to 35.8 mV. The next grid ends the halo off the row grid. It has not been run.
+to 35.8 mV. The grid was rebuilt on copies of the final database (pdngen after ``pdngen -ripup``,
+then ``signoff run --only ir``), which leaves the flow's own grid untouched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid on a copy of the final database
+     - VDD
+     - VSS
+   * - as built (partition grid halo 2.16 um)
+     - 5.11%, the rail at y = 106.11 um
+     - 3.06%, clock-gate buffers at (224.6, 261.4) um
+   * - halo 2.025 um, so the M5 straps cross that rail (97 vias on it)
+     - 2.93%, clock-gate buffers at (224.6, 261.1) um
+     - 3.06%, the same buffers
+   * - halo 2.025 um and M5 every 5.4 um
+     - 2.93%, the same buffers
+     - 2.15%
+
+What remains is local to the clock-gate buffers, which the tree stage stands beside the driver
+of their feeding net, so that several ``BUFx12f`` share a few sites. Neither grid change is in the
+flow yet.
 
 Flat timing of both levels on the final databases (``make flat-timing``, all six sessions):
 

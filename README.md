@@ -61,8 +61,9 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   of the top's. The flow's repairs time the functional mode alone.
 - Static IR drop reads 5.11% on VDD and 3.06% on VSS against 2%, fed at the chip grid's crossings with every M7
   strap. The worst row, just above the south partitions, has 19 vias to M5 where a full row has 94, because the
-  top's M5 straps end on that rail where the partitions' grid halo ends. The fix (a halo that ends off the row
-  grid) has not been run.
+  top's M5 straps end on that rail where the partitions' grid halo ends. On a copy of the final database, a
+  halo that ends off the row grid gave 2.93% on VDD, the rest standing at stacked clock-gate buffers; that grid
+  is not yet in the flow.
 - Flat `mclk` skew is 107.1 ps against 100 ps over both levels. One register pin has 69.1 ps of clock slew at TT
   against 60 ps, and one port register is 53.2 ps from the mean against 50 ps.
 - Eight pins exceed the 0.32 ns slew limit at SS (worst 0.355 ns).
