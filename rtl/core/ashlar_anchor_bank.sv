@@ -151,10 +151,10 @@ module ashlar_anchor_bank
     .push_data   (arriving),
     .pop         (head_taken),
     .head        (head),
+    .valid       (head_valid),
     .count       (skid_count)
   );
 
-  assign head_valid = (skid_count != 2'd0);
   assign skids_empty = (skid_count <= 2'd1);
 
   // report the anchor word of an engine walk

@@ -22,6 +22,7 @@ module ashlar_crossbar
   logic   [BANKS-1:0] hop_grant [BANKS];
   logic   [BANKS-1:0] start_request [BANKS];
   logic   [BANKS-1:0] start_grant [BANKS];
+  logic   [BANKS-1:0] no_hop;
   logic   [BANKS-1:0] hop_grant_by_source [BANKS];
   logic   [BANKS-1:0] start_grant_by_source [BANKS];
   probe_t [BANKS-1:0] hop_candidate;
@@ -47,19 +48,25 @@ module ashlar_crossbar
     // request the bank named by entry bits 2 to 0
     for (genvar s = 0; s < BANKS; s++) begin : g_request
       assign hop_request[d][s] = hop_destination[s][d];
-      assign start_request[d][s] = head_ready[s] && (head[s].bank == d[2:0]) && (hop_request[d] == '0);
+      assign start_request[d][s] = head_ready[s] && (head[s].bank == d[2:0]);
     end
+    assign no_hop[d] = (hop_request[d] == '0);
 
     ashlar_round_robin #(.WIDTH(BANKS)) u_hop_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
+      .enable  (1'b1),
       .request (hop_request[d]),
       .grant   (hop_grant[d])
     );
 
+    // The start arbiter chooses among the starts alone, and a hop to the same bank withholds
+    // its grant and keeps its turn. The hop requests come from the far banks' result registers,
+    // so they enter the start path at its last gate rather than ahead of the arbiter.
     ashlar_round_robin #(.WIDTH(BANKS)) u_start_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
+      .enable  (no_hop[d]),
       .request (start_request[d]),
       .grant   (start_grant[d])
     );

@@ -158,10 +158,10 @@ module ashlar_inverted_bank
     .push_data   ({arriving_destination, arriving}),
     .pop         (result_taken),
     .head        ({destination, result}),
+    .valid       (result_valid),
     .count       (skid_count)
   );
 
-  assign result_valid = (skid_count != 2'd0);
   assign hop_destination = (result_valid && !result.done) ? destination : '0;
   assign skids_empty = (skid_count <= 2'd1);
 

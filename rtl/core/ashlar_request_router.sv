@@ -35,6 +35,7 @@ module ashlar_request_router
     ashlar_round_robin #(.WIDTH(PORTS)) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
+      .enable  (1'b1),
       .request (request[b]),
       .grant   (grant[b])
     );

@@ -32,6 +32,7 @@ module ashlar_response_network
     ashlar_round_robin #(.WIDTH(BANKS)) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
+      .enable  (1'b1),
       .request (request[p]),
       .grant   (grant[p])
     );

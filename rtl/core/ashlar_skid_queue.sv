@@ -9,6 +9,7 @@ module ashlar_skid_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic [WIDTH-1:0] head,
+  output logic             valid,
   output logic [1:0]       count
 );
 
@@ -44,11 +45,18 @@ module ashlar_skid_queue #(
     end
   end
 
+  // The head's valid flag is a register of its own, equal to count != 0, so that the arbiters
+  // that read it start from a flop rather than from a decode of the count.
+  logic [1:0] count_next;
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      valid <= 1'b0;
     end else begin
-      count <= count + {1'b0, push} - {1'b0, pop};
+      count <= count_next;
+      valid <= (count_next != 2'd0);
     end
   end
 
@@ -64,6 +72,7 @@ module ashlar_skid_queue #(
     if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == 2'd3));
       assert (!(pop && count == 2'd0));
+      assert (valid == (count != 2'd0));
     end
   end
 `endif
