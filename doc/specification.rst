@@ -465,6 +465,15 @@ the top's. Ten clock muxes, behind the ``ashlar_clock_mux`` wrapper, select
 ``sclk`` when ``scan_mode`` is 1: one for ``mclk``, one for ``fclk`` and one
 beside each partition's ``pclk`` pin.
 
+In ``shift``, ``sclk`` reaches the top's flops through the ``mclk`` and ``fclk``
+trees, but a partition's ``pclk`` flops through that partition's mux and its own
+short tree, so they would shift well ahead of the top's. The host ports are timed
+in ``shift`` against the mean ``sclk`` arrival, and the host response outputs
+would then miss hold at FF. The top therefore puts buffers on each ``pclk`` mux's
+``sclk`` input, as many as its partition needs for its host outputs to hold by
+25 ps at FF in shift mode (placement estimates), while its host inputs keep the
+same margin. The functional path through the mux has none.
+
 Crossings between ``pclk`` and ``mclk`` pass only through the asynchronous FIFOs
 and reset synchronizers, which use the two-flop ``ashlar_sync`` wrapper. Their
 paths are constrained with ``set_max_delay -ignore_clock_latency`` of one period

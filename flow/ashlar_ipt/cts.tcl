@@ -508,9 +508,11 @@ dict for {clock root} $clock_group_roots {
   while {$target - $arrival > $clock_balance_tolerance && $added < $clock_balance_limit} {
     # Insert buffers for 70% of the gap at the last measured step, then measure again
     # Each buffer in the chain delays a little more than the one before, so the chain is
-    # approached from below.
+    # approached from below. The first buffer relieves the mux of the root's wire and adds
+    # little (6 ps against 25 ps for the next on one run, whose chain then overshot by 618 ps),
+    # so the step is taken from the second.
     set count 1
-    if {$step > 0.0} {
+    if {$step > 0.0 && $added >= 2} {
       set count [expr {min(max(1, int(0.7 * ($target - $arrival) / $step)), $clock_balance_limit - $added)}]
     }
     set before $arrival
@@ -532,9 +534,17 @@ dict for {clock root} $clock_group_roots {
   if {$target - $arrival > $clock_balance_tolerance} {
     utl::error FLW 21 "$clock stays [expr {round($target - $arrival)}] ps ahead of $reference_clock"
   }
+  if {$arrival - $target > 3 * $clock_balance_tolerance} {
+    utl::error FLW 24 "$clock comes [expr {round($arrival - $target)}] ps after $reference_clock"
+  }
 }
 
 # Legalize the tree buffers
+# Each clock gate's buffer stands beside the driver of its feeding net, so that up to 21 of
+# them shared a few sites beside one tree buffer. Sign-off's static drop on VSS then peaked at
+# those buffers (3.06%), so each is legalized with padding on both sides.
+set_placement_padding -instances [get_cells *_clock_buffer] \
+  -left $clock_gate_buffer_padding -right $clock_gate_buffer_padding
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # Top level hold repair after the clock tree
 
 source $::env(FLOW_DIR)/common/open.tcl
-read_db $build_dir/cts_setup.odb
+read_db $build_dir/cts_shift.odb
 set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 source $flow_dir/common/reports.tcl
@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # max-delay bounds and the scan clock pin as constrained.
 check_supplies {VDD VSS}
 
-write_db $build_dir/cts.odb
+write_db $build_dir/cts_hold.odb
 report_stage cts $path_groups
 foreach corner $corners {
   report_clock_skew -setup -scenes $corner

@@ -18,14 +18,18 @@ TOP_REPAIR = CORNERS="SS FF" $(TOP_STAGE)
 .PHONY: ipt-cts ipt-route ipt-eco ipt-finish ipt-gds ipt-sdc ipt-sources ipt-handoff
 
 # Clock tree
-$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place.sha $(TOP_FLOW)/cts_gated.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_hold.tcl \
-  $(TOP_FINISH_SETTINGS) $(TOP_SDC) \
-  constraints/ashlar_ipt_func.sdc $(TOP_FINAL_VIEW_FILES) FORCE
+# The scan-clock delay into the partitions is measured in shift mode at FF, the corner where
+# its hold binds, before the functional hold repair. Hold in shift mode is repaired last.
+$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/place.sha $(TOP_FLOW)/cts_gated.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_shift.tcl \
+  $(TOP_FLOW)/cts_hold.tcl $(TOP_FLOW)/cts_shift_hold.tcl $(TOP_FINISH_SETTINGS) $(TOP_SDC) \
+  constraints/ashlar_ipt_func.sdc constraints/ashlar_ipt_shift.sdc $(TOP_FINAL_VIEW_FILES) FORCE
 	$(call flow_stamp)
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha | $(TOP_BUILD)/place.odb
 	CORNERS=SS $(call TOP_STAGE,cts_gated,$(TOP_FLOW)/cts_gated.tcl,$(TOP_SDC))
 	CORNERS=SS $(call TOP_STAGE,cts,$(TOP_FLOW)/cts.tcl,$(TOP_SDC))
+	CORNERS=FF $(call TOP_STAGE,cts_shift,$(TOP_FLOW)/cts_shift.tcl,constraints/ashlar_ipt_shift.sdc)
 	$(call TOP_REPAIR,cts_hold,$(TOP_FLOW)/cts_hold.tcl,$(TOP_SDC))
+	$(call TOP_REPAIR,cts_shift_hold,$(TOP_FLOW)/cts_shift_hold.tcl,constraints/ashlar_ipt_shift.sdc)
 ipt-cts: $(TOP_BUILD)/cts.odb
 
 # Routing and fill

@@ -24,6 +24,8 @@ set macro_cluster_diameter 20
 # registers' mean arrival is off the ungated registers' mean by more than the tolerance (ps).
 set clock_gate_reach 60000
 set clock_gate_buffer BUFx12f_ASAP7_75t_L
+# Sites of padding on each side of a gate's buffer when the tree is legalized
+set clock_gate_buffer_padding 12
 set clock_gate_buffer_delay 117
 set clock_gate_subtree_delay 85
 set clock_gate_passes 8
@@ -48,6 +50,14 @@ set clock_balance_cell BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10
 set clock_balance_limit 40
 
+# Scan-clock delay into the partitions, measured in shift mode at FF (cts_shift.tcl)
+# Each cell is a plain buffer on the scan-clock branch of one pclk mux, so that the clock slew
+# stays that of a buffer. The margin covers the gap between placement estimates and sign-off's
+# extracted parasitics, which read the host outputs' hold 11 ps worse on the last routed top.
+set shift_delay_cell BUFx2_ASAP7_75t_L
+set shift_hold_margin 25
+set shift_delay_limit 16
+
 # Timing repair
 # The hold margin covers the gap between the flow's estimate and extracted parasitics.
 set setup_margin 20
@@ -68,7 +78,15 @@ set hold_repair_iterations 1500
 set signoff_checks_constraints 1
 
 # ECO
-set eco_setup_margin 0
+# The ECO repairs setup to a margin, since every net is rerouted after it: on the last run its
+# repair read -48 ps on its mix of extracted and estimated wires, and the rerouted database
+# -105 ps. With the margin, the repair's last phase swaps the threshold of the cells on every
+# path within 50 ps of failing, not only on the failing ones.
+set eco_setup_margin 50
+# Repair slew with a margin in the ECO
+# Sign-off read 8 pins up to 35 ps over the 320 ps slew limit at SS after the last ECO, whose
+# repair_design had found none over it: the worst were repair buffers on rerouted nets.
+set eco_design_margins {-slew_margin 15 -cap_margin 10}
 # Reroute every signal net after the ECO's repair
 # Rerouting only the 7,765 changed nets stopped in the router's first round with DRT-1231, no
 # access point for the scan-enable pin of a flop whose own net the repair had not touched.

@@ -39,8 +39,13 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 # Join the partitions' M6 straps from the M7 straps above them
+# The halo keeps the core grid's M5 straps off each partition's edge. At 2.16 um, four rows, it
+# ended exactly on the rail of the first full row above the south partitions, so pdngen put 19
+# vias from that rail to M5 where a full row has 94, and sign-off's static drop read 5.11% on
+# VDD there. At 2.025 um the straps cross that rail (97 vias), and on a copy of the routed top
+# the drop read 2.93%.
 define_pdn_grid -name partitions -macro -cells ashlar_port -voltage_domains CORE \
-  -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
+  -halo {2.025 2.025 2.025 2.025} -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 

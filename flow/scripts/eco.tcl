@@ -106,7 +106,10 @@ set hold_repair_bounds [expr {[info exists hold_repair_iterations] ? [list -max_
 # Repair setup where it fails and hold below the margin, at every corner
 # Setup is repaired by sizing, threshold and pin swaps alone. Rebuffering reads the routed
 # nets' guides and stopped with RSZ-0074 on a net whose guide reached one pin of two.
-repair_design
+# A level's settings may ask for margins on the slew and capacitance limits, since nets that
+# the repair leaves alone keep their extracted values while the new ones are estimated.
+set design_repair_margins [expr {[info exists eco_design_margins] ? $eco_design_margins : {}}]
+repair_design {*}$design_repair_margins
 if {$repair_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}$setup_repair_bounds
