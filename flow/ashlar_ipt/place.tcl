@@ -31,6 +31,43 @@ foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 estimate_parasitics -placement
 
+# Keep global placement out of the channels between neighbouring partitions
+# Each row of four partitions leaves three channels of about 11.5 by 93 um, which no pin of the
+# top needs: each host link's pins lie on the die edge beside its own partition. At a density
+# of 0.45 the placer spread 7,682 cells (13% of the top's) into them, far down from the band,
+# and their nets could leave only through the channel's mouth: on the routed top, nets of the
+# crossbar's grant logic there ran 252 to 278 um for a box of 90 um, and setup at SS read
+# -345 ps before the ECO. Soft blockages keep global placement out, while legalization and the
+# later repairs may still put a buffer there.
+set block [ord::get_db_block]
+set channel_blockages 0
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ashlar_port"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+foreach box $partition_boxes {
+  set nearest ""
+  foreach other $partition_boxes {
+    if {[$other yMin] != [$box yMin] || [$other xMin] <= [$box xMax]} {
+      continue
+    }
+    if {$nearest eq "" || [$other xMin] < [$nearest xMin]} {
+      set nearest $other
+    }
+  }
+  if {$nearest ne ""} {
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$nearest xMin] [$box yMax]]
+    $blockage setSoft
+    incr channel_blockages
+  }
+}
+if {$channel_blockages != 6} {
+  utl::error FLW 50 "found $channel_blockages channels between partitions, not 6"
+}
+puts "place: soft placement blockages over the $channel_blockages channels between partitions"
+
 # Place globally, driven by timing
 # Routability mode is left off: with the partitions open only on M7, its estimate counted
 # over a third of all tiles as overflowed and its five rounds changed nothing.

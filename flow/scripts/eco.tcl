@@ -229,12 +229,45 @@ foreach net $reroute {
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 set drc_report $build_dir/reports/eco_drc.rpt
 file delete -force $drc_report
+# Count the router's markers and the nets that they name
+proc route_markers {drc_report} {
+  set markers 0
+  set nets {}
+  if {[file exists $drc_report] && [file size $drc_report] > 0} {
+    set in [open $drc_report r]
+    set text [read $in]
+    close $in
+    set markers [expr {max(1, [regexp -all -line {^\s*bbox = } $text])}]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      dict set nets $name 1
+    }
+  }
+  return [list $markers [dict keys $nets]]
+}
 detailed_route -output_drc $drc_report -verbose 1
-set markers 0
-if {[file exists $drc_report] && [file size $drc_report] > 0} {
-  set in [open $drc_report r]
-  set markers [expr {max(1, [regexp -all -line {^\s*bbox = } [read $in]])}]
-  close $in
+lassign [route_markers $drc_report] markers marker_nets
+
+# Route the nets at the markers again, from their guides
+# On one run the router kept a single M2 spacing marker, between a net and a partition's edge,
+# through all its rounds. Destroying that net's wires and routing again lets the router take
+# another way for it while every other net keeps its wires.
+set route_retries [expr {[info exists eco_route_retries] ? $eco_route_retries : 2}]
+for {set retry 1} {$markers > 0 && $retry <= $route_retries} {incr retry} {
+  set destroyed 0
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  if {$destroyed == 0} {
+    break
+  }
+  puts "eco: $markers router violations left, routing $destroyed nets again ([join $marker_nets { }]), try $retry"
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  lassign [route_markers $drc_report] markers marker_nets
 }
 if {$markers > 0} {
   utl::error FLW 31 "detailed route left $markers violations, see $drc_report"
