@@ -472,7 +472,9 @@ in ``shift`` against the mean ``sclk`` arrival, and the host response outputs
 would then miss hold at FF. The top therefore puts buffers on each ``pclk`` mux's
 ``sclk`` input, as many as its partition needs for its host outputs to hold by
 25 ps at FF in shift mode (placement estimates), while its host inputs keep the
-same margin. The functional path through the mux has none.
+same margin. The functional path through the mux has none. After the functional
+hold repair, a second repair times the ``shift`` constraints at SS and FF and adds
+hold buffers only where shift mode still misses.
 
 Crossings between ``pclk`` and ``mclk`` pass only through the asynchronous FIFOs
 and reset synchronizers, which use the two-flop ``ashlar_sync`` wrapper. Their
@@ -634,6 +636,12 @@ origin on a 0.432 um grid, a multiple of both the site width and the M5 pitch, s
 pins fall on the top's M5 tracks; the channels then come out between 11.5 and 12 um. Each
 SRAM's y origin is on a row of a 2.16 um grid (270 nm rows and the 48 nm M4 pitch), which puts
 the centre of every SRAM pin on an M4 track.
+
+The channels between neighbouring partitions (about 11.5 by 93 um each) carry no
+pin of the top, since each host link's pins lie on the die edge beside its own
+partition. Placement sets soft blockages over these six channels, so that global
+placement keeps the top's logic in the band and the edge strips, and legalization
+and the later repairs may still place a buffer there.
 
 Power grid and IR drop
 ----------------------
