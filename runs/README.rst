@@ -190,8 +190,41 @@ give.
      - 9,325
      - ``top_closure.rst``
 
+   * - New crossbar start arbiter, shift-mode clock delay and hold repair, channels open: routed
+       top before its ECO (extracted)
+     - ``ashlar_ipt``
+     - ECO, stopped with FLW-0031 (one M2 spacing marker)
+     - -0.345
+     - -328
+     - -
+     - 0
+     - 1 (router marker)
+     - -
+     - ``top_channels.rst``
+   * - Soft blockages over the channels between partitions: global route
+     - ``ashlar_ipt``
+     - global route
+     - -0.055
+     - -2.4
+     - -0.041 (FF, into the partitions)
+     - 0
+     - -
+     - 9,315
+     - ``top_channels.rst``
+   * - Same top, rebuilt from committed files: after its ECO, GDS, hand-off views, recorded sign-off
+       run (SIGNOFF FAIL: stale pending rows, power and ir not run)
+     - ``ashlar_ipt``
+     - sign-off
+     - -0.0477
+     - -7.15
+     - -0.015 (shift, SS)
+     - 0
+     - 0 (router, drc)
+     - 9,467
+     - ``top_channels.rst``
+
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
 ``ashlar_ipt_place.png`` (a placement on the macro grid) and ``ashlar_ipt_route.png`` (the routed top
-on the spread placement, before its ECO), from the runs above.
+with the channels between partitions blocked, before its ECO), from the runs above.
 ``signoff.csv`` holds the figures of the recorded sign-off run and is written by ``signoff run
 --record``.

@@ -458,7 +458,7 @@ cycle.
        0 over nine rounds; 1,007 mm, 800,919 vias
      - about 36 min
 
-The whole route stage took 71 minutes. The routed picture is ``ashlar_ipt_route.png``.
+The whole route stage took 71 minutes. The routed picture was then ``ashlar_ipt_route.png``, since replaced.
 
 The routed top is slower than its global routing. Extracted, the ECO stage read setup -574 ps
 at SS (4,972 mclk endpoints, TNS -1,074 ns) and 1,032 slew or capacitance violations. A script
@@ -731,7 +731,7 @@ went from -761 ps to -105 ps and its total from -584.6 ns to -41.6 ns. On the fi
 ``make targets-ipt targets-port`` passes all ten and all nine items (hold buffers 4.71% of the top's
 cell area, SLVT 18.5% of cells, channels 11.556 to 11.792 um), and ``make scan-shift-ipt``
 passes all 40 chains (1,120 to 1,239 flops, spread 9.6%). The routed picture,
-``ashlar_ipt_route.png``, is this run's.
+``ashlar_ipt_route.png``, was this run's until the run of ``top_channels.rst`` replaced it.
 
 Sign-off run on the spread placement
 ------------------------------------
