@@ -212,7 +212,7 @@ give.
      - 9,315
      - ``top_channels.rst``
    * - Same top, rebuilt from committed files: after its ECO, GDS, hand-off views, recorded sign-off
-       run (SIGNOFF FAIL: stale pending rows, power and ir not run)
+       run (SIGNOFF OPEN, 26 passed)
      - ``ashlar_ipt``
      - sign-off
      - -0.0477

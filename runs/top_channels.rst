@@ -147,7 +147,8 @@ ECO, GDS, views and sign-off are those of the repeat.
 
 After the ECO, 548 mclk endpoints still miss setup at SS (TNS -6.7 ns) and 38 of the 88 crossbar
 hop endpoints (worst -48 ps). The worst path runs from ``credit_count[1]`` of anchor bank 1
-through the request router's grant to the address pins of inverted bank 1's SRAM
+through 16 stages of synthesized logic, whose cell names do not tell their unit, to the address
+pins of inverted bank 1's SRAM
 (``runs/top_channels_paths.txt``). The ECO's setup repair is bounded to 100 passes on the worst
 endpoint (``flow/ashlar_ipt/finish_settings.tcl``) and ran once.
 
@@ -158,8 +159,15 @@ Sign-off of run 8
 -----------------
 
 ``signoff run signoff/ashlar_ipt.toml -j 11 --record`` on the repeat's final top, with the
-partition's final views of the same clean build. It ended ``SIGNOFF FAIL ashlar_ipt: 22 passed;
-failed: power, clocks, electrical, levels; open: ir, lvs, slack``.
+partition's final views of the same clean build, first ended ``SIGNOFF FAIL ashlar_ipt: 22
+passed; failed: power, clocks, electrical, levels; open: ir, lvs, slack``. The clocks and electrical
+groups failed only on their pending rows, under which nothing failed any more, and power, levels
+and ir found no partition sign-off report in the build folder, which the machine's replacement
+had emptied. ``signoff run signoff/ashlar_port.toml -j 4 --record`` then ended ``SIGNOFF PASS
+ashlar_port: 26 passed`` with the same figures as runs/port_final.rst, the two stale rows were
+removed, and ``signoff run signoff/ashlar_ipt.toml -j 14 --record``, the run recorded in
+``signoff.csv``, ended ``SIGNOFF OPEN ashlar_ipt (not signed off): 26 passed; open: ir, lvs,
+slack``.
 
 .. list-table::
    :header-rows: 1
@@ -183,15 +191,20 @@ failed: power, clocks, electrical, levels; open: ir, lvs, slack``.
    * - lvs wells
      - 1,344 n-wells without a tap (a 'tool:' row)
      - the same 1,344; the row stays
-   * - power, ir, levels
-     - 135.9 mW; VDD 5.11%, VSS 3.06%
-     - not run: the partition's sign-off report was not yet in this build folder
-       (``build/signoff/ashlar_port/report.json``), since the machine had been replaced
+   * - power
+     - 135.9 mW
+     - 135.8 mW, passes
+   * - ir
+     - VDD 5.11%, VSS 3.06%
+     - VDD 3.80% (26.6 mV), VSS 3.14% (22 mV), against 2%; the worst cell of each rail is an mclk
+       tree buffer of the selected-register tree (``clkbuf_5_29_0`` and ``clkbuf_3_7_0``), stacked at
+       x = 224.26 um, y = 236.25 and 236.52 um in the band. The grid halo of 2.025 um cured the
+       rail above the south partitions
    * - drc, routing, equiv, gatesim, bench, coverage, mutants, sdc, constrained, exceptions
      - pass
      - pass
 
-Both stale rows were removed from ``signoff/pending``. The worst setup and hold path of each mode
+The slack and ir rows of ``signoff/pending`` carry these figures. The worst setup and hold path of each mode
 and corner are in ``runs/top_channels_paths.txt``, excerpted from this run's timing reports.
 
 Own checks on the same databases

@@ -16,9 +16,10 @@ at the top. The partition is routed, streamed to GDS and signed off: `signoff ru
 ![Routed top level, before its ECO](runs/ashlar_ipt_route.png)
 
 The top level is routed with no router violations, repaired by its ECO stage, streamed to GDS and written out as
-hand-off views. It misses setup by 105 ps at SS on extracted parasitics (1,973 endpoints, 42.3 ns in all), down
-from 761 ps once its placement was spread and global routing derated its layers less (runs/top_closure.rst). It
-is not signed off, and the design as a whole is not signed off.
+hand-off views. It misses setup by 47.7 ps at SS on extracted parasitics (588 endpoints, 7.15 ns in all), down
+from 105 ps after a crossbar arbiter change and soft placement blockages over the channels between partitions
+(runs/top_channels.rst; 761 ps before the placement was spread, runs/top_closure.rst). It is not signed off, and
+the design as a whole is not signed off.
 
 ## Targets and results
 
@@ -32,41 +33,49 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.2% / 98.2% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
 | Partition cells | 26,000 estimated | 15,719 at synthesis, 18,319 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_final.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,319 at synthesis with 68 clock gates; 59,193 placed, 64,089 after the clock tree, 66,290 after the ECO | runs/top_closure.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,397 at synthesis (52,373 as sign-off counts them) with 68 clock gates; 58,960 placed, 65,078 at global route, 67,038 after the ECO | runs/top_channels.rst |
 | Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +72.7 ps, hold +9.9 ps (FF), TNS 0 | runs/port_final.rst |
 | Partition hold buffers | at most 8% of cell area | 4.36% | runs/port_final.rst |
 | Partition utilization | 58% | 55.9% routed | runs/port_final.rst |
 | Partition SLVT share | at most 28% | 11.8% of cells, 7.4% of area | runs/port_final.rst |
 | Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 231 ps, skew 59 ps; pclk 84 to 103 ps (SS) | runs/port_final.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.80 mW on the workload | runs/port_final.rst |
-| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,238 to 1,239 per top chain; spread over all 40 chains 9.6%; the shift simulation passes all 40 chains on the placed top netlist with the final partition netlists | runs/top_closure.rst |
-| Top placed setup at SS | WNS no worse than -50 ps | -21 ps at a target density of 0.45 (crossbar hop -7 ps, anchor address -14 ps) | runs/top_closure.rst |
-| Top after the clock tree | setup and hold met | setup -53 ps at SS (3,207 endpoints), hold -28 ps at FF inside mclk (220 endpoints) and -45 ps into the partitions, after bounded repair | runs/top_closure.rst |
-| Top at global route | setup and hold met | no overflow after 12 of 30 rounds; setup -80 ps at SS (691 endpoints), hold -42 ps at FF | runs/top_closure.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; setup -105 ps at SS (1,928 endpoints, TNS -41.6 ns), hold +6.4 ps at FF (before the ECO: -153 ps and -44 ps) | runs/top_closure.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 4.71% of cell area, SLVT 18.5% of cells, channels 11.556 to 11.792 um | `make targets-ipt` |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 502.9 ps, skew 107.1 ps over 42,572 registers; fclk 518.4 ps, skew 18.3 ps; every pclk within 146 ps and 13 ps | `make flat-timing` |
-| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN`, 24 groups pass, drc among them; slack (setup -105 ps at SS, shift-mode hold -52 ps at the host response outputs), electrical (8 slew pins at SS), clocks (one pin at 69.1 ps of clock slew at TT, one port register 53.2 ps from the mean), ir (5.11% against 2%) and lvs (wells, a 'tool:' row) are open; power 135.9 mW | runs/top_closure.rst |
-| Flat timing and scan shift on the final databases | as specified | func: setup -104.9 ps at SS, +128.6 ps at TT, +163.7 ps at FF; hold +11.6 / +9.9 / -1.4 ps; shift: setup met, hold -20.2 / -34.1 / -47.2 ps (SS / TT / FF); all 40 chains shift | `make flat-timing scan-shift-ipt` |
+| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,240 to 1,241 per top chain; spread over all 40 chains 9.8%; the shift simulation passes all 40 chains on the final netlists of both levels | runs/top_channels.rst |
+| Top placed setup at SS | WNS no worse than -50 ps | +6 ps at a target density of 0.45, channels between partitions blocked | runs/top_channels.rst |
+| Top after the clock tree | setup and hold met | setup -68 ps at SS (1,487 endpoints); 4,401 functional and 699 shift-mode hold buffers, after which hold reads -51 ps at FF inside mclk and -45 ps into the partitions (functional repair ends with RSZ-0064) | runs/top_channels.rst |
+| Top at global route | setup and hold met | no overflow after 7 of 30 rounds; setup -55 ps at SS (214 endpoints, TNS -2.4 ns), hold -50 ps at FF inside mclk and -41 ps into the partitions | runs/top_channels.rst |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; setup -47.7 ps at SS (588 endpoints), hold +4.5 ps at FF (before the ECO: -75.3 ps and -46.5 ps) | runs/top_channels.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.39% of cell area, SLVT 15.7% of cells, channels 11.556 to 11.792 um (runs/top_channels.rst) | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 512.8 ps, skew 123.8 ps over 42,588 registers (earliest 389.0 ps); fclk 506.1 ps, skew 17.7 ps; every pclk within 146 ps and 13 ps (runs/top_channels.rst) | `make flat-timing` |
+| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 26 passed; open: ir, lvs, slack`; slack (setup -47.7 ps at SS, 588 endpoints; shift-mode hold -15.2 ps at SS at 6 AHB-Lite inputs), ir (VDD 3.80%, VSS 3.14% against 2%) and lvs (wells, a `tool:` row) are open; drc, electrical, clocks and power pass; power 135.8 mW | runs/top_channels.rst |
+| Flat timing and scan shift on the final databases | as specified | func: setup -47.7 ps at SS, met at TT and FF; hold met at SS and TT, -4.4 ps at FF (partition 2 into the top); shift: setup met, hold -29.4 / -3.9 / -4.4 ps (SS / TT / FF); all 40 chains shift (runs/top_channels.rst) | `make flat-timing scan-shift-ipt` |
+
+## RTL freeze
+
+The RTL is frozen at commit 3315bc4, the crossbar start arbiter and the skid queues' registered valid flag.
+A later RTL change needs a reason from a report, a review or a failing test, written in its commit and in runs/.
 
 ## Open items
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The routed top misses setup by 105 ps at SS after its ECO (1,973 endpoints, 42.3 ns in all). The ECO repairs
-  setup by sizing and threshold swaps alone, on the worst endpoint for 100 passes, and a second round has not
-  been run. Setup at TT and FF and functional hold at every corner are met.
-- In shift mode the host response outputs miss hold by up to 52 ps at FF. Buffering the scan clock to the
-  pclk muxes cured the partitions' scan inputs (-146 ps before) and brought the partitions' shift launch ahead
-  of the top's. The flow's repairs time the functional mode alone.
-- Static IR drop reads 5.11% on VDD and 3.06% on VSS against 2%, fed at the chip grid's crossings with every M7
-  strap. The worst row, just above the south partitions, has 19 vias to M5 where a full row has 94, because the
-  top's M5 straps end on that rail where the partitions' grid halo ends. On a copy of the final database, a
-  halo that ends off the row grid gave 2.93% on VDD, the rest standing at stacked clock-gate buffers; that grid
-  is not yet in the flow.
-- Flat `mclk` skew is 107.1 ps against 100 ps over both levels. One register pin has 69.1 ps of clock slew at TT
-  against 60 ps, and one port register is 53.2 ps from the mean against 50 ps.
-- Eight pins exceed the 0.32 ns slew limit at SS (worst 0.355 ns).
+- The routed top misses setup by 47.7 ps at SS after its ECO (588 endpoints, 7.15 ns in all): 548 in the
+  mclk group and 38 of the 88 crossbar hop endpoints. The worst runs from anchor bank 1's credit count
+  through 16 stages of synthesized logic to the address pins of inverted bank 1's SRAM. The ECO repairs setup by sizing and threshold swaps alone, on the
+  worst endpoint for 100 passes, and a second round has not been run. Setup at TT and FF and functional
+  hold at every corner are met in sign-off.
+- In shift mode six AHB-Lite inputs miss hold by up to 15.2 ps at SS into the slave's registers. The host
+  response outputs, which missed by 52 ps before, now hold: the scan clock into each pclk mux is delayed and
+  a shift-mode hold repair follows the functional one. That repair timed placement estimates, and the ECO
+  repairs the functional mode alone.
+- Static IR drop reads 3.80% on VDD and 3.14% on VSS against 2%, fed at the chip grid's crossings with every M7
+  strap. The grid halo that now ends off the row grid took VDD from 5.11%. The worst cell of each rail is now
+  an mclk tree buffer of the selected-register tree, two of them stacked at x = 224.26 um in the band; a
+  denser M5 grid, which read 2.15% on VSS on a copy of the previous top, is not in the flow.
+- Flat `mclk` skew over both levels is 123.8 ps at SS against 100 ps (earliest register 389.0 ps, latest
+  512.8 ps). The flat timing also finds functional hold at FF missing by 4.4 ps on a crossing from a
+  partition's lookup register into the top, which the top, timing the partition by its Liberty view, sees
+  as met. The sign-off clocks and electrical groups pass on this top.
 - The top's repairs are bounded (100 setup passes at SS, 1,500 hold iterations at SS and FF), because a pass at
   this level takes seconds even at one corner. Hold repair after the tree ends each time with RSZ-0064.
 - The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions' n-wells, inside blocks
@@ -74,11 +83,12 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   partition's own sign-off run, which passes its wells, stands in for it.
 - The GDS holds only the outline of each fakeram SRAM, since the kit has no layout for them and their LEF pins
   stand 24 nm from their own supply bars, under the 40 nm of M4.S.2. Sign-off takes their pins from the LEF.
-- The top's own logic is 52,319 cells at synthesis against the estimate of 18,000. The enabled queue and skid
+- The top's own logic is 52,397 cells at synthesis against the estimate of 18,000. The enabled queue and skid
   registers cost a hold mux for each bit in a kit without enable flops. Clock gates cover the anchor queues,
   the input queues' entries, the update engine and the command synchronizer (68 gates), and keep the count
   under the size bar of 54,000.
-- RTL freeze is not declared, since the top's timing may still call for RTL changes.
+- The congestion picture of the top is not committed: the GUI's heat maps stay empty in a session without a
+  window (GUI-0072), and no other way to draw it has been tried.
 - The RTL differs from the specification in a few details. A table clear writes at once instead of waiting for
   earlier lookups. An `ahb_hresetn` clears the request toggle instead of loading it. A
   probe credit returns when its result is finished, not with the response. A chain start waits while any hop
@@ -104,7 +114,7 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
   `scripts/targets.tcl` on it. It then runs `signoff run --early` on the placed partition, and on the top's
   synthesized netlist with the partition's views.
 
-A clean run of `make ci` took about 35 minutes on 15 cores, over the aim of 20, because the bench is built for
+A clean run of `.ci/run` took 23 minutes on 15 cores on 2026-12-24, over the aim of 20, because the bench is built for
 the bench, coverage and mutant checks at both levels beside the partition's flow. The flow stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply (runs/port_flow_checks.rst).
