@@ -16,11 +16,11 @@ include flow/finish.mk
 include flow/ashlar_ipt/finish.mk
 include flow/checks.mk
 
-.PHONY: ci lint model-test function function-port function-ipt mutants xcheck flow-ci port-targets port-early ipt-early-synth model
+.PHONY: ci lint model-test function function-port function-ipt mutants mutants-port mutants-ipt xcheck flow-ci port-targets port-early ipt-early-synth model
 
 # checks run on every landing; the bench, mutants and the flow run side by side
 ci: lint model-test xcheck
-	$(MAKE) -j 4 --output-sync=target function-port function-ipt coverage mutants flow-ci
+	$(MAKE) -j 5 --output-sync=target mutants-ipt mutants-port function-port function-ipt coverage flow-ci
 
 # lint the whole design
 lint:
@@ -45,9 +45,14 @@ function-port:
 function-ipt:
 	signoff run signoff/ashlar_ipt.toml -j $(THREADS) --only lock,design,bench --out build/ci/ipt_function
 
-# mutants at both levels, once the bench passes
-mutants:
+# mutants at both levels
+# The top's mutants take longest, so CI starts them first.
+mutants: mutants-port mutants-ipt
+
+mutants-port:
 	signoff run signoff/ashlar_port.toml -j $(MUTANT_THREADS) --only mutants --out build/ci/port_mutants
+
+mutants-ipt:
 	signoff run signoff/ashlar_ipt.toml -j $(MUTANT_THREADS) --only mutants --out build/ci/ipt_mutants
 
 # four-state reset check of the RTL

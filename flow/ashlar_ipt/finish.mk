@@ -40,10 +40,13 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha | $(TOP_BUILD)/cts.odb
 ipt-route: $(TOP_BUILD)/route.odb
 
 # ECO on the routed database
-$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/route.sha flow/scripts/eco.tcl FORCE
+# Hold in shift mode is repaired first, on the extracted routed wires, and the functional ECO
+# reroutes the nets of its delay cells with its own.
+$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/route.sha flow/scripts/eco.tcl $(TOP_FLOW)/eco_shift.tcl FORCE
 	$(call flow_stamp)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha | $(TOP_BUILD)/route.odb
-	$(call TOP_REPAIR,eco,flow/scripts/eco.tcl,$(TOP_SDC))
+	$(call TOP_REPAIR,eco_shift,$(TOP_FLOW)/eco_shift.tcl,constraints/ashlar_ipt_shift.sdc)
+	ECO_INPUT=route_shift $(call TOP_REPAIR,eco,flow/scripts/eco.tcl,$(TOP_SDC))
 ipt-eco: $(TOP_BUILD)/eco.odb
 
 # Final database, DEF, netlist and parasitics

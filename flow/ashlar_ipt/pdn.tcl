@@ -23,6 +23,23 @@ set core [[ord::get_db_block] getCoreArea]
 set east_offset [expr {([$core dx] - 780) / 1000.0}]
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $east_offset \
   -number_of_straps 1
+
+# Feed both ends of every row beside an SRAM
+# Rows in the channels between SRAMs end 1.8 to 2.1 um short of each bank, and the regular M5
+# pairs fall anywhere across a channel, so a row end could stand 5 um from its nearest strap.
+# On the last routed top the mclk tree buffers at such an end read 26.6 mV of static drop on
+# VDD. With a pair inside each row end, a copy of that top read 11.1 mV on VDD and 11.0 mV on
+# VSS, and an M5 pitch of 5.4 um without these pairs left VDD unchanged.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeram7_2048x39 fakeram_256x64}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach x [list [expr {[$box xMin] - 2500}] [expr {[$box xMax] + 2300}]] {
+    add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 \
+      -offset [expr {($x - [$core xMin]) / 1000.0}] -number_of_straps 1
+  }
+}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 5.4 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}

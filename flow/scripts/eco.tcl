@@ -3,22 +3,34 @@
 source $::env(FLOW_DIR)/common/open.tcl
 set start_time [clock seconds]
 
+# Take the routed database, or a level's earlier repair of it
+# A level may repair the routed database in a stage of its own first (ECO_INPUT), which lists
+# the nets whose pins it changed. Those nets have old wires or none, so they are rerouted here.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set input_nets {}
+if {$input ne "route"} {
+  set in [open $build_dir/$input.nets r]
+  set input_nets [split [string trim [read $in]] "\n"]
+  close $in
+}
+
 # Extract the routed database in a session of its own
 # Extraction rewrites the wires of every net in the database it reads and drops the router's
 # patches, so a database that is rerouted afterwards must never have been extracted.
-file delete -force $build_dir/route.spef
+set input_spef $build_dir/${input}_eco.spef
+file delete -force $input_spef
 exec openroad -no_init -exit >@ stdout 2>@ stderr << [join [list \
   "set_thread_count $::env(NUM_CORES)" \
-  "read_db $build_dir/route.odb" \
+  "read_db $build_dir/$input.odb" \
   "define_process_corner -ext_model_index 0 X" \
   "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
-  "write_spef $build_dir/route.spef"] "\n"]
-if {![file exists $build_dir/route.spef]} {
-  utl::error FLW 30 "extraction of $build_dir/route.odb wrote no parasitics"
+  "write_spef $input_spef"] "\n"]
+if {![file exists $input_spef]} {
+  utl::error FLW 30 "extraction of $build_dir/$input.odb wrote no parasitics"
 }
 
 # Read the routed database without fill
-read_db $build_dir/route.odb
+read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 source $flow_dir/common/reports.tcl
@@ -40,7 +52,7 @@ if {[info exists global_route_layer_adjustments]} {
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $input_spef
 }
 
 # Measure the mean clock arrival on these wires, then report the routed database
@@ -74,7 +86,8 @@ proc write_eco_summary {lines} {
 # Pass the routed database through when nothing is to be repaired
 # A level whose settings leave setup unrepaired passes on its hold and slew alone.
 set repair_setup [expr {![info exists repair_setup_after_tree] || $repair_setup_after_tree}]
-if {(!$repair_setup || $setup_before >= $eco_setup_margin) && $hold_before >= $hold_margin && $drv_before == 0} {
+if {(!$repair_setup || $setup_before >= $eco_setup_margin) && $hold_before >= $hold_margin && $drv_before == 0 &&
+    [llength $input_nets] == 0} {
   file copy -force $build_dir/route.odb $build_dir/eco.odb
   write_eco_summary [list \
     "eco: nothing to repair, eco.odb is a copy of route.odb" \
@@ -186,6 +199,9 @@ set changed_cells [expr {$added + $resized + $moved + $rewired + $removed}]
 
 # Drop supply nets and nets that the repair removed
 set reroute {}
+foreach name $input_nets {
+  dict set changed_nets $name 1
+}
 dict unset changed_nets ""
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
@@ -197,7 +213,7 @@ puts "eco: $added cells added, $resized resized, $moved moved, $rewired rewired,
   [llength $reroute] nets to reroute"
 
 # Pass the routed database through when the repair changed nothing
-if {$changed_cells == 0} {
+if {$changed_cells == 0 && [llength $input_nets] == 0} {
   global_route -end_incremental
   file copy -force $build_dir/route.odb $build_dir/eco.odb
   write_eco_summary [list \
