@@ -42,11 +42,18 @@ ipt-route: $(TOP_BUILD)/route.odb
 # ECO on the routed database
 # Hold in shift mode is repaired first, on the extracted routed wires, and the functional ECO
 # reroutes the nets of its delay cells with its own.
+# Setup repair works on every failing endpoint (percent). On the worst endpoint alone it stopped
+# at a clock gate's enable (-46.7 ps) and left 3,810 endpoints inside its margin, and the
+# rerouted top read -47.7 ps at SS on 588 endpoints. On the same routed top, repair of every
+# endpoint left 667 inside the margin and the rerouted top read -39.2 ps on 13 endpoints, for
+# about an hour more of repair.
+TOP_ECO_SETUP_TNS := 100
 $(TOP_BUILD)/eco.sha: $(TOP_BUILD)/route.sha flow/scripts/eco.tcl $(TOP_FLOW)/eco_shift.tcl FORCE
-	$(call flow_stamp)
+	$(call flow_stamp,$(TOP_ECO_SETUP_TNS))
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha | $(TOP_BUILD)/route.odb
 	$(call TOP_REPAIR,eco_shift,$(TOP_FLOW)/eco_shift.tcl,constraints/ashlar_ipt_shift.sdc)
-	ECO_INPUT=route_shift $(call TOP_REPAIR,eco,flow/scripts/eco.tcl,$(TOP_SDC))
+	ECO_INPUT=route_shift ECO_SETUP_TNS=$(TOP_ECO_SETUP_TNS) \
+	  $(call TOP_REPAIR,eco,flow/scripts/eco.tcl,$(TOP_SDC))
 ipt-eco: $(TOP_BUILD)/eco.odb
 
 # Final database, DEF, netlist and parasitics

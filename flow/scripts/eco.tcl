@@ -113,7 +113,9 @@ foreach inst [$block getInsts] {
 }
 
 # Bound the repairs where the level's settings ask for it
-set setup_repair_bounds [expr {[info exists setup_repair_passes] ? [list -repair_tns 0 -max_passes $setup_repair_passes] : {}}]
+# A level may also ask for the share of failing endpoints that setup repair works on (percent).
+set setup_repair_share [expr {[info exists ::env(ECO_SETUP_TNS)] ? $::env(ECO_SETUP_TNS) : 0}]
+set setup_repair_bounds [expr {[info exists setup_repair_passes] ? [list -repair_tns $setup_repair_share -max_passes $setup_repair_passes] : {}}]
 set hold_repair_bounds [expr {[info exists hold_repair_iterations] ? [list -max_iterations $hold_repair_iterations] : {}}]
 
 # Repair setup where it fails and hold below the margin, at every corner
