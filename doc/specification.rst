@@ -474,7 +474,10 @@ would then miss hold at FF. The top therefore puts buffers on each ``pclk`` mux'
 25 ps at FF in shift mode (placement estimates), while its host inputs keep the
 same margin. The functional path through the mux has none. After the functional
 hold repair, a second repair times the ``shift`` constraints at SS and FF and adds
-hold buffers only where shift mode still misses.
+hold buffers only where shift mode still misses. That repair reads placement
+estimates, so the ECO stage repeats it on the extracted routed wires before its
+functional repair. The AHB-Lite inputs need it most, because they reach the
+``fclk`` flops, whose ``sclk`` arrival is about 160 ps after the mean.
 
 Crossings between ``pclk`` and ``mclk`` pass only through the asynchronous FIFOs
 and reset synchronizers, which use the two-flop ``ashlar_sync`` wrapper. Their
@@ -650,7 +653,10 @@ The partition has standard-cell rails on M1 and M2 and straps on M5 and M6, and
 brings VDD and VSS out as M6 straps. The top has the same rails, straps on M5
 and M6 every 10.8 um, and M7 straps every 10.8 um that join the partitions' M6
 straps. An extra M5 pair runs along the east edge beside the pass-through's
-output buffers. The SRAM macros have their supply stripes on M4 across their full
+output buffers, and another stands inside each end of the rows beside every SRAM
+(2.5 um from its west edge and 2.3 um from its east edge). The rows in the channels
+between banks are short, and without these pairs a row end could stand 5 um from
+its nearest strap, where the clock tree's large buffers tend to sit. The SRAM macros have their supply stripes on M4 across their full
 width, and the top's M5 straps over the band connect to them. The top's power
 sources stand for the chip grid's feed points: one on each M7 strap wherever an
 east-west strap of the chip grid crosses it, every 43.2 um, centred on the die.

@@ -557,6 +557,46 @@
     if ((probes - total) * 100 > requests * 30 || (probes - total) * 100 < requests * 24) begin
       fail($sformatf("victim miss share %0d of %0d, expected about 25%%", probes - total, requests));
     end
+
+    // Every victim entry of every link
+    victim_sweep(pool, misses);
+  endtask
+
+  // Walk each link's pool once more in the workload's order, every key twice. The pool holds more keys
+  // than the victim cache, so each first lookup misses and fills the entry at the replacement pointer,
+  // and a full round of fills rewrites every entry. Each second lookup must then hit.
+  task automatic victim_sweep(input logic [28:0] pool [8][64], input int next);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    int fills;
+    int lost;
+    fills = 0;
+    lost = 0;
+    $display("bench: every victim entry of every link, from pool key %0d", next % 64);
+    read_ok(REG_PROBES, first);
+    for (int i = 0; i < 64; i++) begin
+      for (int p = 0; p < 8; p++) begin
+        send(p, pool[p][(next + i) % 64], 2'd0, 10'(i));
+      end
+      drain();
+      read_ok(REG_PROBES, second);
+      for (int p = 0; p < 8; p++) begin
+        send(p, pool[p][(next + i) % 64], 2'd1, 10'(64 + i));
+      end
+      drain();
+      read_ok(REG_PROBES, third);
+      fills += second - first;
+      lost += third - second;
+      first = third;
+    end
+    $display("bench: %0d fills on 8 links, %0d keys missed right after their own fill", fills, lost);
+    if (fills < 8 * 48) begin
+      fail($sformatf("the victim sweep made only %0d fills on 8 links, too few to reach every entry", fills));
+    end
+    if (lost > 0) begin
+      fail($sformatf("%0d keys missed right after their own fill: a victim entry does not hold its key", lost));
+    end
   endtask
 
   // Chain full and the hop limit
@@ -656,6 +696,9 @@
     int p;
     watchdog_ns = 40000.0;
 
+    // The first miss of every link after reset, then the same key deleted, mapped again and missed again
+    first_misses();
+
     for (int index = 0; index < 4; index++) begin
       p = ports[index];
       $display("bench: latency on link %0d", p);
@@ -703,6 +746,71 @@
       $display("bench: link %0d hop cost %0d.%02d cycles", p, (miss[16] - miss[1]) / 15,
                ((miss[16] - miss[1]) * 100 / 15) % 100);
     end
+
+    // Misses back to back on every link
+    for (int q = 0; q < 8; q++) begin
+      miss_burst(q);
+    end
+  endtask
+
+  // A miss leaves nothing behind in the tracker once it is answered: after a delete and a new insert of its
+  // key, the key's next miss has no older miss, so it fills and the lookup after it hits.
+  task automatic first_misses();
+    logic [28:0] keys [8];
+    logic [31:0] count_before;
+    $display("bench: first misses after reset, refilled after a delete and an insert");
+    for (int p = 0; p < 8; p++) begin
+      keys[p] = random_key(3'(p));
+      insert_free(keys[p]);
+      send(p, keys[p], 2'd0, 10'(900 + p));
+    end
+    drain();
+    for (int p = 0; p < 8; p++) begin
+      remove(keys[p]);
+      insert_free(keys[p]);
+    end
+    for (int p = 0; p < 8; p++) begin
+      send(p, keys[p], 2'd0, 10'(910 + p));
+    end
+    drain();
+    read_ok(REG_PROBES, count_before);
+    for (int p = 0; p < 8; p++) begin
+      send(p, keys[p], 2'd1, 10'(920 + p));
+    end
+    drain();
+    expect_misses(count_before, 0, "lookups right after the fill of a key mapped again");
+  endtask
+
+  // Sixteen misses back to back on one link, each to an empty bucket, two to each anchor bank.
+  // The link looks up one request per cycle and its tracker holds all sixteen, so the burst is answered
+  // within one empty-bucket latency and two cycles a request, one for the lookup rate and one of slack.
+  task automatic miss_burst(input int p);
+    localparam int BURST = 16;
+    localparam int LIMIT = 23 + 2 * BURST;
+    int accepted;
+    int delivered;
+    int cycles;
+    $display("bench: %0d misses back to back on link %0d", BURST, p);
+    accepted = accepted_count[p];
+    delivered = delivered_count[p];
+    for (int i = 0; i < BURST; i++) begin
+      send(p, colliding_key(free_bucket(i % 8), 3'(p)), 2'd0, 10'(800 + i));
+    end
+    while (accepted_count[p] == accepted) begin
+      @(posedge pclk[p]);
+    end
+    cycles = 0;
+    while (delivered_count[p] - delivered < BURST && cycles < 20 * LIMIT) begin
+      @(posedge pclk[p]);
+      cycles++;
+    end
+    #0.01;
+    $display("bench: link %0d answered %0d misses in %0d pclk cycles from the first acceptance", p,
+             delivered_count[p] - delivered, cycles);
+    if (cycles > LIMIT) begin
+      fail($sformatf("link %0d took %0d cycles for a burst of %0d misses, limit %0d", p, cycles, BURST, LIMIT));
+    end
+    drain();
   endtask
 
   // Every link on one bank, results losing the crossbar, engine walks on a loaded bank, host backpressure
@@ -721,6 +829,9 @@
   endtask
 
   task automatic test_one_bank();
+    logic [28:0] held_key [8];
+    int blocked_accepted [8];
+    int blocked_delivered [8];
     logic [12:0] bucket;
     logic [12:0] buckets [$];
     logic [28:0] key;
@@ -846,6 +957,92 @@
     $display("bench: link 5 took %0d requests while blocked", accepted);
     hold_ready[5] = 1;
     drain();
+
+    // Every link holds rsp_ready low at once, with victim hits that answer at one per cycle
+    $display("bench: every link holds rsp_ready low");
+    for (int p = 0; p < 8; p++) begin
+      held_key[p] = random_key(3'(p));
+      insert_free(held_key[p]);
+      lookup(p, held_key[p], 2'd0, record);
+    end
+    for (int p = 0; p < 8; p++) begin
+      blocked_accepted[p] = accepted_count[p];
+      blocked_delivered[p] = delivered_count[p];
+      hold_ready[p] = 0;
+      for (int r = 0; r < 40; r++) begin
+        send(p, held_key[p], 2'(r % 2), 10'(r));
+      end
+    end
+    #600;
+    for (int p = 0; p < 8; p++) begin
+      $display("bench: link %0d took %0d of 40 requests with rsp_ready low", p,
+               accepted_count[p] - blocked_accepted[p]);
+      if (accepted_count[p] - blocked_accepted[p] >= 40 || delivered_count[p] != blocked_delivered[p]) begin
+        fail($sformatf("link %0d with rsp_ready low took %0d of 40 requests and delivered %0d responses", p,
+                       accepted_count[p] - blocked_accepted[p], delivered_count[p] - blocked_delivered[p]));
+      end
+      hold_ready[p] = 1;
+    end
+
+    // Every request is then answered once, in the order its link allows
+    drain();
+
+    // A result from bank 7 meets bank 0's own hops at bank 0's crossbar queue
+    hop_turns();
+  endtask
+
+  // Link 1 keeps three lookups walking a chain that lies wholly in inverted bank 0, so bank 0's results hop
+  // back into bank 0 in almost every cycle. Link 2 misses past a chain of 16 entries that alternates between
+  // banks 7 and 0. Round-robin gives bank 7 the next turn after each bank 0 grant, so each of its eight hops
+  // into bank 0 waits one grant and at most three reads in the queue.
+  bit background_on = 0;
+
+  task automatic hop_turns();
+    localparam int LIMIT = 23 + 2 * 15 + 8 * (1 + 3);
+    logic [12:0] bucket;
+    logic [28:0] background;
+    logic [28:0] far;
+    lookup_record record;
+    longint worst;
+    $display("bench: bank 7 results hop into bank 0 among bank 0's own hops");
+    bucket = free_bucket(-1);
+    for (int e = 0; e < 16; e++) begin
+      insert_free(colliding_key(bucket, 3'(e % 8)), 0);
+    end
+    background = colliding_key(bucket, 3'd1);
+    bucket = free_bucket(-1);
+    for (int e = 0; e < 16; e++) begin
+      insert_free(colliding_key(bucket, 3'd2), e % 2 == 0 ? 0 : 7);
+    end
+    far = colliding_key(bucket, 3'd2);
+    background_on = 1;
+    fork
+      begin
+        int tag;
+        tag = 0;
+        while (background_on) begin
+          if (outstanding[1].size() + request_queue[1].size() + int'(offering[1]) < 3) begin
+            send(1, background, 2'd0, 10'(tag));
+            tag++;
+          end
+          @(posedge pclk[1]);
+        end
+      end
+    join_none
+    #200;
+    worst = 0;
+    for (int i = 0; i < 6; i++) begin
+      lookup(2, far, 2'd0, record);
+      if (record != null) begin
+        $display("bench: miss past the alternating chain answered after %0d cycles", record.latency);
+        worst = record.latency > worst ? record.latency : worst;
+      end
+    end
+    background_on = 0;
+    drain();
+    if (worst > LIMIT) begin
+      fail($sformatf("a lookup with eight hops into a busy bank took %0d cycles, limit %0d", worst, LIMIT));
+    end
   endtask
 
   // mrst_n alone in mid-traffic
@@ -991,7 +1188,63 @@
     host_rst_n[p] = 1;
   endtask
 
+  // One round: with rsp_ready low, nine unmapped misses fill each egress FIFO (eight words and its output
+  // register), and the next ones stay answered in tracker entries 0 and up, so the link's deep mapped key
+  // takes the entry that the round names for it. The link then resets while that key walks its chain.
+  task automatic flushed_entry_round(input int round, input logic [28:0] deep [8], input logic [28:0] filler [8]);
+    logic [31:0] probes;
+    logic [31:0] after;
+    int expected;
+    int before_deep [8];
+    expected = 0;
+    read_ok(REG_PROBES, probes);
+    for (int p = 0; p < 8; p++) begin
+      hold_ready[p] = 0;
+      for (int i = 0; i < 9; i++) begin
+        send(p, filler[p], 2'd0, 10'(i));
+      end
+    end
+    #100;
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < (p + round) % 16; i++) begin
+        send(p, filler[p], 2'd0, 10'(9 + i));
+      end
+    end
+    #100;
+    for (int p = 0; p < 8; p++) begin
+      before_deep[p] = accepted_count[p];
+      send(p, deep[p], 2'd0, 10'(600 + p));
+      expected += 10 + (p + round) % 16;
+    end
+    for (int p = 0; p < 8; p++) begin
+      while (accepted_count[p] == before_deep[p]) begin
+        @(posedge pclk[p]);
+      end
+    end
+
+    // Reset once every deep lookup has taken its tracker entry
+    #12.41;
+    for (int p = 0; p < 8; p++) begin
+      host_rst_n[p] = 0;
+    end
+    #5.0;
+    for (int p = 0; p < 8; p++) begin
+      host_rst_n[p] = 1;
+      hold_ready[p] = 1;
+    end
+    #250;
+    drain();
+    read_ok(REG_PROBES, after);
+    $display("bench: round %0d: deep keys in tracker entries %0d to %0d, %0d lookups reached the table", round,
+             round % 16, (7 + round) % 16, after - probes);
+    if (after - probes != expected) begin
+      fail($sformatf("round %0d: %0d lookups reached the table, expected %0d", round, after - probes, expected));
+    end
+  endtask
+
   task automatic test_reset_host();
+    logic [28:0] deep [8];
+    logic [28:0] filler [8];
     logic [12:0] bucket;
     logic [28:0] absent [$];
     logic [28:0] mapped [$];
@@ -1072,6 +1325,34 @@
     read_ok(REG_PROBES, after);
     if (after != probes) begin
       fail("link 3 lost its victim entry in its host reset");
+    end
+
+    // Every link resets with a mapped key in one tracker entry, each entry in turn: no dropped response fills
+    $display("bench: host resets with a lookup of a mapped key in each tracker entry");
+    bucket = free_bucket(-1);
+    for (int p = 0; p < 8; p++) begin
+      deep[p] = colliding_key(bucket, 3'(p));
+      insert_free(deep[p]);
+      filler[p] = colliding_key(free_bucket(-1), 3'(p));
+    end
+    for (int i = 0; i < 8; i++) begin
+      insert_free(colliding_key(bucket, 3'(i)));
+    end
+    for (int round = 0; round < 16; round++) begin
+      flushed_entry_round(round, deep, filler);
+    end
+
+    // None of the deep keys was cached by a dropped response
+    read_ok(REG_PROBES, probes);
+    for (int p = 0; p < 8; p++) begin
+      send(p, deep[p], 2'd0, 10'(610 + p));
+    end
+    drain();
+    read_ok(REG_PROBES, after);
+    $display("bench: %0d of 8 lookups after the resets reached the table", after - probes);
+    if (after - probes != 8) begin
+      fail($sformatf("%0d of 8 lookups after the resets hit a victim entry: a dropped response filled it",
+                     8 - (after - probes)));
     end
   endtask
 
@@ -1220,6 +1501,10 @@
 
   // Deletes and inserts under live probes
   task automatic test_delete_in_flight();
+    logic [28:0] bystander [8];
+    logic [31:0] status;
+    logic [31:0] probes;
+    logic [31:0] after;
     logic [12:0] shared [$];
     logic [28:0] universe [8][$];
     logic [28:0] key;
@@ -1330,6 +1615,37 @@
     end
     traffic_stop();
     drain();
+
+    // Fills of other keys while a delete of a deep key holds the fill filters: every link keeps its fill
+    $display("bench: fills of other keys during a delete");
+    bucket = free_bucket(-1);
+    build_chain(bucket, 16, -1, -1);
+    for (int q = 0; q < 8; q++) begin
+      bystander[q] = random_key(3'(q));
+      insert_free(bystander[q]);
+    end
+    key = built[15];
+    mapping = make_mapping(14'h0321, 1, 4);
+    command_start(COMMAND_DELETE, key, mapping);
+    for (int q = 0; q < 8; q++) begin
+      send(q, bystander[q], 2'd0, 10'(q));
+    end
+    drain();
+    read_ok(REG_STATUS, status);
+    if (status[0] !== 1'b1) begin
+      fail("the delete ended before the other keys were answered, so their fills met no filter");
+    end
+    command_finish(COMMAND_DELETE, key, mapping, RESULT_DONE, result);
+    drain();
+    read_ok(REG_PROBES, probes);
+    for (int q = 0; q < 8; q++) begin
+      send(q, bystander[q], 2'd1, 10'(8 + q));
+    end
+    drain();
+    read_ok(REG_PROBES, after);
+    if (after != probes) begin
+      fail($sformatf("%0d of 8 keys filled during a delete of another key missed again", after - probes));
+    end
 
     // A host still holding responses of a deleted key: old block only for lookups accepted before the delete completed
     $display("bench: delete while a host holds old translations");
