@@ -222,9 +222,21 @@ give.
      - 0 (router, drc)
      - 9,467
      - ``top_channels.rst``
+   * - Row-end power pairs, shift-mode hold on the routed wires, ECO setup repair on every endpoint:
+       after the ECO, recorded sign-off run
+     - ``ashlar_ipt``
+     - sign-off
+     - -0.0305
+     - -0.165
+     - -0.012 (shift, SS)
+     - 0
+     - 0 (router, drc)
+     - 9,495
+     - ``top_grid_eco.rst``
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
-``ashlar_ipt_place.png`` (a placement on the macro grid) and ``ashlar_ipt_route.png`` (the routed top
-with the channels between partitions blocked, before its ECO), from the runs above.
+``ashlar_ipt_place.png`` (a placement on the macro grid) and ``ashlar_ipt_route.png`` (the final top of
+``top_grid_eco.rst``, after its ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
+global-routing congestion of the top's clock-tree database of ``top_channels.rst``.
 ``signoff.csv`` holds the figures of the recorded sign-off run and is written by ``signoff run
 --record``.

@@ -13,13 +13,17 @@ The picture shows the routed port partition (runs/port_final.rst), 67.5 by 92.9 
 at the top. The partition is routed, streamed to GDS and signed off: `signoff run signoff/ashlar_port.toml --record` ends
 `SIGNOFF PASS ashlar_port: 26 passed` (runs/port_final.rst, figures in runs/signoff.csv).
 
-![Routed top level, before its ECO](runs/ashlar_ipt_route.png)
+![Routed top level, after its ECO](runs/ashlar_ipt_route.png)
 
 The top level is routed with no router violations, repaired by its ECO stage, streamed to GDS and written out as
-hand-off views. It misses setup by 47.7 ps at SS on extracted parasitics (588 endpoints, 7.15 ns in all), down
-from 105 ps after a crossbar arbiter change and soft placement blockages over the channels between partitions
-(runs/top_channels.rst; 761 ps before the placement was spread, runs/top_closure.rst). It is not signed off, and
-the design as a whole is not signed off.
+hand-off views. It misses setup by 30.5 ps at SS on extracted parasitics (8 endpoints, 0.165 ns in all, at clock
+gate enables) and shift-mode hold by 11.9 ps at one AHB-Lite input (runs/top_grid_eco.rst). Its static IR drop,
+1.58%, is now within 2%. It is not signed off, and the design as a whole is not signed off.
+
+![Global-routing congestion of the top](runs/ashlar_ipt_congestion.png)
+
+The congestion picture is the global routing of the top's clock-tree database of the previous run, usage over
+capacity per GCell, from `scripts/congestion_map.tcl` (runs/top_grid_eco.rst).
 
 ## Targets and results
 
@@ -29,26 +33,26 @@ Figures come from the runs named in the last column (records in runs/), on the c
 |---|---|---|---|
 | Sustained workload, all ports | at least 3,980 requests per 1,000 cycles | 4,002 | bench `test=workload` |
 | Bench runs | all pass, under 40 s | 9 of 9 pass at both levels, about 10 s of simulation | `make function` |
-| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 15 of 20; top 27 of 30 and 14 of 20 | `make mutants` |
-| Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.2% / 98.2% | `make coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 15 of 20; top 30 of 30 and 19 of 20; each survivor is listed with its reason in runs/top_grid_eco.rst | `make mutants` |
+| Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.4% / 98.5% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
 | Partition cells | 26,000 estimated | 15,719 at synthesis, 18,319 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_final.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,397 at synthesis (52,373 as sign-off counts them) with 68 clock gates; 58,960 placed, 65,078 at global route, 67,038 after the ECO | runs/top_channels.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,397 at synthesis (52,373 as sign-off counts them) with 68 clock gates; 58,960 placed, 65,078 at global route, 67,106 after the ECO | runs/top_grid_eco.rst |
 | Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +72.7 ps, hold +9.9 ps (FF), TNS 0 | runs/port_final.rst |
 | Partition hold buffers | at most 8% of cell area | 4.36% | runs/port_final.rst |
 | Partition utilization | 58% | 55.9% routed | runs/port_final.rst |
 | Partition SLVT share | at most 28% | 11.8% of cells, 7.4% of area | runs/port_final.rst |
 | Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 231 ps, skew 59 ps; pclk 84 to 103 ps (SS) | runs/port_final.rst |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.80 mW on the workload | runs/port_final.rst |
-| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,240 to 1,241 per top chain; spread over all 40 chains 9.8%; the shift simulation passes all 40 chains on the final netlists of both levels | runs/top_channels.rst |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.65 mW on the workload | runs/port_final.rst, runs/top_grid_eco.rst |
+| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,240 to 1,241 per top chain; spread over all 40 chains 9.8%; the shift simulation passes all 40 chains on the final netlists of both levels | runs/top_grid_eco.rst |
 | Top placed setup at SS | WNS no worse than -50 ps | +6 ps at a target density of 0.45, channels between partitions blocked | runs/top_channels.rst |
 | Top after the clock tree | setup and hold met | setup -68 ps at SS (1,487 endpoints); 4,401 functional and 699 shift-mode hold buffers, after which hold reads -51 ps at FF inside mclk and -45 ps into the partitions (functional repair ends with RSZ-0064) | runs/top_channels.rst |
-| Top at global route | setup and hold met | no overflow after 7 of 30 rounds; setup -55 ps at SS (214 endpoints, TNS -2.4 ns), hold -50 ps at FF inside mclk and -41 ps into the partitions | runs/top_channels.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; setup -47.7 ps at SS (588 endpoints), hold +4.5 ps at FF (before the ECO: -75.3 ps and -46.5 ps) | runs/top_channels.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.39% of cell area, SLVT 15.7% of cells, channels 11.556 to 11.792 um (runs/top_channels.rst) | `make targets-ipt` |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 512.8 ps, skew 123.8 ps over 42,588 registers (earliest 389.0 ps); fclk 506.1 ps, skew 17.7 ps; every pclk within 146 ps and 13 ps (runs/top_channels.rst) | `make flat-timing` |
+| Top at global route | setup and hold met | no overflow after 6 of 30 rounds; setup -55 ps at SS (216 endpoints, TNS -2.2 ns), hold -50 ps at FF inside mclk and -41 ps into the partitions | runs/top_grid_eco.rst |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; setup -30.5 ps at SS (8 endpoints), hold +2.1 ps at FF (before the ECO: -85.0 ps and -55.4 ps) | runs/top_grid_eco.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.43% of cell area, SLVT 15.8% of cells, channels 11.556 to 11.792 um (runs/top_grid_eco.rst) | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 515.8 ps, skew 128.8 ps over 42,588 registers (earliest 387.0 ps); fclk 508.0 ps, skew 18.5 ps; every pclk within 146 ps and 13 ps (runs/top_grid_eco.rst) | `make flat-timing` |
 | Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 26 passed; open: ir, lvs, slack`; slack (setup -47.7 ps at SS, 588 endpoints; shift-mode hold -15.2 ps at SS at 6 AHB-Lite inputs), ir (VDD 3.80%, VSS 3.14% against 2%) and lvs (wells, a `tool:` row) are open; drc, electrical, clocks and power pass; power 135.8 mW | runs/top_channels.rst |
-| Flat timing and scan shift on the final databases | as specified | func: setup -47.7 ps at SS, met at TT and FF; hold met at SS and TT, -4.4 ps at FF (partition 2 into the top); shift: setup met, hold -29.4 / -3.9 / -4.4 ps (SS / TT / FF); all 40 chains shift (runs/top_channels.rst) | `make flat-timing scan-shift-ipt` |
+| Flat timing and scan shift on the final databases | as specified | func: setup -30.5 ps at SS, met at TT and FF; hold met at SS and TT, -7.7 ps at FF (the top into partition 7); shift: setup met, hold -27.4 / +0.4 / -7.7 ps (SS / TT / FF); all 40 chains shift (runs/top_grid_eco.rst) | `make flat-timing scan-shift-ipt` |
 
 ## RTL freeze
 
@@ -59,25 +63,26 @@ A later RTL change needs a reason from a report, a review or a failing test, wri
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The routed top misses setup by 47.7 ps at SS after its ECO (588 endpoints, 7.15 ns in all): 548 in the
-  mclk group and 38 of the 88 crossbar hop endpoints. The worst runs from anchor bank 1's credit count
-  through 16 stages of synthesized logic to the address pins of inverted bank 1's SRAM. The ECO repairs setup by sizing and threshold swaps alone, on the
-  worst endpoint for 100 passes, and a second round has not been run. Setup at TT and FF and functional
-  hold at every corner are met in sign-off.
-- In shift mode six AHB-Lite inputs miss hold by up to 15.2 ps at SS into the slave's registers. The host
-  response outputs, which missed by 52 ps before, now hold: the scan clock into each pclk mux is delayed and
-  a shift-mode hold repair follows the functional one. That repair timed placement estimates, and the ECO
-  repairs the functional mode alone.
-- Static IR drop reads 3.80% on VDD and 3.14% on VSS against 2%, fed at the chip grid's crossings with every M7
-  strap. The grid halo that now ends off the row grid took VDD from 5.11%. The worst cell of each rail is now
-  an mclk tree buffer of the selected-register tree, two of them stacked at x = 224.26 um in the band; a
-  denser M5 grid, which read 2.15% on VSS on a copy of the previous top, is not in the flow.
-- Flat `mclk` skew over both levels is 123.8 ps at SS against 100 ps (earliest register 389.0 ps, latest
-  512.8 ps). The flat timing also finds functional hold at FF missing by 4.4 ps on a crossing from a
-  partition's lookup register into the top, which the top, timing the partition by its Liberty view, sees
-  as met. The sign-off clocks and electrical groups pass on this top.
-- The top's repairs are bounded (100 setup passes at SS, 1,500 hold iterations at SS and FF), because a pass at
-  this level takes seconds even at one corner. Hold repair after the tree ends each time with RSZ-0064.
+- The routed top misses setup by 30.5 ps at SS after its ECO, on 8 endpoints (0.165 ns in all). Seven are
+  enables of clock gates, which the tree clocks ahead of their registers (gate `_92242_` at 337 ps, the
+  registers from 387 ps), and the ECO's setup repair stops on them. The eighth is anchor bank 7's SRAM address
+  (-18.7 ps). All eight start at anchor bank 7's queue count or at register `_92280_`. Setup at TT and FF and
+  functional hold at every corner are met in sign-off.
+- In shift mode one AHB-Lite input, `ahb_haddr[2]`, misses hold by 11.9 ps at SS into the slave's
+  `write_register[0]`. The new shift-mode stage on the routed wires read every shift endpoint at 10 ps or
+  more before the functional ECO, which then reroutes every net; where the 22 ps went has not been traced.
+- Flat `mclk` skew over both levels is 128.8 ps at SS against 100 ps (earliest register 387.0 ps, latest
+  515.8 ps). Flat timing also finds hold misses that the top, timing each partition by its Liberty view, does
+  not see: -7.7 ps at FF from the top's response register into partition 7 in the functional mode, and
+  -27.4 ps at SS and -7.7 ps at FF from host 3's request inputs into partition 3's ingress FIFO in shift mode.
+- The top's repairs are bounded (100 setup passes an endpoint, 1,500 hold iterations at SS and FF), because a
+  pass at this level takes seconds even at one corner. With setup repair on every endpoint the ECO took 63
+  minutes, against 34 with the worst endpoint alone. Hold repair after the tree ends each time with RSZ-0064.
+- `make signoff`, which rebuilds both levels from a clean checkout, has not been run as one command. Its
+  steps were run one by one on one build folder (runs/top_grid_eco.rst).
+- Seven mutants survive the bench: the top's 101 and the partition's 6, 92, 93, 96, 103 and 107. For six of
+  them no observable difference was found, and for partition 93 an eviction-order test was not written
+  (runs/top_grid_eco.rst).
 - The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions' n-wells, inside blocks
   that the check traces only to their pins. It stays open as a 'tool:' row in `signoff/pending`, and the
   partition's own sign-off run, which passes its wells, stands in for it.
@@ -87,8 +92,6 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   registers cost a hold mux for each bit in a kit without enable flops. Clock gates cover the anchor queues,
   the input queues' entries, the update engine and the command synchronizer (68 gates), and keep the count
   under the size bar of 54,000.
-- The congestion picture of the top is not committed: the GUI's heat maps stay empty in a session without a
-  window (GUI-0072), and no other way to draw it has been tried.
 - The RTL differs from the specification in a few details. A table clear writes at once instead of waiting for
   earlier lookups. An `ahb_hresetn` clears the request toggle instead of loading it. A
   probe credit returns when its result is finished, not with the response. A chain start waits while any hop
@@ -98,7 +101,9 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
 
 The project needs the installed tools `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off),
 Verilator, Yosys, OpenROAD, OpenSTA, Icarus Verilog, KLayout and OpenROAD-flow-scripts in `$FLOW_HOME`, and the ASAP7
-platform with its fakeram macros. `make model` also needs the Debian package `rumur`.
+platform with its fakeram macros. `make model` also needs the Debian package `rumur`, and the congestion picture
+(`scripts/congestion_map.tcl`, runs/ashlar_ipt_congestion.png) needs `xvfb`, because OpenROAD draws its heat maps
+only in a window.
 
 ## Tests
 
@@ -114,8 +119,7 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
   `scripts/targets.tcl` on it. It then runs `signoff run --early` on the placed partition, and on the top's
   synthesized netlist with the partition's views.
 
-A clean run of `.ci/run` took 23 minutes on 15 cores on 2026-12-24, over the aim of 20, because the bench is built for
-the bench, coverage and mutant checks at both levels beside the partition's flow. The flow stops on an unconstrained endpoint, a
+A clean run of `.ci/run` took 15 minutes on 15 cores on 2026-12-24, with the two levels' mutant checks side by side. The flow stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply (runs/port_flow_checks.rst).
 
