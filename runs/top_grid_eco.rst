@@ -133,7 +133,10 @@ Sign-off of run 9
 ``signoff run signoff/ashlar_port.toml -j 5 --record`` on the partition, with the bench of commit
 72d600f, ended ``SIGNOFF PASS ashlar_port: 26 passed`` (power 3.65 mW, since the workload test now
 also sweeps the victim entries). ``signoff run signoff/ashlar_ipt.toml -j 10 --record`` on run 9's
-top:
+top first ended ``SIGNOFF FAIL ashlar_ipt: 26 passed; failed: ir; open: lvs, slack``, the ir group
+failing only because its pending row no longer covered a failure. With the row removed, the same
+command, the run recorded in ``signoff.csv``, ended ``SIGNOFF OPEN ashlar_ipt (not signed off): 27
+passed; open: lvs, slack``, power 134.6 mW:
 
 .. list-table::
    :header-rows: 1

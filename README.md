@@ -51,7 +51,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; setup -30.5 ps at SS (8 endpoints), hold +2.1 ps at FF (before the ECO: -85.0 ps and -55.4 ps) | runs/top_grid_eco.rst |
 | Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.43% of cell area, SLVT 15.8% of cells, channels 11.556 to 11.792 um (runs/top_grid_eco.rst) | `make targets-ipt` |
 | Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 515.8 ps, skew 128.8 ps over 42,588 registers (earliest 387.0 ps); fclk 508.0 ps, skew 18.5 ps; every pclk within 146 ps and 13 ps (runs/top_grid_eco.rst) | `make flat-timing` |
-| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 26 passed; open: ir, lvs, slack`; slack (setup -47.7 ps at SS, 588 endpoints; shift-mode hold -15.2 ps at SS at 6 AHB-Lite inputs), ir (VDD 3.80%, VSS 3.14% against 2%) and lvs (wells, a `tool:` row) are open; drc, electrical, clocks and power pass; power 135.8 mW | runs/top_channels.rst |
+| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 27 passed; open: lvs, slack`; slack (setup -30.5 ps at SS, 8 endpoints; shift-mode hold -11.9 ps at SS at one AHB-Lite input) and lvs (wells, a `tool:` row) are open; ir (VDD 1.58%, VSS 1.57%), drc, electrical, clocks and power pass; power 134.6 mW | runs/top_grid_eco.rst |
 | Flat timing and scan shift on the final databases | as specified | func: setup -30.5 ps at SS, met at TT and FF; hold met at SS and TT, -7.7 ps at FF (the top into partition 7); shift: setup met, hold -27.4 / +0.4 / -7.7 ps (SS / TT / FF); all 40 chains shift (runs/top_grid_eco.rst) | `make flat-timing scan-shift-ipt` |
 
 ## RTL freeze
@@ -119,7 +119,8 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
   `scripts/targets.tcl` on it. It then runs `signoff run --early` on the placed partition, and on the top's
   synthesized netlist with the partition's views.
 
-A clean run of `.ci/run` took 15 minutes on 15 cores on 2026-12-24, with the two levels' mutant checks side by side. The flow stops on an unconstrained endpoint, a
+With the two levels' mutant checks side by side, a clean run of `.ci/run` took 15 minutes on 15 cores on 2026-12-24
+beside a flow run, and 22 minutes after the bench's new checks, beside a sign-off run of the top. The flow stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply (runs/port_flow_checks.rst).
 
