@@ -338,6 +338,90 @@
       lookup(0, kept[i], 2'd1, record);
       expect_misses(count_before, 1, $sformatf("refill of a freed victim entry by key %h", kept[i]));
     end
+
+    filtered_fill_free_entry(kept);
+  endtask
+
+  // A fill that a delete's filter drops takes no victim entry. One entry of link 0 is freed, and the deleted key
+  // and another key, both at the end of 16-entry chains in the same banks, are looked up back to back just ahead
+  // of the delete. Their answers leave the table in consecutive cycles, well after the filters are armed, so the
+  // other key's fill comes right behind the dropped one and must take the free entry, evicting no cached key.
+  task automatic filtered_fill_free_entry(input logic [28:0] resident [$]);
+    localparam int ROUNDS = 2;
+    logic [12:0] deleted_bucket;
+    logic [12:0] other_bucket;
+    logic [28:0] deleted_key;
+    logic [28:0] other_key;
+    logic [31:0] count_before;
+    logic [9:0] deleted_tag;
+    logic [2:0] result;
+    lookup_record deleted_record;
+    lookup_record other_record;
+    mapping_t mapping;
+    int freed [ROUNDS] = '{20, 9};
+    longint gap;
+    bit deleted_found;
+    int met;
+
+    met = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      // Free one victim entry, another in each round
+      $display("bench: round %0d: fills behind a filtered fill, with one victim entry free", round);
+      remove(resident[freed[round]]);
+      resident.delete(freed[round]);
+
+      // Build two chains whose n-th entries share a bank
+      deleted_bucket = free_bucket(1);
+      other_bucket = free_bucket(2);
+      for (int i = 0; i < CHAIN_LIMIT; i++) begin
+        insert_free(colliding_key(deleted_bucket, 3'd0), (CHAIN_LIMIT - 1 - i) % 8);
+        insert_free(colliding_key(other_bucket, 3'd0), (CHAIN_LIMIT - 1 - i) % 8);
+      end
+      deleted_key = chains[deleted_bucket][CHAIN_LIMIT - 1];
+      other_key = chains[other_bucket][CHAIN_LIMIT - 1];
+
+      // Look up the deleted key, then the other key, and start the delete behind them
+      deleted_tag = 10'(800 + 2 * round);
+      send(0, deleted_key, 2'd0, deleted_tag);
+      send(0, other_key, 2'd0, deleted_tag + 10'd1);
+      mapping = make_mapping(random32() & 14'h3FFF, 0, 0);
+      command_start(COMMAND_DELETE, deleted_key, mapping);
+      deleted_record = null;
+      other_record = null;
+      foreach (outstanding[0][i]) begin
+        if (outstanding[0][i].tag == deleted_tag) begin
+          deleted_record = outstanding[0][i];
+        end
+        if (outstanding[0][i].tag == deleted_tag + 10'd1) begin
+          other_record = outstanding[0][i];
+        end
+      end
+      command_finish(COMMAND_DELETE, deleted_key, mapping, RESULT_DONE, result);
+      drain();
+      if (deleted_record == null || other_record == null || !deleted_record.done || !other_record.done) begin
+        fail($sformatf("round %0d: the two lookups ahead of the delete were not both taken and answered", round));
+        continue;
+      end
+
+      // Report how the two answers met the delete
+      deleted_found = deleted_record.response[26:24] == CODE_OK;
+      gap = other_record.accept_cycle + other_record.latency - deleted_record.accept_cycle - deleted_record.latency;
+      $display("bench: round %0d: deleted key answered %s, other key %0d cycles after it", round,
+               deleted_found ? "with its old block" : "unmapped", gap);
+      if (deleted_found && gap == 1) begin
+        met++;
+      end
+
+      // Every cached key and the other key still hit
+      resident.push_back(other_key);
+      read_ok(REG_PROBES, count_before);
+      lookup_all(0, resident);
+      expect_misses(count_before, 0, $sformatf("round %0d: %0d keys after a fill behind a filtered fill", round,
+                                               resident.size()));
+    end
+    if (met == 0) begin
+      fail("no round answered the deleted key with its old block and the other key in the next cycle");
+    end
   endtask
 
   // Misses of one key that meet its insert: only a miss with no older miss of that key may fill the victim cache.
