@@ -479,6 +479,21 @@ estimates, so the ECO stage repeats it on the extracted routed wires before its
 functional repair. The AHB-Lite inputs need it most, because they reach the
 ``fclk`` flops, whose ``sclk`` arrival is about 160 ps after the mean.
 
+The functional ECO repairs setup by sizing and threshold swaps alone, and it
+cannot mend a path whose cells are all SLVT already. Such paths end at the clock
+gates of the anchor queues, whose enables must settle about 140 ps ahead of
+their flops, and at the anchor SRAMs' address pins. A closing ECO therefore
+moves clock edges. Each gate and each SRAM has a clock buffer of its own, and
+the closing stage feeds that buffer from a later net of the register tree, or
+puts up to three delay buffers in front of it. A gate may come later only as far
+as its flops' own outgoing paths allow, and none of its flops may then be clocked
+after the latest flop of the tree. An SRAM may leave up to 30 ps of hold at its
+pins to the hold repair that follows. That repair runs at SS and FF, with 12 ps
+more margin on the paths into and out of the partitions, because flat timing of
+both levels reads those paths about that much worse than the partitions' views.
+The shift-mode hold repair is repeated first on the repaired wires, since the
+functional ECO reroutes every net. Only the nets of changed cells are rerouted.
+
 Crossings between ``pclk`` and ``mclk`` pass only through the asynchronous FIFOs
 and reset synchronizers, which use the two-flop ``ashlar_sync`` wrapper. Their
 paths are constrained with ``set_max_delay -ignore_clock_latency`` of one period

@@ -50,14 +50,40 @@ ipt-route: $(TOP_BUILD)/route.odb
 TOP_ECO_SETUP_TNS := 100
 $(TOP_BUILD)/eco.sha: $(TOP_BUILD)/route.sha flow/scripts/eco.tcl $(TOP_FLOW)/eco_shift.tcl FORCE
 	$(call flow_stamp,$(TOP_ECO_SETUP_TNS))
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha | $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/eco_repair.odb: $(TOP_BUILD)/eco.sha | $(TOP_BUILD)/route.odb
 	$(call TOP_REPAIR,eco_shift,$(TOP_FLOW)/eco_shift.tcl,constraints/ashlar_ipt_shift.sdc)
 	ECO_INPUT=route_shift ECO_SETUP_TNS=$(TOP_ECO_SETUP_TNS) \
 	  $(call TOP_REPAIR,eco,flow/scripts/eco.tcl,$(TOP_SDC))
+	mv $(TOP_BUILD)/eco.odb $@
+
+# Closing ECO on the repaired routed database
+# Shift-mode hold is repaired again on the repaired wires, setup at the clock gates and SRAMs
+# that sizing could not mend is closed by clock skew, and only the changed nets are rerouted.
+TOP_CLOSE_SCRIPTS := $(TOP_FLOW)/eco_close.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/eco_skew.tcl \
+  $(TOP_FLOW)/close_settings.tcl
+$(TOP_BUILD)/close.sha: $(TOP_BUILD)/eco.sha $(TOP_CLOSE_SCRIPTS) FORCE
+	$(call flow_stamp)
+$(TOP_BUILD)/close_shift.odb: $(TOP_BUILD)/close.sha | $(TOP_BUILD)/eco_repair.odb
+	CLOSE_STEP=shift $(call TOP_REPAIR,close_shift,$(TOP_FLOW)/eco_close.tcl,constraints/ashlar_ipt_shift.sdc)
+$(TOP_BUILD)/close_skew.odb: $(TOP_BUILD)/close_shift.odb
+	CLOSE_STEP=skew $(call TOP_REPAIR,close_skew,$(TOP_FLOW)/eco_close.tcl,$(TOP_SDC))
+$(TOP_BUILD)/close_hold.odb: $(TOP_BUILD)/close_skew.odb
+	CLOSE_STEP=hold $(call TOP_REPAIR,close_hold,$(TOP_FLOW)/eco_close.tcl,$(TOP_SDC))
+$(TOP_BUILD)/close_route.odb: $(TOP_BUILD)/close_hold.odb
+	CLOSE_STEP=route $(call TOP_REPAIR,close_route,$(TOP_FLOW)/eco_close.tcl,$(TOP_SDC))
+	mv $(TOP_BUILD)/eco.odb $@
+
+# Hold touch-up on the extracted wires of the rerouted database
+# The hold step's placement estimates on the changed nets left 5 endpoints 2.3 ps short of hold
+# at FF once they were routed.
+$(TOP_BUILD)/touch.sha: $(TOP_BUILD)/close.sha $(TOP_FLOW)/eco_touch.tcl FORCE
+	$(call flow_stamp)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/touch.sha | $(TOP_BUILD)/close_route.odb
+	$(call TOP_REPAIR,close_touch,$(TOP_FLOW)/eco_touch.tcl,$(TOP_SDC))
 ipt-eco: $(TOP_BUILD)/eco.odb
 
 # Final database, DEF, netlist and parasitics
-$(TOP_BUILD)/final.sha: $(TOP_BUILD)/eco.sha flow/scripts/finish.tcl FORCE
+$(TOP_BUILD)/final.sha: $(TOP_BUILD)/touch.sha flow/scripts/finish.tcl FORCE
 	$(call flow_stamp)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sha | $(TOP_BUILD)/eco.odb
 	mkdir -p $(TOP_VIEW_DIR)
