@@ -78,12 +78,19 @@ $(TOP_BUILD)/close_route.odb: $(TOP_BUILD)/close_hold.odb
 # at FF once they were routed.
 $(TOP_BUILD)/touch.sha: $(TOP_BUILD)/close.sha $(TOP_FLOW)/eco_touch.tcl FORCE
 	$(call flow_stamp)
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/touch.sha | $(TOP_BUILD)/close_route.odb
+$(TOP_BUILD)/close_touch.odb: $(TOP_BUILD)/touch.sha | $(TOP_BUILD)/close_route.odb
 	$(call TOP_REPAIR,close_touch,$(TOP_FLOW)/eco_touch.tcl,$(TOP_SDC))
+	mv $(TOP_BUILD)/eco.odb $@
+
+# Net names that clash with cell names
+$(TOP_BUILD)/names.sha: $(TOP_BUILD)/touch.sha $(TOP_FLOW)/eco_names.tcl FORCE
+	$(call flow_stamp)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/names.sha | $(TOP_BUILD)/close_touch.odb
+	$(call TOP_STAGE,close_names,$(TOP_FLOW)/eco_names.tcl,$(TOP_SDC))
 ipt-eco: $(TOP_BUILD)/eco.odb
 
 # Final database, DEF, netlist and parasitics
-$(TOP_BUILD)/final.sha: $(TOP_BUILD)/touch.sha flow/scripts/finish.tcl FORCE
+$(TOP_BUILD)/final.sha: $(TOP_BUILD)/names.sha flow/scripts/finish.tcl FORCE
 	$(call flow_stamp)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sha | $(TOP_BUILD)/eco.odb
 	mkdir -p $(TOP_VIEW_DIR)
