@@ -233,10 +233,21 @@ give.
      - 0 (router, drc)
      - 9,495
      - ``top_grid_eco.rst``
+   * - Closing ECO by clock skew at gates and SRAMs, boundary hold margin, hold touch-up:
+       recorded sign-off run
+     - ``ashlar_ipt``
+     - sign-off
+     - 0.0006
+     - 0
+     - 0.004 (func, FF)
+     - 0
+     - 0 (router, drc)
+     - 9,520
+     - ``top_close.rst``
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
 ``ashlar_ipt_place.png`` (a placement on the macro grid) and ``ashlar_ipt_route.png`` (the final top of
-``top_grid_eco.rst``, after its ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
+``top_close.rst``, after its closing ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
 global-routing congestion of the top's clock-tree database of ``top_channels.rst``.
 ``signoff.csv`` holds the figures of the recorded sign-off run and is written by ``signoff run
 --record``.

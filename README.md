@@ -15,10 +15,11 @@ at the top. The partition is routed, streamed to GDS and signed off: `signoff ru
 
 ![Routed top level, after its ECO](runs/ashlar_ipt_route.png)
 
-The top level is routed with no router violations, repaired by its ECO stage, streamed to GDS and written out as
-hand-off views. It misses setup by 30.5 ps at SS on extracted parasitics (8 endpoints, 0.165 ns in all, at clock
-gate enables) and shift-mode hold by 11.9 ps at one AHB-Lite input (runs/top_grid_eco.rst). Its static IR drop,
-1.58%, is now within 2%. It is not signed off, and the design as a whole is not signed off.
+The top level is routed with no router violations, repaired by its ECO stage and a closing ECO that moves the
+clocks of clock gates and SRAMs, streamed to GDS and written out as hand-off views (runs/top_close.rst). Sign-off
+meets setup and hold at every corner in both modes, and ends `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs`: the only open item is the lvs
+wells item, a `tool:` row. It is therefore not signed off, and neither is the design as a whole. Flat timing of both
+levels still reads `mclk` skew over its limit and two shift-mode hold misses (open items below).
 
 ![Global-routing congestion of the top](runs/ashlar_ipt_congestion.png)
 
@@ -33,7 +34,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 |---|---|---|---|
 | Sustained workload, all ports | at least 3,980 requests per 1,000 cycles | 4,002 | bench `test=workload` |
 | Bench runs | all pass, under 40 s | 9 of 9 pass at both levels, about 10 s of simulation | `make function` |
-| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 15 of 20; top 30 of 30 and 19 of 20; each survivor is listed with its reason in runs/top_grid_eco.rst | `make mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 (one proved equivalent) and 16 of 20; top 30 of 30 and 19 of 20; each survivor is listed with its reason in runs/top_grid_eco.rst | `make mutants` |
 | Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.4% / 98.5% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
 | Partition cells | 26,000 estimated | 15,719 at synthesis, 18,319 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_final.rst |
@@ -48,11 +49,11 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Top placed setup at SS | WNS no worse than -50 ps | +6 ps at a target density of 0.45, channels between partitions blocked | runs/top_channels.rst |
 | Top after the clock tree | setup and hold met | setup -68 ps at SS (1,487 endpoints); 4,401 functional and 699 shift-mode hold buffers, after which hold reads -51 ps at FF inside mclk and -45 ps into the partitions (functional repair ends with RSZ-0064) | runs/top_channels.rst |
 | Top at global route | setup and hold met | no overflow after 6 of 30 rounds; setup -55 ps at SS (216 endpoints, TNS -2.2 ns), hold -50 ps at FF inside mclk and -41 ps into the partitions | runs/top_grid_eco.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; setup -30.5 ps at SS (8 endpoints), hold +2.1 ps at FF (before the ECO: -85.0 ps and -55.4 ps) | runs/top_grid_eco.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.43% of cell area, SLVT 15.8% of cells, channels 11.556 to 11.792 um (runs/top_grid_eco.rst) | `make targets-ipt` |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 515.8 ps, skew 128.8 ps over 42,588 registers (earliest 387.0 ps); fclk 508.0 ps, skew 18.5 ps; every pclk within 146 ps and 13 ps (runs/top_grid_eco.rst) | `make flat-timing` |
-| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 27 passed; open: lvs, slack`; slack (setup -30.5 ps at SS, 8 endpoints; shift-mode hold -11.9 ps at SS at one AHB-Lite input) and lvs (wells, a `tool:` row) are open; ir (VDD 1.58%, VSS 1.57%), drc, electrical, clocks and power pass; power 134.6 mW | runs/top_grid_eco.rst |
-| Flat timing and scan shift on the final databases | as specified | func: setup -30.5 ps at SS, met at TT and FF; hold met at SS and TT, -7.7 ps at FF (the top into partition 7); shift: setup met, hold -27.4 / +0.4 / -7.7 ps (SS / TT / FF); all 40 chains shift (runs/top_grid_eco.rst) | `make flat-timing scan-shift-ipt` |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; after the functional ECO setup -30.5 ps at SS (8 endpoints), hold +2.1 ps at FF; after the closing ECO and touch-up setup +1 ps at SS, hold +4 ps at FF (flow's own timing) | runs/top_grid_eco.rst, runs/top_close.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.66% of cell area, SLVT 15.7% of 67,439 cells, channels 11.556 to 11.792 um (runs/top_close.rst) | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 510.2 ps, skew 123.1 ps over 42,588 registers (earliest 387.0 ps); fclk 508.1 ps, skew 18.5 ps; every pclk within 146 ps and 13 ps (runs/top_close.rst) | `make flat-timing` |
+| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs`; slack now passes at every corner in both modes; lvs (wells, a `tool:` row) is open; ir, drc, electrical, clocks and power pass; power 134.6 mW | runs/top_close.rst |
+| Flat timing and scan shift on the final databases | as specified | func: setup +0.6 ps at SS, met at TT and FF; hold met at every corner (+3.0 ps at FF); shift: setup met, hold -2.6 / +8.0 / -4.4 ps (SS / TT / FF); all 40 chains shift (runs/top_close.rst) | `make flat-timing scan-shift-ipt` |
 
 ## RTL freeze
 
@@ -63,26 +64,24 @@ A later RTL change needs a reason from a report, a review or a failing test, wri
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The routed top misses setup by 30.5 ps at SS after its ECO, on 8 endpoints (0.165 ns in all). Seven are
-  enables of clock gates, which the tree clocks ahead of their registers (gate `_92242_` at 337 ps, the
-  registers from 387 ps), and the ECO's setup repair stops on them. The eighth is anchor bank 7's SRAM address
-  (-18.7 ps). All eight start at anchor bank 7's queue count or at register `_92280_`. Setup at TT and FF and
-  functional hold at every corner are met in sign-off.
-- In shift mode one AHB-Lite input, `ahb_haddr[2]`, misses hold by 11.9 ps at SS into the slave's
-  `write_register[0]`. The new shift-mode stage on the routed wires read every shift endpoint at 10 ps or
-  more before the functional ECO, which then reroutes every net; where the 22 ps went has not been traced.
-- Flat `mclk` skew over both levels is 128.8 ps at SS against 100 ps (earliest register 387.0 ps, latest
-  515.8 ps). Flat timing also finds hold misses that the top, timing each partition by its Liberty view, does
-  not see: -7.7 ps at FF from the top's response register into partition 7 in the functional mode, and
-  -27.4 ps at SS and -7.7 ps at FF from host 3's request inputs into partition 3's ingress FIFO in shift mode.
+- Flat `mclk` skew over both levels is 123.1 ps at SS against 100 ps (earliest register 387.0 ps in partition 2,
+  latest 510.2 ps). On run 9 the latest were 239 top registers on the west edge (507 to 516 ps), under a
+  wire-repair buffer that the tree added below a level-5 buffer. Feeding that buffer one level up moved the top's
+  latest register from 515.8 to 493.9 ps on a copy of run 9's final top (runs/top_close.rst). That move, and
+  later clocks for the earliest partitions, were not made in this run.
+- Flat timing reads two shift-mode hold misses that sign-off of the top does not: -2.6 ps at SS from
+  `ahb_haddr[2]` and -4.4 ps at FF from `scan_in[4]`. The shift-mode port budgets are set against the mean
+  `sclk` arrival, which flat timing takes over the partitions' registers as well, so its reference is earlier.
+  Functional hold, which missed by 7.7 ps at FF out of partition 1 on run 9, now passes flat (+3.0 ps), since
+  the closing ECO repairs the partitions' boundary with 12 ps more margin.
 - The top's repairs are bounded (100 setup passes an endpoint, 1,500 hold iterations at SS and FF), because a
   pass at this level takes seconds even at one corner. With setup repair on every endpoint the ECO took 63
   minutes, against 34 with the worst endpoint alone. Hold repair after the tree ends each time with RSZ-0064.
 - `make signoff`, which rebuilds both levels from a clean checkout, has not been run as one command. Its
-  steps were run one by one on one build folder (runs/top_grid_eco.rst).
-- Seven mutants survive the bench: the top's 101 and the partition's 6, 92, 93, 96, 103 and 107. For six of
-  them no observable difference was found, and for partition 93 an eviction-order test was not written
-  (runs/top_grid_eco.rst).
+  steps were run one by one on one build folder (runs/top_grid_eco.rst, runs/top_close.rst).
+- Six mutants survive the bench: the top's 101 and the partition's 6, 92, 96, 103 and 107. For each of them no
+  observable difference was found (runs/top_grid_eco.rst). Partition 93 is now killed by a check that a fill
+  behind a filtered fill takes the free victim entry.
 - The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions' n-wells, inside blocks
   that the check traces only to their pins. It stays open as a 'tool:' row in `signoff/pending`, and the
   partition's own sign-off run, which passes its wells, stands in for it.
@@ -120,7 +119,7 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
   synthesized netlist with the partition's views.
 
 With the two levels' mutant checks side by side, a clean run of `.ci/run` took 15 minutes on 15 cores on 2026-12-24
-beside a flow run, and 22 minutes after the bench's new checks, beside a sign-off run of the top. The flow stops on an unconstrained endpoint, a
+beside a flow run, and 20 minutes on 2026-12-25 (commit 120e510) beside the top's final stages and a sign-off run. The flow stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply (runs/port_flow_checks.rst).
 
@@ -141,7 +140,11 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 
 The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separate OpenROAD session, because
 extraction rewrites every net's wiring and drops the router's patches, and then repairs, reroutes only the
-changed nets and refills. It passes the routed database through when nothing needs repair.
+changed nets and refills. It passes the routed database through when nothing needs repair. At the top, its
+result is `eco_repair.odb`, and a closing ECO follows (`flow/ashlar_ipt/eco_close.tcl`, runs/top_close.rst). It
+repeats the shift-mode hold repair on the repaired wires, closes setup at clock gates and SRAMs by feeding their
+own clock buffers later, repairs hold, and reroutes only the changed nets. A touch-up (`eco_touch.tcl`) then
+repairs hold once more on the extracted wires of that result.
 
 ## Layout of the repository
 
