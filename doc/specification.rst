@@ -491,8 +491,29 @@ after the latest flop of the tree. An SRAM may leave up to 30 ps of hold at its
 pins to the hold repair that follows. That repair runs at SS and FF, with 12 ps
 more margin on the paths into and out of the partitions, because flat timing of
 both levels reads those paths about that much worse than the partitions' views.
-The shift-mode hold repair is repeated first on the repaired wires, since the
-functional ECO reroutes every net. Only the nets of changed cells are rerouted.
+Only the nets of changed cells are rerouted.
+
+The same ECO then balances the ``mclk`` trees of both levels into the flat skew
+window, which flat timing judges over every register of the top and of the
+partitions: the latest late arrival less the earliest early arrival, at SS and
+without derates. The top's session sees each partition as its timing view, so it
+measures the partition's own insertion on the partition's netlist and parasitics,
+as a function of the slew at its clock pin, and adds the arrival at that pin. The
+target window is 408 to 502 ps, 94 ps against the limit of 100. Registers later
+than the window have the cells of their clock path swapped to SLVT from the
+highest cell whose registers all begin at least 20 ps inside the window; a swap
+is kept only if the register gains and setup into the registers below, clock-gate
+enables included, keeps its margin. Partitions that begin too early have the
+buffers that feed only partition clock pins swapped to slower flavours (LVT, then
+RVT), the nearest first, as long as no partition passes the window's end and
+setup out of them keeps its margin. A threshold swap keeps every wire, which a
+delay buffer in front of a pin would not: the long feeding net would go on
+placement estimates, 17 ps later than its extracted wires. A top register that
+still begins too early gets a delay buffer in front of its clock pin. The
+shift-mode hold repair follows these moves, with 12 ps more margin on the paths
+from the inputs, because flat timing takes the shift-mode port budgets from a
+register nearer the mean arrival over both levels, which lay about 13 ps earlier
+than the top's own.
 
 Crossings between ``pclk`` and ``mclk`` pass only through the asynchronous FIFOs
 and reset synchronizers, which use the two-flop ``ashlar_sync`` wrapper. Their

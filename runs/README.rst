@@ -244,10 +244,21 @@ give.
      - 0 (router, drc)
      - 9,520
      - ``top_close.rst``
+   * - Closing ECO with a clock balance step (threshold swaps into the flat skew window) and
+       shift-mode input hold margin: recorded sign-off run
+     - ``ashlar_ipt``
+     - sign-off
+     - 0.0008
+     - 0
+     - 0.004 (func, FF)
+     - 0
+     - 0 (router, drc)
+     - 9,523
+     - ``top_close.rst`` (run 11)
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
 ``ashlar_ipt_place.png`` (a placement on the macro grid) and ``ashlar_ipt_route.png`` (the final top of
-``top_close.rst``, after its closing ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
+``top_close.rst``, run 11, after its closing ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
 global-routing congestion of the top's clock-tree database of ``top_channels.rst``.
 ``signoff.csv`` holds the figures of the recorded sign-off run and is written by ``signoff run
 --record``.

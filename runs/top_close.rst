@@ -221,6 +221,133 @@ register to 493.9 ps, while hold at SS fell to -2.1 ps (a copy of run 9's final 
 further). With partition 2's earliest register at 387.0 ps, that alone would leave about 107 ps,
 so the earliest partitions would also need their clock about 10 ps later. Neither move is made yet.
 
+Run 11: clock balance
+---------------------
+
+Run 11 is run 10 up to the functional ECO (``eco_repair.odb``), with a closing ECO in a new order
+and a new step: ``skew`` (now first, and the one that extracts the repaired database), ``balance``
+(``eco_balance.tcl``), ``shift``, ``hold`` and ``route``, then the touch-up and the rename stage as
+before. The shift step now also asks 12 ps more hold on the paths from the inputs to the top's
+registers. Everything before ``eco_repair.odb`` is run 10's (the stamps did not change).
+
+Cause. Flat ``mclk`` skew of run 10 was 123.1 ps at SS (387.0 to 510.2 ps) against 100. A dump of
+every register's arrival (flat, SS, no derates) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Earliest to latest (ps)
+   * - top
+     - 9,828
+     - 390.8 (one register on a level-5 net), then 408.8; to 494.0, except 338 registers at 501
+       to 510
+   * - partitions 2, 5, 1, 6
+     - 4,095 each
+     - 387.0, 394.6, 396.2, 400.5 to 432.4, 440.0, 441.3, 445.8
+   * - partitions 3, 0, 4, 7
+     - 4,095 each
+     - 405.5, 417.4, 417.7, 424.5 to 451.8, 463.2, 463.7, 470.5
+
+The 338 late registers were the ten leaf buffers under the wire-repair buffer ``wire28728`` (below
+``clkbuf_5_16_0``) and the gated registers of anchor bank 4's clock gates ``_92241_`` to
+``_92244_``, which the skew step clocks later for their enables. Each register's early arrival is
+about 20 ps below its late one at SS (the Liberty pins' capacitance ranges), and the skew figure
+takes the earliest early against the latest late arrival. The partitions' clock pins hang in
+pairs on four ``BUFx16f`` wire buffers, and their arrival differs by the length of the net.
+
+Fix. The balance step (``eco_balance.tcl``, settings in ``close_settings.tcl``) works to a flat
+window of 408 to 502 ps at SS. It measures the partition's own insertion on the partition's
+netlist and parasitics in an OpenSTA session, at eight input slews (151.0 to 188.3 ps at an ideal
+edge, 161.5 to 198.6 ps at 60 ps), and adds the arrival at each partition's pin; this read every
+partition 1.6 to 2.4 ps later than flat timing did. Its moves on run 11:
+
+- Late side: the cells of each late register's clock path, down from the highest cell whose
+  registers all begin 20 ps inside the window, were swapped to SLVT: ``clkbuf_5_16_0`` and eight
+  of the ten leaf buffers under ``wire28728`` (329 registers, latest 511.6 to 498.7 ps), and for
+  three of the four anchor-bank-4 gates the delay buffer, the gate's clock buffer, the gate, its
+  root buffer and one leaf buffer (33 registers each, latest 504 to 509 ps down to 465 to 467 ps;
+  setup into them, enables included, 22.4, 14.6 and 24.2 ps after, against the margin of 12). The
+  fourth gate's registers lay inside the window.
+- Early side: the partitions' wire buffers ``wire28724`` to ``wire28727`` went from SLVT to RVT
+  and ``clkbuf_1_1_0_mclk_selected`` from LVT to RVT. Setup out of the partitions stayed at 87 ps
+  or more.
+- The register ``g_anchor[7].u_bank.arriving[14]``, hung on a level-5 net, got one delay buffer
+  in front of its clock pin (387.6 to 406.2 ps).
+
+The step's own estimate of the flat window was 406.2 to 498.7 ps (92.5 ps). It changed the
+flavour of 29 cells and added one buffer; the legalizer then moved 12 of the swapped clock
+buffers by their padding, so their nets were rerouted, and the other 17 kept their wires. The shift step then read ``ahb_haddr[2]`` at -12.6 ps
+and added 68 hold buffers, the hold step 142 (boundary margin as before), the route step rerouted
+852 nets in 1,870 s with no router violation, and the touch-up found hold at -8.3 ps on the
+extracted wires and added 21 buffers.
+
+Result (flat timing of both levels, ``make -k flat-timing``, all six sessions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - Run 11
+   * - flat mclk skew at SS
+     - 123.1 ps (387.0 to 510.2 ps), FAIL
+     - 89.0 ps (408.8 to 497.8 ps), PASS
+   * - mclk and fclk as one group at SS
+     - 123.1 ps
+     - 99.3 ps (fclk 489.5 to 508.1 ps, untouched)
+   * - func setup at SS
+     - +0.6 ps
+     - +0.8 ps
+   * - func hold at SS / TT / FF
+     - +17.8 / +9.9 / +3.0 ps
+     - +17.8 / +9.9 / +2.8 ps
+   * - shift hold at SS / TT / FF
+     - -2.6 / +8.0 / -4.4 ps
+     - +2.4 / +12.7 / +5.1 ps
+   * - scan shift, 40 chains
+     - pass
+     - pass
+   * - targets script
+     - every item passes
+     - every item passes; hold buffers 5.69% of 9,523 um2 in 7,426 buffers, SLVT 15.8% of
+       67,490 cells
+
+Every item of the flat timing script now passes, so the ``flat_timing:both_levels`` row is
+removed from ``signoff/pending``. fclk was left as the tree builder balanced it with ``mclk``:
+taking one buffer out of its balancing chain moved its 94 registers 24 ps earlier but left setup
+into them at 2.2 ps (tried on run 10's database).
+
+Sign-off of run 11: ``signoff run signoff/ashlar_ipt.toml -j 6 --record`` ends ``SIGNOFF OPEN
+ashlar_ipt (not signed off): 28 passed; open: lvs``, the same 1,344 partition n-wells as before.
+Setup at SS is +0.8 ps (0.6 in run 10), hold at FF +4.1 ps, shift-mode hold at SS +2.4 ps (10.4 in
+run 10, now on a ``u_command_sync`` register into the AHB slave, under the leaf buffer that the
+balance step swapped), static drop 1.75% (12.3 mV), power 134.7 mW, cell area 9,523.3 um2; the
+top's mutants are 30 of 30 and 19 of 20 in control, as before (survivor 101). The worst path of
+each mode and corner is in ``top_close_paths.txt``, now from this run. Sign-off's report also
+gives a figure ``clock_skew_ns`` of 0.123 ns for the top's own registers, which it does not judge
+and whose measurement its help does not state; the flat figures above are the project's.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was started at 03:27 on a clean clone of commit 9683d0a (run 10's closing ECO), in
+a build folder of its own and with the default ``FLOW_CORES`` of 4, beside run 11. It had not
+ended when this record was written; what it had reached:
+
+- The partition, synthesis to hand-off views, took 33 minutes. Its netlist, DEF and Liberty views
+  are byte for byte those of the working build, and its SPEF differs only in its date line, although
+  the working build's partition ran on 8 threads. Its sign-off ended ``SIGNOFF PASS ashlar_port:
+  25 passed``; the lock check does not apply outside the project's own folder, which holds the lock.
+- The top's synthesized netlist and placed netlist are identical to the working build's, and its
+  clock-tree database differs in 36 bytes (not traced). Its detailed routing differs: 29,862 of the
+  67,224 nets of ``route.spef`` carry other parasitics. The working build's top ran its floorplan
+  to functional ECO on 8 threads, the rebuild on 4, and detailed routing at this level follows the
+  thread count. The top's ``Makefile`` recipes now run the clock tree, routing and functional ECO
+  on 8 threads (``TOP_ROUTE_CORES``) and the closing ECO on ``FLOW_CORES``, as the recorded run
+  did. No rebuild with that setting was run, so it is not shown that it repeats the recorded top.
+
 Left as they are
 ----------------
 
@@ -231,3 +358,9 @@ Left as they are
   by the partition's and the top's earlier stages, and changing them would rerun both levels.
 - Sign-off's timing of the top still reads each partition by its Liberty view, and the 12 ps
   boundary margin is taken from one flat path of run 9.
+- The balance step works on placement estimates for the nets that earlier steps changed, and a
+  delay buffer or a rewiring would put a long clock net on them too (read 17 ps late on the
+  partitions' feeding nets), so it uses threshold swaps, which keep the wires. Its window (408 to
+  502 ps) is a setting taken from run 10's flat figures.
+- The shift step's input margin and the boundary margin share a few lines of code in
+  ``eco_skew.tcl``; folding them into one procedure would rerun the closing ECO.

@@ -10,6 +10,8 @@ set close_hold_margin 5
 set close_shift_hold_margin 10
 # Hold margin added on paths out of and into the partitions
 set close_boundary_hold_margin 12
+# Shift-mode hold margin added on the paths from the inputs to the top's registers
+set close_shift_input_hold_margin 12
 
 # Skew moves: passes over the failing endpoints, the least move worth making (ps), and how far
 # (dbu) a new feeding net may pass from a gate's or SRAM's clock buffer
@@ -27,3 +29,21 @@ set close_delay_limit 3
 
 # Rounds of rerouting the nets at router markers
 set close_route_retries 2
+
+# Flat clock window that the balance step works to (ps, SS, without derates): earliest early
+# and latest late register arrival over both levels, 94 ps apart against the 100 ps limit.
+# Flat timing of run 10 read 387.0 to 510.2 ps: partitions 2, 5, 1 and 6 began at 387.0,
+# 394.6, 396.2 and 400.5 ps, the other four at 405.5 ps and later; the top's registers ran
+# from 390.8 ps (one register hung on a level-5 net) and 408.8 ps on, to 494.0 ps except for
+# two late groups at 501 to 510 ps (the wire-repair buffer under level 5, and the gated
+# registers of anchor bank 4's four clock gates, which the skew step clocked later).
+set close_balance_earliest 408
+set close_balance_latest 502
+# The SDC's uniform OCV derates of cells and nets (early, late), taken out of the arrivals
+set close_balance_derates {0.95 1.05}
+# A late register's clock path may come earlier down from the highest cell whose registers all
+# begin this much inside the window (ps) and number no more than the group limit
+set close_balance_room 20
+set close_balance_group 400
+# Input slews at the partitions' clock pin at which the partition's own insertion is measured
+set close_balance_slews {0 20 40 60 80 100 140 200}

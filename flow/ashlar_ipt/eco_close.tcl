@@ -6,20 +6,25 @@ set step $::env(CLOSE_STEP)
 source $flow_dir/ashlar_ipt/eco_common.tcl
 
 # Take the previous step's database
-# Each step is a session of its own: shift repairs shift-mode hold on the extracted wires of
-# the repaired database, skew closes setup at clock gates and SRAMs by later clocks, hold
-# repairs functional hold at SS and FF, and route reroutes the changed nets and writes eco.odb.
+# Each step is a session of its own: skew closes setup at clock gates and SRAMs by later clocks
+# on the extracted wires of the repaired database, balance brings every register of both
+# levels into the flat skew window, shift repairs shift-mode hold after both, hold repairs
+# functional hold at SS and FF, and route reroutes the changed nets and writes eco.odb.
 switch $step {
-  shift {
-    set input eco_repair
-    set output close_shift
-  }
   skew {
-    set input close_shift
+    set input eco_repair
     set output close_skew
   }
-  hold {
+  balance {
     set input close_skew
+    set output close_balance
+  }
+  shift {
+    set input close_balance
+    set output close_shift
+  }
+  hold {
+    set input close_shift
     set output close_hold
   }
   route {
@@ -34,7 +39,7 @@ switch $step {
 # Extract the repaired database in a session of its own
 # Extraction rewrites the wires of every net in the database it reads, so the database that
 # is rerouted later must never have been extracted.
-if {$step eq "shift"} {
+if {$step eq "skew"} {
   file delete -force $build_dir/eco_repair.spef
   exec openroad -no_init -exit >@ stdout 2>@ stderr << [join [list \
     "set_thread_count $::env(NUM_CORES)" \
@@ -57,7 +62,7 @@ set block [ord::get_db_block]
 
 # Nets that earlier steps changed, to be rerouted in the last step
 set changed_before {}
-if {$step ne "shift"} {
+if {$step ne "skew"} {
   set changed_before [read_net_list $build_dir/$input.nets]
 }
 
@@ -102,6 +107,8 @@ set before [record_cells]
 
 if {$step eq "shift"} {
   puts [format "close: worst shift hold %.1f ps before repair (margin %s ps)" [sta::worst_slack -min] $close_shift_hold_margin]
+  source $flow_dir/ashlar_ipt/eco_skew.tcl
+  input_hold_margin $close_shift_input_hold_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $close_shift_hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_iterations $hold_repair_iterations
@@ -113,6 +120,14 @@ if {$step eq "shift"} {
   source $flow_dir/ashlar_ipt/eco_skew.tcl
   close_skew $close_setup_margin $close_hold_margin
   puts [format "close: worst setup %.1f ps, worst hold %.1f ps after the skew moves" \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
+} elseif {$step eq "balance"} {
+  puts [format "close: worst setup %.1f ps, worst hold %.1f ps before the balance moves" \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
+  source $flow_dir/ashlar_ipt/eco_skew.tcl
+  source $flow_dir/ashlar_ipt/eco_balance.tcl
+  close_balance $close_setup_margin
+  puts [format "close: worst setup %.1f ps, worst hold %.1f ps after the balance moves" \
           [sta::worst_slack -max] [sta::worst_slack -min]]
 } else {
   # Repair hold in a session of its own, since repair_timing stopped with EST-0104 in the

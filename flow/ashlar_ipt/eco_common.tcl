@@ -77,14 +77,15 @@ proc legalize_changed {before} {
 }
 
 # Return the nets on the pins of every new, resized, moved, rewired or removed cell, with the
-# nets given, without supplies
+# nets given, without supplies; a cell swapped to another threshold flavour in place keeps its
+# wires
 proc changed_nets {before given} {
   set block [ord::get_db_block]
   set changed {}
   foreach name $given {
     dict set changed $name 1
   }
-  set counts {added 0 resized 0 moved 0 rewired 0 removed 0}
+  set counts {added 0 resized 0 swapped 0 moved 0 rewired 0 removed 0}
   set remaining $before
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -95,7 +96,12 @@ proc changed_nets {before given} {
       if {$old eq $record} {
         continue
       }
-      if {[lindex $old 0] ne [lindex $record 0]} {
+      if {[lrange $old 1 end] eq [lrange $record 1 end] &&
+          [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $old 0] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $record 0] {}]} {
+        # Another threshold flavour of the same cell has the same layout of pins: the wires stay
+        dict incr counts swapped
+        continue
+      } elseif {[lindex $old 0] ne [lindex $record 0]} {
         dict incr counts resized
       } elseif {[lrange $old 1 2] ne [lrange $record 1 2]} {
         dict incr counts moved

@@ -323,3 +323,40 @@ proc boundary_hold_margin {margin} {
             [get_full_name $end_pin] $before $final $value]
   }
 }
+
+# Ask for more shift-mode hold on the paths from the inputs to the top's registers, in this
+# session only
+# The shift-mode port budgets count from the register nearest the mean scan-clock arrival.
+# Sign-off of the top takes that mean over the top's registers, flat timing over the
+# partitions' registers as well, and flat timing of run 10 read two input paths 13 ps worse
+# than sign-off did (ahb_haddr[2] at SS, scan_in[4] at FF). The margin is measured on the
+# worst path and corrected once, as at the boundary.
+proc input_hold_margin {margin} {
+  set clock_ports [lmap port [get_ports {mclk fclk sclk pclk*}] { get_full_name $port }]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach cell [all_registers] {
+    if {![get_property $cell is_macro]} {
+      lappend registers $cell
+    }
+  }
+  set paths [find_timing_paths -path_delay min -from $inputs -to $registers -group_path_count 1]
+  if {[llength $paths] == 0} {
+    utl::error FLW 48 "no hold path found from the inputs"
+  }
+  set end_pin [get_property [lindex $paths 0] endpoint]
+  set start_pin [get_property [lindex $paths 0] startpoint]
+  set before [worst_slack min -from $start_pin -to $end_pin]
+  set_min_delay $margin -from $inputs -to $registers
+  set after [worst_slack min -from $start_pin -to $end_pin]
+  set value [expr {$margin + $margin - ($before - $after)}]
+  set_min_delay $value -from $inputs -to $registers
+  set final [worst_slack min -from $start_pin -to $end_pin]
+  puts [format "close: input hold from %s to %s %.1f ps, %.1f ps with a min delay of %.1f ps" \
+          [get_full_name $start_pin] [get_full_name $end_pin] $before $final $value]
+}

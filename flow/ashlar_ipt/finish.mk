@@ -15,6 +15,13 @@ TOP_STAGE = PORT_VIEWS=$(TOP_FINAL_VIEWS) $(call flow_openroad,ashlar_ipt,$(1),$
 # repair_timing at this level did not finish its first pass in five minutes.
 TOP_REPAIR = CORNERS="SS FF" $(TOP_STAGE)
 
+# Threads of the recorded top: its clock tree, routing and functional ECO ran on 8 threads, the
+# closing ECO on FLOW_CORES (4). Detailed routing at this level follows the thread count: rebuilt
+# on 4 threads from the same clock-tree database, 29,862 of its 67,224 nets came out with other
+# parasitics. The partition, also built on 8, came out byte for byte the same on 4.
+TOP_ROUTE_CORES := 8
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_repair.odb: FLOW_CORES = $(TOP_ROUTE_CORES)
+
 .PHONY: ipt-cts ipt-route ipt-eco ipt-finish ipt-gds ipt-sdc ipt-sources ipt-handoff
 
 # Clock tree
@@ -57,17 +64,21 @@ $(TOP_BUILD)/eco_repair.odb: $(TOP_BUILD)/eco.sha | $(TOP_BUILD)/route.odb
 	mv $(TOP_BUILD)/eco.odb $@
 
 # Closing ECO on the repaired routed database
-# Shift-mode hold is repaired again on the repaired wires, setup at the clock gates and SRAMs
-# that sizing could not mend is closed by clock skew, and only the changed nets are rerouted.
+# Setup at clock gates and SRAMs that sizing could not mend is closed by clock skew, the clock
+# trees of both levels are balanced into the flat skew window, shift-mode hold is repaired on
+# the result, then functional hold, and only the changed nets are rerouted. The balance step
+# runs at SS alone, the corner at which flat timing judges skew.
 TOP_CLOSE_SCRIPTS := $(TOP_FLOW)/eco_close.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/eco_skew.tcl \
-  $(TOP_FLOW)/close_settings.tcl
+  $(TOP_FLOW)/eco_balance.tcl $(TOP_FLOW)/close_settings.tcl constraints/ashlar_port_func.sdc
 $(TOP_BUILD)/close.sha: $(TOP_BUILD)/eco.sha $(TOP_CLOSE_SCRIPTS) FORCE
 	$(call flow_stamp)
-$(TOP_BUILD)/close_shift.odb: $(TOP_BUILD)/close.sha | $(TOP_BUILD)/eco_repair.odb
-	CLOSE_STEP=shift $(call TOP_REPAIR,close_shift,$(TOP_FLOW)/eco_close.tcl,constraints/ashlar_ipt_shift.sdc)
-$(TOP_BUILD)/close_skew.odb: $(TOP_BUILD)/close_shift.odb
+$(TOP_BUILD)/close_skew.odb: $(TOP_BUILD)/close.sha | $(TOP_BUILD)/eco_repair.odb
 	CLOSE_STEP=skew $(call TOP_REPAIR,close_skew,$(TOP_FLOW)/eco_close.tcl,$(TOP_SDC))
-$(TOP_BUILD)/close_hold.odb: $(TOP_BUILD)/close_skew.odb
+$(TOP_BUILD)/close_balance.odb: $(TOP_BUILD)/close_skew.odb
+	CLOSE_STEP=balance CORNERS=SS $(call TOP_STAGE,close_balance,$(TOP_FLOW)/eco_close.tcl,$(TOP_SDC))
+$(TOP_BUILD)/close_shift.odb: $(TOP_BUILD)/close_balance.odb
+	CLOSE_STEP=shift $(call TOP_REPAIR,close_shift,$(TOP_FLOW)/eco_close.tcl,constraints/ashlar_ipt_shift.sdc)
+$(TOP_BUILD)/close_hold.odb: $(TOP_BUILD)/close_shift.odb
 	CLOSE_STEP=hold $(call TOP_REPAIR,close_hold,$(TOP_FLOW)/eco_close.tcl,$(TOP_SDC))
 $(TOP_BUILD)/close_route.odb: $(TOP_BUILD)/close_hold.odb
 	CLOSE_STEP=route $(call TOP_REPAIR,close_route,$(TOP_FLOW)/eco_close.tcl,$(TOP_SDC))

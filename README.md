@@ -19,7 +19,8 @@ The top level is routed with no router violations, repaired by its ECO stage and
 clocks of clock gates and SRAMs, streamed to GDS and written out as hand-off views (runs/top_close.rst). Sign-off
 meets setup and hold at every corner in both modes, and ends `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs`: the only open item is the lvs
 wells item, a `tool:` row. It is therefore not signed off, and neither is the design as a whole. Flat timing of both
-levels still reads `mclk` skew over its limit and two shift-mode hold misses (open items below).
+levels passes every item, `mclk` skew (89.0 ps) included, since the closing ECO balances the clock trees of both
+levels into one window (runs/top_close.rst, run 11).
 
 ![Global-routing congestion of the top](runs/ashlar_ipt_congestion.png)
 
@@ -49,11 +50,11 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Top placed setup at SS | WNS no worse than -50 ps | +6 ps at a target density of 0.45, channels between partitions blocked | runs/top_channels.rst |
 | Top after the clock tree | setup and hold met | setup -68 ps at SS (1,487 endpoints); 4,401 functional and 699 shift-mode hold buffers, after which hold reads -51 ps at FF inside mclk and -45 ps into the partitions (functional repair ends with RSZ-0064) | runs/top_channels.rst |
 | Top at global route | setup and hold met | no overflow after 6 of 30 rounds; setup -55 ps at SS (216 endpoints, TNS -2.2 ns), hold -50 ps at FF inside mclk and -41 ps into the partitions | runs/top_grid_eco.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; after the functional ECO setup -30.5 ps at SS (8 endpoints), hold +2.1 ps at FF; after the closing ECO and touch-up setup +1 ps at SS, hold +4 ps at FF (flow's own timing) | runs/top_grid_eco.rst, runs/top_close.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.66% of cell area, SLVT 15.7% of 67,439 cells, channels 11.556 to 11.792 um (runs/top_close.rst) | `make targets-ipt` |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 510.2 ps, skew 123.1 ps over 42,588 registers (earliest 387.0 ps); fclk 508.1 ps, skew 18.5 ps; every pclk within 146 ps and 13 ps (runs/top_close.rst) | `make flat-timing` |
-| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs`; slack now passes at every corner in both modes; lvs (wells, a `tool:` row) is open; ir, drc, electrical, clocks and power pass; power 134.6 mW | runs/top_close.rst |
-| Flat timing and scan shift on the final databases | as specified | func: setup +0.6 ps at SS, met at TT and FF; hold met at every corner (+3.0 ps at FF); shift: setup met, hold -2.6 / +8.0 / -4.4 ps (SS / TT / FF); all 40 chains shift (runs/top_close.rst) | `make flat-timing scan-shift-ipt` |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; after the functional ECO setup -30.5 ps at SS (8 endpoints), hold +2.1 ps at FF; after the closing ECO and touch-up setup +0.8 ps at SS, hold +5.0 ps (flow's own timing, run 11) | runs/top_grid_eco.rst, runs/top_close.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.69% of cell area, SLVT 15.8% of 67,490 cells, channels 11.556 to 11.792 um (runs/top_close.rst, run 11) | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 408.8 to 497.8 ps, skew 89.0 ps over 42,588 registers; fclk 489.5 to 508.1 ps, skew 18.6 ps (99.3 ps with mclk as one group); every pclk within 146 ps and 13 ps (runs/top_close.rst, run 11) | `make flat-timing` |
+| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs`; slack passes at every corner in both modes (setup +0.8 ps at SS, hold +4.1 ps at FF, shift hold +2.4 ps at SS); lvs (wells, a `tool:` row) is open; ir (1.75%), drc, electrical, clocks and power pass; power 134.7 mW | runs/top_close.rst, run 11 |
+| Flat timing and scan shift on the final databases | as specified | func: setup +0.8 ps at SS, met at TT and FF; hold met at every corner (+2.8 ps at FF); shift: setup met, hold +2.4 / +12.7 / +5.1 ps (SS / TT / FF); all 40 chains shift (runs/top_close.rst, run 11) | `make flat-timing scan-shift-ipt` |
 
 ## RTL freeze
 
@@ -64,21 +65,15 @@ A later RTL change needs a reason from a report, a review or a failing test, wri
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- Flat `mclk` skew over both levels is 123.1 ps at SS against 100 ps (earliest register 387.0 ps in partition 2,
-  latest 510.2 ps). On run 9 the latest were 239 top registers on the west edge (507 to 516 ps), under a
-  wire-repair buffer that the tree added below a level-5 buffer. Feeding that buffer one level up moved the top's
-  latest register from 515.8 to 493.9 ps on a copy of run 9's final top (runs/top_close.rst). That move, and
-  later clocks for the earliest partitions, were not made in this run.
-- Flat timing reads two shift-mode hold misses that sign-off of the top does not: -2.6 ps at SS from
-  `ahb_haddr[2]` and -4.4 ps at FF from `scan_in[4]`. The shift-mode port budgets are set against the mean
-  `sclk` arrival, which flat timing takes over the partitions' registers as well, so its reference is earlier.
-  Functional hold, which missed by 7.7 ps at FF out of partition 1 on run 9, now passes flat (+3.0 ps), since
-  the closing ECO repairs the partitions' boundary with 12 ps more margin.
 - The top's repairs are bounded (100 setup passes an endpoint, 1,500 hold iterations at SS and FF), because a
   pass at this level takes seconds even at one corner. With setup repair on every endpoint the ECO took 63
   minutes, against 34 with the worst endpoint alone. Hold repair after the tree ends each time with RSZ-0064.
-- `make signoff`, which rebuilds both levels from a clean checkout, has not been run as one command. Its
-  steps were run one by one on one build folder (runs/top_grid_eco.rst, runs/top_close.rst).
+- `make signoff` has not been run to its end from a clean checkout. It was started on a clean checkout of the
+  previous commit (9683d0a, run 10's closing ECO) beside run 11: the partition came out byte for byte as in the
+  working build and passed sign-off, the top's synthesized and placed netlists were identical, but its detailed
+  routing differed, because the recorded top's clock tree, routing and functional ECO ran on 8 threads and the
+  default is 4. The Makefile now pins those top stages to 8 threads (`TOP_ROUTE_CORES`); a rebuild with that
+  setting has not been run (runs/top_close.rst).
 - Six mutants survive the bench: the top's 101 and the partition's 6, 92, 96, 103 and 107. For each of them no
   observable difference was found (runs/top_grid_eco.rst). Partition 93 is now killed by a check that a fill
   behind a filtered fill takes the free victim entry.
@@ -142,9 +137,10 @@ The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separat
 extraction rewrites every net's wiring and drops the router's patches, and then repairs, reroutes only the
 changed nets and refills. It passes the routed database through when nothing needs repair. At the top, its
 result is `eco_repair.odb`, and a closing ECO follows (`flow/ashlar_ipt/eco_close.tcl`, runs/top_close.rst). It
-repeats the shift-mode hold repair on the repaired wires, closes setup at clock gates and SRAMs by feeding their
-own clock buffers later, repairs hold, and reroutes only the changed nets. A touch-up (`eco_touch.tcl`) then
-repairs hold once more on the extracted wires of that result.
+closes setup at clock gates and SRAMs by feeding their own clock buffers later, balances the clock trees of both
+levels into the flat skew window by threshold swaps (`eco_balance.tcl`), repeats the shift-mode hold repair,
+repairs functional hold, and reroutes only the changed nets. A touch-up (`eco_touch.tcl`) then repairs hold once
+more on the extracted wires of that result.
 
 ## Layout of the repository
 
