@@ -123,7 +123,7 @@ proc pin_window {pins} {
 # Return each partition's earliest and latest register, with its clock pin's arrival added
 proc partition_windows {table} {
   set windows {}
-  foreach cell [get_cells -filter "ref_name==ashlar_port" *] {
+  foreach cell [partition_cells] {
     set pin [get_pins [get_full_name $cell]/mclk]
     lassign [plain_arrival $pin] low high
     set slew [get_property $pin slew_max_rise]
@@ -347,7 +347,7 @@ proc close_balance {margin} {
   # nearest first, which keeps every wire: a delay buffer would put the long feeding net on
   # placement estimates, which read it 17 ps later than its extracted wires.
   set feeders {}
-  foreach cell [get_cells -filter "ref_name==ashlar_port" *] {
+  foreach cell [partition_cells] {
     set net [get_nets -of_objects [get_pins [get_full_name $cell]/mclk]]
     set level 0
     while {1} {

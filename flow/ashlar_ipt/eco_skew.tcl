@@ -293,32 +293,47 @@ proc close_skew {margin hold_margin} {
   }
 }
 
-# Ask for more hold at the partitions' boundary in this session
-# Flat timing of both levels read a path out of partition 1 at FF 11.6 ps worse than sign-off
-# did on the partition's view (-7.7 ps against +3.9 ps), so the repair gets a min-delay
-# exception on the boundary paths, for this session only. Its effect is measured on the worst
-# path and its value corrected once.
-proc boundary_hold_margin {margin} {
-  set partitions [get_cells -quiet u_port*]
+# Return the partition instances, and the top's own registers without SRAMs and partitions
+proc partition_cells {} {
+  return [get_cells -filter "ref_name==ashlar_port" *]
+}
+proc top_registers {} {
   set registers {}
   foreach cell [all_registers] {
     if {![get_property $cell is_macro]} {
       lappend registers $cell
     }
   }
+  return $registers
+}
+
+# Put a min-delay exception on the paths between two sets so that hold on the probed path
+# falls by the margin: set once at the margin, measured, and corrected once. Returns the probed
+# slack before and after, and the value set.
+proc min_delay_margin {from to margin probe_from probe_to} {
+  set before [worst_slack min -from $probe_from -to $probe_to]
+  set_min_delay $margin -from $from -to $to
+  set after [worst_slack min -from $probe_from -to $probe_to]
+  set value [expr {$margin + $margin - ($before - $after)}]
+  set_min_delay $value -from $from -to $to
+  return [list $before [worst_slack min -from $probe_from -to $probe_to] $value]
+}
+
+# Ask for more hold at the partitions' boundary in this session
+# Flat timing of both levels read a path out of partition 1 at FF 11.6 ps worse than sign-off
+# did on the partition's view (-7.7 ps against +3.9 ps), so the repair gets a min-delay
+# exception on the boundary paths, for this session only. Its effect is measured on the worst
+# path and its value corrected once.
+proc boundary_hold_margin {margin} {
+  set partitions [partition_cells]
+  set registers [top_registers]
   foreach {from to} [list $partitions $registers $registers $partitions] {
     set paths [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1]
     if {[llength $paths] == 0} {
       utl::error FLW 44 "no hold path found at the partitions' boundary"
     }
     set end_pin [get_property [lindex $paths 0] endpoint]
-    set before [worst_slack min -from $from -to $end_pin]
-    set value $margin
-    set_min_delay $value -from $from -to $to
-    set after [worst_slack min -from $from -to $end_pin]
-    set value [expr {$margin + $margin - ($before - $after)}]
-    set_min_delay $value -from $from -to $to
-    set final [worst_slack min -from $from -to $end_pin]
+    lassign [min_delay_margin $from $to $margin $from $end_pin] before final value
     puts [format "close: boundary hold at %s %.1f ps, %.1f ps with a min delay of %.1f ps" \
             [get_full_name $end_pin] $before $final $value]
   }
@@ -339,24 +354,14 @@ proc input_hold_margin {margin} {
       lappend inputs $port
     }
   }
-  set registers {}
-  foreach cell [all_registers] {
-    if {![get_property $cell is_macro]} {
-      lappend registers $cell
-    }
-  }
+  set registers [top_registers]
   set paths [find_timing_paths -path_delay min -from $inputs -to $registers -group_path_count 1]
   if {[llength $paths] == 0} {
     utl::error FLW 48 "no hold path found from the inputs"
   }
   set end_pin [get_property [lindex $paths 0] endpoint]
   set start_pin [get_property [lindex $paths 0] startpoint]
-  set before [worst_slack min -from $start_pin -to $end_pin]
-  set_min_delay $margin -from $inputs -to $registers
-  set after [worst_slack min -from $start_pin -to $end_pin]
-  set value [expr {$margin + $margin - ($before - $after)}]
-  set_min_delay $value -from $inputs -to $registers
-  set final [worst_slack min -from $start_pin -to $end_pin]
+  lassign [min_delay_margin $inputs $registers $margin $start_pin $end_pin] before final value
   puts [format "close: input hold from %s to %s %.1f ps, %.1f ps with a min delay of %.1f ps" \
           [get_full_name $start_pin] [get_full_name $end_pin] $before $final $value]
 }
