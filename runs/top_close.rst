@@ -329,6 +329,15 @@ each mode and corner is in ``top_close_paths.txt``, now from this run. Sign-off'
 gives a figure ``clock_skew_ns`` of 0.123 ns for the top's own registers, which it does not judge
 and whose measurement its help does not state; the flat figures above are the project's.
 
+Repeat of the closing ECO
+-------------------------
+
+After run 11, a comment of ``eco_balance.tcl`` was corrected and two procedures of ``eco_skew.tcl``
+were folded into one (commit 942cb11), which changed the closing ECO's stamp. ``make ipt-handoff``
+then ran the closing ECO again from ``eco_repair.odb`` on the same 4 threads: the step lists of
+changed nets, the final DEF and the final netlist came out byte for byte as in run 11, so the
+recorded sign-off run belongs to the database that the committed flow makes.
+
 Rebuild from a clean checkout
 -----------------------------
 

@@ -114,9 +114,9 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
   synthesized netlist with the partition's views.
 
 With the two levels' mutant checks side by side, a clean run of `.ci/run` took 15 minutes on 15 cores on 2026-12-24
-beside a flow run, and 20 minutes on 2026-12-25 (commit 120e510) beside the top's final stages and a sign-off run. The flow stops on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected
-supply (runs/port_flow_checks.rst).
+beside a flow run, 20 minutes on 2026-12-25 (commit 120e510) beside the top's final stages and a sign-off run, and
+18.5 minutes later that day (commit 942cb11) beside the top's closing ECO. The flow stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (runs/port_flow_checks.rst).
 
 ## Flow
 
