@@ -84,14 +84,21 @@ coverage:
 	signoff run signoff/ashlar_ipt.toml -j $(THREADS) --only coverage --out build/ci/ipt_coverage
 
 # Rebuild both levels to GDS, sign them off, partition first, and run the own checks
-# Each level's run is recorded in runs/signoff.csv.
-.PHONY: signoff signoff-port signoff-ipt
-signoff: signoff-ipt
-	$(MAKE) -k xcheck checks
+# The partition's sign-off runs beside the top's build, and the top's sign-off beside the own
+# checks. Each level's run is recorded in runs/signoff.csv.
+SIGNOFF_THREADS ?= 6
+.PHONY: signoff signoff-port signoff-ipt signoff-ipt-run
+signoff:
+	$(MAKE) port-handoff
+	$(MAKE) -j 2 signoff-port ipt-handoff
+	$(MAKE) -k -j 3 signoff-ipt-run xcheck checks CHECK_THREADS=3
 
 signoff-port: port-handoff
-	signoff run signoff/ashlar_port.toml -j $(FLOW_CORES) --record
+	signoff run signoff/ashlar_port.toml -j $(SIGNOFF_THREADS) --record
 
 signoff-ipt: signoff-port
 	$(MAKE) ipt-handoff
-	signoff run signoff/ashlar_ipt.toml -j $(FLOW_CORES) --record
+	$(MAKE) signoff-ipt-run
+
+signoff-ipt-run:
+	signoff run signoff/ashlar_ipt.toml -j $(SIGNOFF_THREADS) --record

@@ -15,12 +15,14 @@ TOP_STAGE = PORT_VIEWS=$(TOP_FINAL_VIEWS) $(call flow_openroad,ashlar_ipt,$(1),$
 # repair_timing at this level did not finish its first pass in five minutes.
 TOP_REPAIR = CORNERS="SS FF" $(TOP_STAGE)
 
-# Threads of the recorded top: its clock tree, routing and functional ECO ran on 8 threads, the
-# closing ECO on FLOW_CORES (4). Detailed routing at this level follows the thread count: rebuilt
-# on 4 threads from the same clock-tree database, 29,862 of its 67,224 nets came out with other
-# parasitics. The partition, also built on 8, came out byte for byte the same on 4.
+# Threads of the recorded top: its floorplan, power grid, placement, clock tree, routing and
+# functional ECO ran on 8 threads, the closing ECO on FLOW_CORES (4). Detailed routing at this
+# level follows the thread count: rebuilt on 4 threads from the same clock-tree database, 29,862
+# of its 67,224 nets came out with other parasitics. The partition, also built on 8, came out
+# byte for byte the same on 4. 'private' keeps the setting from the stages these ones call for.
 TOP_ROUTE_CORES := 8
-$(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_repair.odb: FLOW_CORES = $(TOP_ROUTE_CORES)
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb \
+  $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_repair.odb: private FLOW_CORES = $(TOP_ROUTE_CORES)
 
 .PHONY: ipt-cts ipt-route ipt-eco ipt-finish ipt-gds ipt-sdc ipt-sources ipt-handoff
 
