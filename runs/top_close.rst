@@ -145,7 +145,8 @@ Sign-off
 ``signoff run signoff/ashlar_ipt.toml -j 10 --record`` on run 10's final top (the recorded run, with
 the ``ashlar_ipt:slack`` pending row removed) ends ``SIGNOFF OPEN ashlar_ipt (not signed off): 28
 passed; open: lvs``. The lvs item is the partitions' 1,344 n-wells, a ``tool:`` row tried again
-with the same result. The worst path of each mode and corner is in ``top_close_paths.txt``.
+with the same result. The worst path of each mode and corner was in ``top_close_paths.txt`` until
+later runs replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +326,7 @@ Setup at SS is +0.8 ps (0.6 in run 10), hold at FF +4.1 ps, shift-mode hold at S
 run 10, now on a ``u_command_sync`` register into the AHB slave, under the leaf buffer that the
 balance step swapped), static drop 1.75% (12.3 mV), power 134.7 mW, cell area 9,523.3 um2; the
 top's mutants are 30 of 30 and 19 of 20 in control, as before (survivor 101). The worst path of
-each mode and corner is in ``top_close_paths.txt``, now from this run. Sign-off's report also
+each mode and corner was in ``top_close_paths.txt`` until run 12 replaced it. Sign-off's report also
 gives a figure ``clock_skew_ns`` of 0.123 ns for the top's own registers, which it does not judge
 and whose measurement its help does not state; the flat figures above are the project's.
 
@@ -338,24 +339,90 @@ then ran the closing ECO again from ``eco_repair.odb`` on the same 4 threads: th
 changed nets, the final DEF and the final netlist came out byte for byte as in run 11, so the
 recorded sign-off run belongs to the database that the committed flow makes.
 
-Rebuild from a clean checkout
------------------------------
+Run 12: rebuild from a clean checkout
+-------------------------------------
 
-``make signoff`` was started at 03:27 on a clean clone of commit 9683d0a (run 10's closing ECO), in
-a build folder of its own and with the default ``FLOW_CORES`` of 4, beside run 11. It had not
-ended when this record was written; what it had reached:
+``make signoff`` ran to its end on a clean clone of commit 037aa0e, in a build folder of its own,
+from 09:01 to 14:31 on 2026-12-25. Since that commit the target runs the partition's sign-off
+beside the top's build and the top's sign-off beside the own checks, and the top's floorplan,
+power grid and placement run on 8 threads like its clock tree, routing and functional ECO, as the
+working build's did (a ``private`` target setting, so that no other stage takes it). One
+``.ci/run`` (20.5 minutes, passed) and one probe of the top's hold-repair stage ran beside it.
 
-- The partition, synthesis to hand-off views, took 33 minutes. Its netlist, DEF and Liberty views
-  are byte for byte those of the working build, and its SPEF differs only in its date line, although
-  the working build's partition ran on 8 threads. Its sign-off ended ``SIGNOFF PASS ashlar_port:
-  25 passed``; the lock check does not apply outside the project's own folder, which holds the lock.
-- The top's synthesized netlist and placed netlist are identical to the working build's, and its
-  clock-tree database differs in 36 bytes (not traced). Its detailed routing differs: 29,862 of the
-  67,224 nets of ``route.spef`` carry other parasitics. The working build's top ran its floorplan
-  to functional ECO on 8 threads, the rebuild on 4, and detailed routing at this level follows the
-  thread count. The top's ``Makefile`` recipes now run the clock tree, routing and functional ECO
-  on 8 threads (``TOP_ROUTE_CORES``) and the closing ECO on ``FLOW_CORES``, as the recorded run
-  did. No rebuild with that setting was run, so it is not shown that it repeats the recorded top.
+- The partition, synthesis to hand-off views, took 32 minutes. Its netlist, DEF and Liberty views
+  are byte for byte those of the working build; its GDS differs only in the date records of its
+  structures (1,224 bytes), and its SPEF in its date line. Its sign-off ended ``SIGNOFF PASS
+  ashlar_port: 25 passed``; the lock check does not apply outside the project's folder, which
+  holds the lock, and runs in CI (``make function``).
+- The top's synthesized netlist and its floorplan, power-grid, placement and first three
+  clock-tree databases (``cts_gated``, ``cts_setup``, ``cts_shift``) are byte for byte the working
+  build's. The hold repair after the tree (``cts_hold``) is not: from the same input database,
+  with the same scripts and 8 threads, it logged the same repair, but ``optimize_mirroring``
+  mirrored 26,535 instances where the working build's run of 2026-12-24 mirrored 26,536 (five
+  cells end with another orientation). The stage run a third time in a scratch folder gave the
+  rebuild's database byte for byte, so the working build's result is the odd one out; its cause
+  was not found. From there on the two builds differ.
+- Routing: no router violation, as before. Functional ECO: 3,234 cells changed, setup -35.7 ps and
+  hold +3.7 ps after it on the extracted wires (run 10: -30.5 and +2.1 ps).
+- Closing ECO: the skew step added 11 cells (setup +5.5 ps on its estimate); the balance step
+  swapped the flavour of 8 cells, resized 6 and added one (29 flavour changes in run 11); the shift
+  step added 128 hold buffers (input hold from ``ahb_haddr[2]`` at -12.4 ps before), the hold step
+  237; the route step rerouted 876 nets with no router violation, after which the extracted wires
+  read setup +4.3 ps and hold -4.3 ps; the touch-up added 32 buffers (hold +5.1 ps after) and
+  rerouted 81 nets.
+- Final database: 67,484 own cells, 9,521.5 um2, SLVT 15.8% of cells; the flow's own final timing
+  is met at every corner in both modes.
+
+Own checks (``make -k -j 3 xcheck checks``, in the same run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 12
+   * - flat mclk skew at SS
+     - 89.0 ps (408.8 to 497.8 ps)
+     - 90.8 ps (409.0 to 499.7 ps), PASS
+   * - fclk at SS; with mclk as one group
+     - 489.5 to 508.1 ps, skew 18.6 ps; 99.3 ps
+     - 489.9 to 508.3 ps, skew 18.4 ps; 99.3 ps
+   * - pclk at SS
+     - within 146 ps, skew 13 ps
+     - within 145.5 ps, skew 12.8 ps
+   * - func setup at SS / TT / FF
+     - +0.8 ps, met, met
+     - +4.3 / +98.7 / +142.6 ps
+   * - func hold at SS / TT / FF
+     - +17.8 / +9.9 / +2.8 ps
+     - +17.9 / +8.5 / +2.9 ps
+   * - shift hold at SS / TT / FF
+     - +2.4 / +12.7 / +5.1 ps
+     - +5.6 / +13.2 / +5.4 ps
+   * - scan shift
+     - 40 chains pass
+     - 40 chains pass (4 of the partition alone)
+   * - targets script
+     - every item passes
+     - every item passes; hold buffers 5.69% of 9,521 um2 in 7,427 buffers, SLVT 15.8% of
+       67,484 cells, channels 11.556 to 11.792 um
+   * - four-state reset check
+     - passes
+     - passes
+
+Sign-off of run 12 (``signoff run signoff/ashlar_ipt.toml -j 6 --record``, in the same run) ends
+``SIGNOFF OPEN ashlar_ipt (not signed off): 27 passed; open: lvs; not applicable: lock, frozen, antenna, rebuilt, faults, record``. Setup at SS is +4.3 ps (run 11: +0.8 ps), hold at FF +4.9 ps (+4.1 ps), shift-mode hold at SS
++5.6 ps (+2.4 ps); static drop 1.68% (11.8 mV), power 134.6 mW, cell area 9,521.5 um2; the top's
+mutants are 30 of 30 and 19 of 20 in control (survivor 101, as before). drc, electrical, clocks, ir
+and power pass; lvs is open on the same 1,344 partition n-wells (the ``tool:`` row). The lock
+check does not apply outside the project's folder, which is why 27 items passed against run 11's
+28; it runs in CI. The worst path of each mode and corner is in ``top_close_paths.txt``, now from
+this run. ``make signoff`` ended with exit 0 at 14:31, 5.5 hours after it started.
+
+Run 12 is now the recorded top: ``runs/signoff.csv`` holds the figures that its ``--record``
+wrote, ``ashlar_ipt_route.png`` is its final database, and its build folder is now the working
+build's.
+Run 11's figures above stay as its record.
 
 Left as they are
 ----------------
