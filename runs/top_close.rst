@@ -327,8 +327,9 @@ run 10, now on a ``u_command_sync`` register into the AHB slave, under the leaf 
 balance step swapped), static drop 1.75% (12.3 mV), power 134.7 mW, cell area 9,523.3 um2; the
 top's mutants are 30 of 30 and 19 of 20 in control, as before (survivor 101). The worst path of
 each mode and corner was in ``top_close_paths.txt`` until run 12 replaced it. Sign-off's report also
-gives a figure ``clock_skew_ns`` of 0.123 ns for the top's own registers, which it does not judge
-and whose measurement its help does not state; the flat figures above are the project's.
+gives a figure ``clock_skew_ns`` of 0.123 ns, which it does not judge. Its help on levels says that
+this figure counts only the top's own registers, not the SRAMs' clock pins or the partitions'
+registers, so it is no measure of the group's skew; the flat figures above are the project's.
 
 Repeat of the closing ECO
 -------------------------

@@ -244,6 +244,10 @@ difference, and for one a test was not written:
   an entry, which changes the order of later evictions. A test of exact eviction order was not
   written.
 
+Partition 93 was killed later by a check that a fill behind a filtered fill takes the free victim
+entry (commit b7a39b4), which raised the partition's control mutants to 16 of 20. Six survivors
+remain, each with its reasoning above.
+
 Congestion picture
 ------------------
 
