@@ -255,8 +255,7 @@ give.
      - 0 (router, drc)
      - 9,523
      - ``top_close.rst`` (run 11)
-   * - Rebuild from a clean checkout by ``make signoff`` (run 12, now the recorded top):
-       recorded sign-off run
+   * - Rebuild from a clean checkout by ``make signoff`` (run 12)
      - ``ashlar_ipt``
      - sign-off
      - 0.0043
@@ -266,10 +265,21 @@ give.
      - 0 (router, drc)
      - 9,521
      - ``top_close.rst`` (run 12)
+   * - Rebuild by ``make signoff`` on a new machine (run 13, now the recorded top): recorded
+       sign-off run
+     - ``ashlar_ipt``
+     - sign-off
+     - 0.0005
+     - 0
+     - 0.004 (func, FF)
+     - 0
+     - 0 (router, drc)
+     - 9,526
+     - ``top_close.rst`` (run 13)
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
 ``ashlar_ipt_place.png`` (a placement on the macro grid) and ``ashlar_ipt_route.png`` (the final top of
-``top_close.rst``, run 12, after its closing ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
+``top_close.rst``, run 13, after its closing ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
 global-routing congestion of the top's clock-tree database of ``top_channels.rst``.
 ``signoff.csv`` holds the figures of the recorded sign-off run and is written by ``signoff run
 --record``.

@@ -1,18 +1,18 @@
 name,figure,value
 ashlar_ipt,bench_sustained_requests_per_kcycle,4002
-ashlar_ipt,cell_area_um2,9521.5
+ashlar_ipt,cell_area_um2,9526.02
 ashlar_ipt,core_area_um2,131802
 ashlar_ipt,die_area_um2,133386
 ashlar_ipt,excepted_endpoints,36
 ashlar_ipt,exceptions,11
-ashlar_ipt,hold_slack_ns,0.004869
+ashlar_ipt,hold_slack_ns,0.004064
 ashlar_ipt,max_delays_ns,11
 ashlar_ipt,period_ns,1
-ashlar_ipt,power_mw,134.628
-ashlar_ipt,setup_slack_ns,0.004288
+ashlar_ipt,power_mw,134.632
+ashlar_ipt,setup_slack_ns,0.000521
 ashlar_ipt,synth_cells,52373
 ashlar_ipt,timed_endpoints,44684
-ashlar_ipt,wire_length_um,1.01406e+06
+ashlar_ipt,wire_length_um,1.01422e+06
 ashlar_port,bench_sustained_requests_per_kcycle,4002
 ashlar_port,cell_area_um2,3284.01
 ashlar_port,core_area_um2,5927.64

@@ -420,10 +420,72 @@ check does not apply outside the project's folder, which is why 27 items passed 
 28; it runs in CI. The worst path of each mode and corner is in ``top_close_paths.txt``, now from
 this run. ``make signoff`` ended with exit 0 at 14:31, 5.5 hours after it started.
 
-Run 12 is now the recorded top: ``runs/signoff.csv`` holds the figures that its ``--record``
-wrote, ``ashlar_ipt_route.png`` is its final database, and its build folder is now the working
-build's.
+Run 12 was the recorded top until run 13: ``runs/signoff.csv`` held the figures that its ``--record``
+wrote, and ``ashlar_ipt_route.png`` showed its final database.
 Run 11's figures above stay as its record.
+
+Run 13: rebuild on a new machine
+--------------------------------
+
+The machine was replaced, and its cache held no build. ``make signoff`` ran in the project's folder
+on commit 36255d5, with ``build`` pointing at an empty folder, from 14:54 to 20:07 on 2026-12-25
+(5.2 hours), exit 0. Nothing else ran beside it.
+
+- The partition took 30 minutes to its hand-off views. Its sign-off ended ``SIGNOFF PASS
+  ashlar_port: 26 passed``, the lock check included.
+- The top's hold repair after the tree mirrored 26,535 instances, as in run 12. Its functional ECO
+  changed 3,081 cells (run 12: 3,234), so the builds part by that stage at the latest. No earlier
+  digest exists to say where; ``build_digest.txt`` (from ``scripts/build_digest.sh``) now lists
+  every stage result of this run for the next rebuild.
+- Closing ECO: the skew step added 11 cells, the balance step 1 cell with 8 resized and 11
+  flavour swaps, the shift step 104 hold buffers, the hold step 238. After the route step the
+  extracted wires read setup +0.5 ps and hold -9.7 ps; the touch-up added 67 buffers (hold +5.0 ps
+  after) and rerouted 175 nets (run 12: 32 and 81).
+- Final database: 67,539 own cells, 9,526.0 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12
+     - Run 13
+   * - flat mclk at SS
+     - 409.0 to 499.7 ps, skew 90.8 ps
+     - 407.8 to 501.2 ps, skew 93.4 ps, PASS
+   * - fclk at SS; with mclk as one group
+     - 489.9 to 508.3 ps, skew 18.4 ps; 99.3 ps
+     - 489.4 to 507.7 ps, skew 18.2 ps; 99.9 ps
+   * - func setup at SS / TT / FF
+     - +4.3 / +98.7 / +142.6 ps
+     - +0.5 / +90.8 / +135.4 ps
+   * - func hold at SS / TT / FF
+     - +17.9 / +8.5 / +2.9 ps
+     - +18.6 / +9.9 / +2.1 ps
+   * - shift hold at SS / TT / FF
+     - +5.6 / +13.2 / +5.4 ps
+     - +6.1 / +16.4 / +2.1 ps
+   * - scan shift, four-state reset check
+     - pass
+     - 40 chains pass; passes
+   * - targets script
+     - every item passes
+     - every item passes; hold buffers 5.73% of 9,526 um2 in 7,481 buffers, SLVT 15.5% of
+       67,539 cells
+   * - top sign-off
+     - OPEN, 27 passed (lock not applicable); setup +4.3, hold +4.9 ps
+     - OPEN, 28 passed; open: lvs; setup +0.5 ps at SS, hold +4.1 ps at FF, shift hold +6.1 ps
+       at SS
+   * - static drop, power
+     - 1.68%, 134.6 mW
+     - 1.71% (12.0 mV), 134.6 mW
+
+Sign-off of run 13 ends ``SIGNOFF OPEN ashlar_ipt (not signed off): 28 passed; open: lvs; not
+applicable: frozen, antenna, rebuilt, faults, record``. lvs is open on the same 1,344 partition
+n-wells, with the note ``traced to their pins, and not checked inside: ashlar_port``; this was the
+retry of the ``tool:`` row on the new machine. The top's mutants are 30 of 30 and 19 of 20 in
+control (survivor 101). The setup margin at SS is 0.5 ps, and the flat group skew of mclk and fclk is
+99.9 ps against its 100 ps, so this run has less margin than run 12 on both. Run 13 is now the
+recorded top: ``runs/signoff.csv``, ``ashlar_ipt_route.png`` and ``top_close_paths.txt`` are from it.
 
 Left as they are
 ----------------

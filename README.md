@@ -17,11 +17,11 @@ at the top. The partition is routed, streamed to GDS and signed off: `signoff ru
 
 The top level is routed with no router violations, repaired by its ECO stage and a closing ECO that moves the
 clocks of clock gates and SRAMs, streamed to GDS and written out as hand-off views (runs/top_close.rst). Sign-off
-meets setup and hold at every corner in both modes, and ends `SIGNOFF OPEN ashlar_ipt: 27 passed; open: lvs`: the only open item is the lvs
+meets setup and hold at every corner in both modes, and ends `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs`: the only open item is the lvs
 wells item, a `tool:` row. It is therefore not signed off, and neither is the design as a whole. Flat timing of both
-levels passes every item, `mclk` skew (90.8 ps) included, since the closing ECO balances the clock trees of both
-levels into one window. These are the figures of run 12, which `make signoff` made from a clean checkout
-(runs/top_close.rst).
+levels passes every item, `mclk` skew (93.4 ps) included, since the closing ECO balances the clock trees of both
+levels into one window. These are the figures of run 13, which `make signoff` made in the project's folder
+from an empty build folder on a new machine (runs/top_close.rst).
 
 ![Global-routing congestion of the top](runs/ashlar_ipt_congestion.png)
 
@@ -51,11 +51,11 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Top placed setup at SS | WNS no worse than -50 ps | +6 ps at a target density of 0.45, channels between partitions blocked | runs/top_channels.rst |
 | Top after the clock tree | setup and hold met | setup -68 ps at SS (1,487 endpoints); 4,401 functional and 699 shift-mode hold buffers, after which hold reads -51 ps at FF inside mclk and -45 ps into the partitions (functional repair ends with RSZ-0064) | runs/top_channels.rst |
 | Top at global route | setup and hold met | no overflow after 6 of 30 rounds; setup -55 ps at SS (216 endpoints, TNS -2.2 ns), hold -50 ps at FF inside mclk and -41 ps into the partitions | runs/top_grid_eco.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; after the functional ECO setup -30.5 ps at SS (8 endpoints), hold +2.1 ps at FF; after the closing ECO and touch-up setup +4.3 ps at SS, hold +5.1 ps (flow's own timing, run 12; run 10's functional ECO, run 12's -35.7 ps and +3.7 ps) | runs/top_grid_eco.rst, runs/top_close.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.69% of cell area, SLVT 15.8% of 67,484 cells, channels 11.556 to 11.792 um (runs/top_close.rst, run 12) | `make targets-ipt` |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 409.0 to 499.7 ps, skew 90.8 ps over 42,588 registers; fclk 489.9 to 508.3 ps, skew 18.4 ps (99.3 ps with mclk as one group); every pclk within 145.5 ps and 12.8 ps (runs/top_close.rst, run 12) | `make flat-timing` |
-| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 27 passed; open: lvs` (the lock check does not apply in a clone outside the project's folder; it passes in CI); slack passes at every corner in both modes (setup +4.3 ps at SS, hold +4.9 ps at FF, shift hold +5.6 ps at SS); lvs (wells, a `tool:` row) is open; ir (1.68%), drc, electrical, clocks and power pass; power 134.6 mW | runs/top_close.rst, run 12 |
-| Flat timing and scan shift on the final databases | as specified | func: setup +4.3 ps at SS, met at TT and FF; hold met at every corner (+2.9 ps at FF); shift: setup met, hold +5.6 / +13.2 / +5.4 ps (SS / TT / FF); all 40 chains shift (runs/top_close.rst, run 12) | `make flat-timing scan-shift-ipt` |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; after the functional ECO setup -30.5 ps at SS (8 endpoints), hold +2.1 ps at FF; after the closing ECO and touch-up setup +0.5 ps at SS, hold +5.0 ps (flow's own timing, run 13; run 12: +4.3 and +5.1 ps; functional ECO of run 10) | runs/top_grid_eco.rst, runs/top_close.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.73% of cell area, SLVT 15.5% of 67,539 cells, channels 11.556 to 11.792 um (runs/top_close.rst, run 13) | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 407.8 to 501.2 ps, skew 93.4 ps over 42,588 registers; fclk 489.4 to 507.7 ps, skew 18.2 ps (99.9 ps with mclk as one group); every pclk within 145.5 ps and 12.8 ps (runs/top_close.rst, run 13) | `make flat-timing` |
+| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs`; slack passes at every corner in both modes (setup +0.5 ps at SS, hold +4.1 ps at FF, shift hold +6.1 ps at SS); lvs (wells, a `tool:` row) is open; ir (1.71%), drc, electrical, clocks and power pass; power 134.6 mW | runs/top_close.rst, run 13 |
+| Flat timing and scan shift on the final databases | as specified | func: setup +0.5 ps at SS, met at TT and FF; hold met at every corner (+2.1 ps at FF); shift: setup met, hold +6.1 / +16.4 / +2.1 ps (SS / TT / FF); all 40 chains shift (runs/top_close.rst, run 13) | `make flat-timing scan-shift-ipt` |
 
 ## RTL freeze
 
@@ -72,8 +72,11 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
 - The top's build does not repeat byte for byte. `make signoff` ran to its end from a clean checkout (run 12,
   runs/top_close.rst): the partition and the top up to its clock tree came out as in the earlier working
   build, but the hold repair after the tree mirrored one instance fewer from the same database, so run 12's
-  routed top differs from run 11's; a third run of that stage repeated run 12's. Run 12 met every item that
-  run 11 met, and is now the recorded top.
+  routed top differs from run 11's; a third run of that stage repeated run 12's. Run 13, on a new machine,
+  mirrored as many instances as run 12, but its functional ECO changed 3,081 cells against run 12's 3,234,
+  so the two builds part by that stage at the latest, and it ended with setup +0.5 ps at SS where run 12 had +4.3 ps. Its stage
+  results are listed in runs/build_digest.txt (`scripts/build_digest.sh`), so that the next rebuild can be
+  compared file by file. Run 13 met every item that run 12 met, and is now the recorded top.
 - Six mutants survive the bench: the top's 101 and the partition's 6, 92, 96, 103 and 107. For each of them no
   observable difference was found (runs/top_grid_eco.rst). Partition 93 is now killed by a check that a fill
   behind a filtered fill takes the free victim entry.
@@ -132,7 +135,7 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | `make ipt-synth`, `ipt-floorplan`, `ipt-pdn`, `ipt-place`, `ipt-early` | top level through placement, on the views written at the partition's placement |
 | `make ipt-cts`, `ipt-route`, `ipt-eco`, `ipt-finish`, `ipt-gds`, `ipt-sources`, `ipt-handoff` | top level from the clock tree on, on the partition's final views; `ipt-sources` holds sign-off's supply feed points (`signoff/ashlar_ipt.sources.toml`, from `scripts/power_sources.py`) to the power grid |
 | `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, and the targets script on both final databases |
-| `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores (run 12 in runs/top_close.rst) |
+| `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst) |
 
 The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separate OpenROAD session, because
 extraction rewrites every net's wiring and drops the router's patches, and then repairs, reroutes only the
