@@ -136,6 +136,7 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | `make ipt-cts`, `ipt-route`, `ipt-eco`, `ipt-finish`, `ipt-gds`, `ipt-sources`, `ipt-handoff` | top level from the clock tree on, on the partition's final views; `ipt-sources` holds sign-off's supply feed points (`signoff/ashlar_ipt.sources.toml`, from `scripts/power_sources.py`) to the power grid |
 | `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, and the targets script on both final databases |
 | `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst) |
+| `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 13's |
 
 The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separate OpenROAD session, because
 extraction rewrites every net's wiring and drops the router's patches, and then repairs, reroutes only the
