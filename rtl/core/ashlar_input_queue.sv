@@ -12,9 +12,11 @@ module ashlar_input_queue
   input  logic     head_taken
 );
 
-  request_t   entries [4];
-  logic [1:0] read_pointer;
-  logic [1:0] write_pointer;
+  localparam int DEPTH = 5;
+
+  request_t   entries [DEPTH];
+  logic [2:0] read_pointer;
+  logic [2:0] write_pointer;
   logic [2:0] count;
   logic       stored_empty;
   logic       push;
@@ -45,10 +47,10 @@ module ashlar_input_queue
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       count <= count + {2'b00, push} - {2'b00, pop};
     end
@@ -58,13 +60,13 @@ module ashlar_input_queue
   // Check only after the first reset, since gate-level runs start from random state
   logic reset_seen = 1'b0;
 
-  // port holds four credits, so the queue never overflows
+  // port holds five credits, so the queue never overflows
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
     if (rst_n && reset_seen) begin
-      assert (!(push && !pop && count == 3'd4));
+      assert (!(push && !pop && count == 3'(DEPTH)));
     end
   end
 `endif

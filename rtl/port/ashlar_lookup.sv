@@ -43,7 +43,7 @@ module ashlar_lookup #(
   localparam logic [2:0] CODE_NO_WRITE = 3'd3;
   localparam logic [2:0] CODE_BAD_OPCODE = 3'd4;
 
-  localparam logic [2:0] CREDITS = 3'd4;
+  localparam logic [2:0] CREDITS = 3'd5;
 
   logic [28:0]        key;
   logic [28:0]        key_hash;

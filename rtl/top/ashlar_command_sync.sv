@@ -98,13 +98,11 @@ module ashlar_command_sync (
   end
 
   // Keep the result of the last command
-  // An mclk reset clears it in its first cycle, unless it cuts a command off. When both
-  // resets meet, no fclk side waits for the result, so it is cleared in every case.
+  // An mclk reset clears it in its first cycle, unless it cuts a command off. The aborted
+  // result then stays through the reset, also while ahb_hresetn is low.
   always_ff @(posedge mclk) begin
     mclk_reset_seen <= !mclk_reset_n;
-    if (!mclk_reset_n && fclk_reset_seen) begin
-      finish_result <= 3'd0;
-    end else if (engine_finish) begin
+    if (engine_finish) begin
       finish_result <= cmd_result;
     end else if (abort_command) begin
       finish_result <= RESULT_ABORTED;
