@@ -23,6 +23,8 @@ module ashlar_crossbar
   logic   [BANKS-1:0] start_request [BANKS];
   logic   [BANKS-1:0] start_grant [BANKS];
   logic   [BANKS-1:0] no_hop;
+  logic   [BANKS-1:0] start_turn;
+  logic   [3:0]       start_wait [BANKS];
   logic   [BANKS-1:0] hop_grant_by_source [BANKS];
   logic   [BANKS-1:0] start_grant_by_source [BANKS];
   probe_t [BANKS-1:0] hop_candidate;
@@ -47,10 +49,25 @@ module ashlar_crossbar
 
     // request the bank named by entry bits 2 to 0
     for (genvar s = 0; s < BANKS; s++) begin : g_request
-      assign hop_request[d][s] = hop_destination[s][d];
+      assign hop_request[d][s] = hop_destination[s][d] && !start_turn[d];
       assign start_request[d][s] = head_ready[s] && (head[s].bank == d[2:0]);
     end
     assign no_hop[d] = (hop_request[d] == '0);
+
+    // Count the cycles in which hops hold the starts to this bank back, and give the starts the
+    // sixteenth, so that a steady stream of hops into one bank cannot starve them. The held hops
+    // wait in their result registers for that cycle.
+    assign start_turn[d] = (start_wait[d] == 4'd15);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_wait[d] <= '0;
+      end else if ((start_request[d] != '0) && !no_hop[d]) begin
+        start_wait[d] <= start_wait[d] + 1'b1;
+      end else begin
+        start_wait[d] <= '0;
+      end
+    end
 
     ashlar_round_robin #(.WIDTH(BANKS)) u_hop_arbiter (
       .clk     (clk),
