@@ -30,8 +30,11 @@ Clocks
        directions.
    * - ``pclk0`` to ``pclk7``
      - Receive clock of host link ``p``
-     - 1.0 ns
-     - Any phase. Each is treated as asynchronous to every other clock.
+     - 1.0 ns or more
+     - Any frequency up to 1.0 GHz and any phase. Each is treated as
+       asynchronous to every other clock. A link accepts one request per
+       ``pclkp`` cycle only while ``pclkp`` is no faster than ``mclk``,
+       because its lookups run on ``mclk``.
    * - ``sclk``
      - Test pin
      - 10 ns

@@ -36,7 +36,10 @@ Every port is a scalar or a packed vector.
    * - ``pclk0`` to ``pclk7``
      - in
      - 
-     - Host link clocks, 1.0 GHz, asynchronous to every other clock
+     - Host link clocks, asynchronous to every other clock. Each may run at
+       any frequency up to 1.0 GHz, with any phase. A link accepts one
+       request per ``pclkp`` cycle only while ``pclkp`` is no faster than
+       ``mclk``, because its lookups run on ``mclk``.
    * - ``sclk``
      - in
      - 
@@ -271,7 +274,9 @@ Table commands (AHB-Lite)
 
 The slave is AHB-Lite on ``fclk`` with 32-bit data. It decodes a transfer when
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 in the address phase.
-Address bits [1:0] are ignored. An OKAY response has no wait states.
+Address bits [1:0] are ignored. A write to CMD while STATUS.busy is 1 gets one
+wait state, then OKAY for command 0 or the ERROR response below. Every other
+response has no wait state.
 
 Registers
 ~~~~~~~~~
@@ -325,16 +330,24 @@ Offsets are in bytes. Fields not listed read as 0 and ignore writes.
      - 0
      - [31:0] lookups answered HOP_LIMIT, wraps
 
-``ahb_hresetn`` resets CMD, KEY and ENTRY. ``mrst_n`` resets the three counters
-and the result. STATUS.clear is 1 from the moment ``mrst_n`` is seen until the
-table clear that follows it has ended, and during a clear command. STATUS.busy
-is 1 while a command is pending or running, and whenever STATUS.clear is 1. A read
-of STATUS in the data phase right after a CMD write that started a command returns
-busy 1. Addresses 0x1C to 0xFFC read as 0, ignore writes and respond OKAY. A
-write to a read-only register is ignored with OKAY. A read that directly follows
-a write to the same register returns the written value. A counter read returns its
-value in one ``mclk`` cycle of the transfer. The counters count lookups whose
-responses are later dropped by a host link reset as well.
+``ahb_hresetn`` resets CMD, KEY and ENTRY. ``mrst_n`` resets the three counters,
+and the result to 0 unless it cuts a command off (result 5). STATUS.result is
+undefined after the power-on resets until the first command ends. The command
+handshake and the result register power up in an unknown state, so the power-on
+resets may leave 0, 5 or another value.
+
+STATUS.clear is 1 from the moment ``mrst_n`` is seen until the table clear that
+follows it has ended, and during a clear command. A clear command raises it
+within 3 ``mclk`` cycles after its CMD write completes, and it can fall up to
+2 ``mclk`` cycles before STATUS.busy. STATUS.busy is 1 while a command is
+pending or running, and whenever STATUS.clear is 1. A read of STATUS in the data
+phase right after a CMD write that started a command returns busy 1.
+
+Addresses 0x1C to 0xFFC read as 0, ignore writes and respond OKAY. A write to a
+read-only register is ignored with OKAY. A read that directly follows a write to
+the same register returns the value that the write left. A counter read returns
+its value in one ``mclk`` cycle of the transfer. The counters count lookups
+whose responses are later dropped by a host link reset as well.
 
 Commands and results
 ~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +415,8 @@ The slave answers with the two-cycle AHB-Lite ERROR response
 ``ahb_hresp`` 1) in exactly these cases, and changes no register:
 
 * any decoded transfer whose ``ahb_hsize`` is not 2,
-* a write of a nonzero command to CMD while STATUS.busy is 1.
+* a write of a nonzero command to CMD while STATUS.busy is 1, after its wait
+  state.
 
 A master may cancel the transfer that follows an ERROR response, as AHB-Lite
 allows. Every other transfer gets OKAY.
@@ -410,10 +424,11 @@ allows. Every other transfer gets OKAY.
 Latency and throughput
 ----------------------
 
-Each host link accepts one request per ``pclkp`` cycle, and each link's requests
-are looked up at one per ``mclk`` cycle. The latencies below hold without
-contention, that is with no other request waiting for the same table bank, the
-crossbar output or the link's response path.
+Each host link accepts one request per ``pclkp`` cycle, and each link's
+requests, victim hits and misses alike, are looked up at one per ``mclk`` cycle.
+The latencies below hold without contention, that is with no other request
+waiting for the same table bank, the crossbar output or the link's response
+path. Under contention no bound is given.
 
 .. list-table::
    :header-rows: 1
@@ -507,16 +522,17 @@ is complete and its response is delivered after the CMD write.
      - Not visible as an outcome of its own. The invalidation wins, so the
        rules for a delete above hold in every case.
    * - Lookup against a clear table
-     - An overlapping lookup gets its old outcome or UNMAPPED. During the
-       clear, a link reads no request from its ingress FIFO, and
-       ``hostp_req_ready`` may be 0 or 1 until that FIFO is full. A lookup
-       accepted after the clear is complete gets UNMAPPED.
+     - An overlapping lookup gets its old outcome or UNMAPPED. While a clear
+       runs, ``hostp_req_ready`` is 0, from at most 4 ``pclkp`` cycles after
+       STATUS.clear rises. A request accepted in those cycles is looked up
+       after the clear. A lookup accepted after the clear is complete gets
+       UNMAPPED.
    * - Lookup against a command on another key
      - No effect on the lookup's outcome. The lookup may take longer.
    * - Two commands
-     - Commands run one at a time. A CMD write while STATUS.busy is 1, even
-       in the data phase right after the CMD write that started the command,
-       gets an ERROR response and is ignored.
+     - Commands run one at a time. A nonzero CMD write while STATUS.busy is
+       1, even in the data phase right after the CMD write that started the
+       command, gets an ERROR response and is ignored.
    * - Insert and delete of one key in turn
      - Each command sees the table left by the one before it.
    * - KEY or ENTRY written while a command runs
@@ -524,7 +540,9 @@ is complete and its response is delivered after the CMD write.
        values are used by the next command.
    * - ENTRY written while a delete runs
      - If the delete completes with result 0, the freed block overwrites
-       ENTRY[13:0]. Bits [19:16] keep the written value.
+       ENTRY[13:0] in the ``fclk`` cycle in which STATUS.busy falls, also
+       over a write of ENTRY in that cycle. A write after that cycle keeps
+       its value. Bits [19:16] keep the written value.
    * - Counter read while it counts
      - The read returns the value of one ``mclk`` cycle within the transfer.
 
@@ -535,9 +553,10 @@ Each clock domain has its own reset. Hold each reset pin low for at least four
 cycles of its own clock, with that clock running. ``mrst_n`` and
 ``hostp_rst_n`` may be asserted and released at any time. ``ahb_hresetn`` may be
 asserted at any time and must be released in step with ``fclk``, as AHB-Lite
-defines. No port accepts a transfer while the logic behind it is in reset. The
-bounds below count cycles of ``pclkp`` at 1.0 GHz from the edge at which the
-reset pin is first seen low or high.
+defines. No port accepts a transfer once its reset has reached it, within the
+bounds below. A request accepted before ``hostp_req_ready`` falls is dropped
+with the others. The bounds below count cycles of ``pclkp`` at 1.0 GHz from the
+edge at which the reset pin is first seen low or high.
 
 .. list-table::
    :header-rows: 1
@@ -563,15 +582,14 @@ reset pin is first seen low or high.
        falls and stays 0. Every outstanding request of every link is dropped
        without a response, except any delivered before ``hostp_rsp_valid``
        fell. Requests accepted after the assertion get none. Every victim
-       cache is emptied, and the counters and the result are reset. A
-       running or pending command ends with result 5 (aborted).
+       cache is emptied and the counters are reset. A running or pending
+       command ends with result 5 (aborted), and otherwise the result
+       returns to 0.
        STATUS.clear and STATUS.busy read 1. AHB-Lite transfers still
-       complete, and a CMD write gets ERROR.
+       complete, and a nonzero CMD write gets ERROR.
      - The table clear runs, taking at most 2,100 ``mclk`` cycles after the
-       release. Each link's ingress FIFO may accept up to eight requests
-       during the clear, which are looked up after it and get UNMAPPED.
-       STATUS.clear and STATUS.busy then fall, and a CMD write in the next
-       transfer is accepted.
+       release. STATUS.clear and STATUS.busy then fall, and a CMD write in
+       the next transfer is accepted.
    * - ``ahb_hresetn`` alone
      - Within 2 ``fclk`` cycles CMD, KEY and ENTRY return to 0, and
        ``ahb_hreadyout`` is 1 with OKAY. The assertion is seen through a
@@ -585,7 +603,8 @@ reset pin is first seen low or high.
        and STATUS.result then gives its result. No command is repeated,
        invented or lost.
 
-When several resets overlap, each has its own effect, and a link accepts
-requests only when none that affects it is in effect and no clear runs. The
-first release of ``mrst_n`` after power-on is followed by the same table clear,
-so you must wait for STATUS.busy to read 0 before the first command.
+When several resets overlap, each has its own effect, and ``hostp_req_ready``
+rises only after every reset that affects the link has ended and the clear that
+follows ``mrst_n`` has finished. The first release of ``mrst_n`` after power-on
+is followed by the same table clear, so you must wait for STATUS.busy to read 0
+before the first command.

@@ -110,13 +110,15 @@ so each boundary crossing is a full ``mclk`` cycle.
      - Host link transfers, as at the top's ``hostp_`` ports
    * - ``lkp_valid``, ``lkp_hash[28:0]``, ``lkp_id[3:0]``
      - out
-     - Lookup of a miss, tagged with its tracker entry
+     - Lookup of a miss, tagged with its tracker entry. ``lkp_valid`` stays 0
+       from the third cycle in which ``mrst_n`` is 0.
    * - ``lkp_credit``
      - in
-     - One-cycle pulse for each slot freed in the top's four-entry input queue
+     - One-cycle pulse for each slot freed in the top's five-entry input queue
    * - ``core_ready``
      - in
-     - 0 during an ``mclk`` reset and every table clear
+     - 0 during an ``mclk`` reset and every table clear, never for fewer than
+       2,048 cycles
    * - ``lrsp_valid``, ``lrsp_id[3:0]``, ``lrsp_status[1:0]``
      - in
      - Lookup response: 0 found, 1 unmapped, 2 hop limit
@@ -125,10 +127,19 @@ so each boundary crossing is a full ``mclk`` cycle.
      - The found entry's index, write permission and attributes
    * - ``inv_req``, ``inv_hash[28:0]``, ``inv_ack``
      - 
-     - Four-phase invalidation handshake of a delete
+     - Four-phase invalidation handshake of a delete. ``inv_ack`` rises 3
+       cycles after ``inv_req`` rises and falls 2 cycles after it falls. The
+       fill filter follows ``inv_req``, so after an old-epoch ``lrsp_valid``
+       in cycle n the top may drop ``inv_req`` in cycle n+2 at the earliest.
 
-The port starts with four lookup credits after ``mrst_n`` and sends a lookup
-only while it holds one.
+The port starts with five lookup credits after ``mrst_n`` and sends a lookup
+only while it holds one. A credit spent in cycle n can be spent again in cycle
+n+5. ``lkp_valid`` is registered at the partition's output in n+1 and at the
+top's input in n+2, where the router takes it through the empty input queue.
+``lkp_credit`` is registered in n+3, the partition captures it in n+4, and the
+count rises in n+5. The loop is therefore five cycles long, and five credits
+sustain one lookup per ``mclk`` cycle. The top's input queue for each port has
+one entry for each credit, so it never overflows.
 
 Victim cache rules
 ~~~~~~~~~~~~~~~~~~
@@ -147,8 +158,10 @@ The cache therefore never holds two entries for one key. An invalidation and a
 fill of one key can meet in one cycle, so each is compared with the other as
 well as with the stored entries, and the invalidation wins. A fill takes an
 invalid entry if there is one and otherwise replaces entries in round-robin
-order. While ``core_ready`` is 0 the port invalidates every entry and reads no
-request from its ingress FIFO, so a table clear also clears every victim cache.
+order. The round-robin pointer steps with every fill, and only ``mrst_n``
+resets it, so a clear leaves it where it stood. While ``core_ready`` is 0 the
+port invalidates every entry and reads no request from its ingress FIFO, so a
+table clear also clears every victim cache.
 
 Tracker rules
 ~~~~~~~~~~~~~
@@ -173,19 +186,26 @@ Top level
      - Function
    * - Request router
      - Eight ports to eight anchor banks by bucket bits [2:0], round-robin for
-       each bank, with a four-entry input queue for each port
+       each bank, with a five-entry input queue for each port
    * - Anchor stage
      - Eight ``fakeram_256x64`` banks. The row is bucket [10:3] and the lane is
        bucket [12:11].
    * - Probe credits
      - A probe, or an update-engine walk, needs one of eight credits to leave the
-       anchor stage and returns it with its response. With eight-entry probe
-       queues a hop always finds room, so the crossbar cannot deadlock.
+       anchor stage. It returns the credit when its result is finished, without
+       waiting for the response network, because a finished result needs no
+       place in a probe queue. With eight-entry probe queues a hop always finds
+       room, so the crossbar cannot deadlock.
    * - Inverted stage
      - Eight ``fakeram7_2048x39`` banks. The bank is entry [2:0] and the row is
        entry [13:3].
    * - Next-pointer crossbar
-     - 8 x 8, round-robin for each destination queue, never registered
+     - 8 x 8, never registered. Each destination queue takes one probe a
+       cycle. A hop goes ahead of a chain start, and a start waits in its
+       anchor bank while any hop targets its queue. After 15 such cycles in
+       a row the hops to that queue wait one cycle in their result registers
+       and a start goes, so no start waits longer than 16 cycles for hops.
+       Hops are chosen round-robin among hops, and starts among starts.
    * - Response network
      - Eight bank slices to eight ports, one response for each port and cycle
    * - Update engine
@@ -381,11 +401,13 @@ Table clear
 ~~~~~~~~~~~
 
 A table clear runs after every ``mrst_n`` release and for command 3. The engine
-drops ``core_ready``, waits until every lookup sent before that has been
-answered, and writes zero into every row of all sixteen banks. The inverted
-banks take 2,048 cycles, in parallel with the 256 rows of the anchor banks. The
-engine then raises ``core_ready``. While ``core_ready`` is 0, every port
-empties its victim cache and reads no request.
+drops ``core_ready`` and at once writes zero into every row of all sixteen
+banks, without waiting for lookups already sent. The inverted banks take 2,048
+cycles, in parallel with the 256 rows of the anchor banks. The engine then
+raises ``core_ready``. Its writes go ahead of probe reads, so a lookup already
+sent keeps its old outcome only if its last read came before the clear, and
+otherwise reads a cleared row and ends unmapped. While ``core_ready`` is 0,
+every port empties its victim cache and reads no request.
 
 Command crossing
 ----------------
@@ -396,23 +418,27 @@ synchronizers. Commands and their completion cross as toggles, never as pulses,
 because a 2 ns strobe is seen by two ``mclk`` edges and a 1 ns pulse can fall
 between two ``fclk`` edges.
 
-A CMD write flips the request toggle on ``fclk``. The ``mclk`` side starts the
-command when the toggle differs from the last one it took, and flips the done
-toggle when the command ends, with the result held beside it. STATUS.busy is 1
-while the two toggles differ or a clear runs. The result lives on the ``mclk``
-side.
+A CMD write flips the request toggle on ``fclk`` and marks the command pending.
+The ``mclk`` side starts the command when the toggle differs from the last one
+it took, and flips the done toggle when the command ends, with the result held
+beside it. The ``fclk`` side ends the pending command when it sees the done
+toggle flip. STATUS.busy is 1 while a command is pending or running, or a clear
+runs. The result lives on the ``mclk`` side.
 
 A reset of either side alone must neither repeat, invent nor lose a command. The
 toggles are therefore realigned as follows:
 
 * While ``mrst_n`` is active, the ``mclk`` side copies the request toggle into
-  its taken and done toggles without acting. If they differed, a command was
-  pending or running, and the result becomes 5 (aborted). Otherwise the result
-  returns to 0.
-* While ``ahb_hresetn`` alone is active, the ``fclk`` side loads its request
-  toggle from the ``mclk`` side's taken toggle. A command that survives keeps
-  STATUS.busy at 1 until it ends.
-* While both are active, both sides clear their toggles to 0.
+  its taken toggle without starting a command. If a command was pending or
+  running, it flips the done toggle and sets the result to 5 (aborted).
+  Otherwise the result returns to 0 in the first cycle of the reset.
+* While ``ahb_hresetn`` is active, the ``fclk`` side clears its request toggle
+  to 0, and the ``mclk`` side copies it into its taken toggle without starting
+  a command. The ``fclk`` side keeps a command pending while the engine runs
+  it, so STATUS.busy stays 1 until it ends.
+* While both are active, the ``mclk`` side clears its done toggle to 0 instead
+  of flipping it, so every toggle starts from 0. A command that ``mrst_n`` cuts
+  off still ends with result 5 and keeps it while both resets are active.
 
 Clocking
 --------

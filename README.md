@@ -89,10 +89,6 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   registers cost a hold mux for each bit in a kit without enable flops. Clock gates cover the anchor queues,
   the input queues' entries, the update engine and the command synchronizer (68 gates), and keep the count
   under the size bar of 54,000.
-- The RTL differs from the specification in a few details. A table clear writes at once instead of waiting for
-  earlier lookups. An `ahb_hresetn` clears the request toggle instead of loading it. A
-  probe credit returns when its result is finished, not with the response. A chain start waits while any hop
-  targets its queue.
 
 ## Tools
 
@@ -134,6 +130,8 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | `make port-cts`, `port-route`, `port-eco`, `port-finish`, `port-handoff` | partition clock tree to GDS and hand-off views, each Liberty corner in a session of its own |
 | `make ipt-synth`, `ipt-floorplan`, `ipt-pdn`, `ipt-place`, `ipt-early` | top level through placement, on the views written at the partition's placement |
 | `make ipt-cts`, `ipt-route`, `ipt-eco`, `ipt-finish`, `ipt-gds`, `ipt-sources`, `ipt-handoff` | top level from the clock tree on, on the partition's final views; `ipt-sources` holds sign-off's supply feed points (`signoff/ashlar_ipt.sources.toml`, from `scripts/power_sources.py`) to the power grid |
+| `make ipt-liberty` | the top's Liberty timing model for SS, TT and FF, from the final database and its parasitics, each corner in a session of its own; part of `ipt-handoff` |
+| `make ipt-scan-map` | the map of all 40 scan chains with their flops in shift order, traced on the final databases of both levels and held to the stitch logs (`scripts/scan_chain_map.tcl`); part of `ipt-handoff` |
 | `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, and the targets script on both final databases |
 | `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst) |
 | `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 13's |
