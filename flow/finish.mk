@@ -54,11 +54,11 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/gds.sha | $(PORT_BUILD)/final.odb
 port-gds: $(PORT_BUILD)/final.gds
 
 # Timing views, each corner in a session of its own
-$(PORT_BUILD)/handoff.sha: $(PORT_BUILD)/final.sha $(foreach mode,$(PORT_MODES),constraints/ashlar_port_$(mode).sdc) FORCE
+$(PORT_BUILD)/handoff.sha: $(PORT_BUILD)/final.sha flow/scripts/views_port.tcl $(foreach mode,$(PORT_MODES),constraints/ashlar_port_$(mode).sdc) FORCE
 	$(call flow_stamp)
 $(PORT_VIEW_DIR)/ashlar_port_%.lib: $(PORT_BUILD)/handoff.sha | $(PORT_BUILD)/final.odb
-	FINISH_STEP=liberty CORNERS=$* \
-	  $(call flow_openroad,ashlar_port,liberty_$*,flow/scripts/finish.tcl,$(PORT_SDC))
+	CORNERS=$* \
+	  $(call flow_openroad,ashlar_port,liberty_$*,flow/scripts/views_port.tcl,$(PORT_SDC))
 port-liberty: $(foreach corner,$(PORT_CORNERS),$(PORT_VIEW_DIR)/ashlar_port_$(corner).lib)
 
 # Constraints and timing of each mode on the final wires

@@ -8,7 +8,8 @@
 set close_setup_margin 12
 set close_hold_margin 5
 set close_shift_hold_margin 10
-# Hold margin added on paths out of and into the partitions
+# Hold margin added on paths out of and into the partitions, for the boundary wire that flat
+# timing leaves out (up to 6 ps at FF) on top of the hold margin
 set close_boundary_hold_margin 12
 # Shift-mode hold margin added on the paths from the inputs to the top's registers
 set close_shift_input_hold_margin 12

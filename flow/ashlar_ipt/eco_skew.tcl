@@ -320,10 +320,11 @@ proc min_delay_margin {from to margin probe_from probe_to} {
 }
 
 # Ask for more hold at the partitions' boundary in this session
-# Flat timing of both levels read a path out of partition 1 at FF 11.6 ps worse than sign-off
-# did on the partition's view (-7.7 ps against +3.9 ps), so the repair gets a min-delay
-# exception on the boundary paths, for this session only. Its effect is measured on the worst
-# path and its value corrected once.
+# Flat timing leaves the partition's own wire off the boundary nets, whose drivers sit outside
+# the partition's parasitics, and so reads hold out of a partition up to 6 ps (FF) worse than
+# the partition's view. The repair gets a min-delay exception on the boundary paths, for this
+# session only, so that both pass. Its effect is measured on the worst path and its value
+# corrected once.
 proc boundary_hold_margin {margin} {
   set partitions [partition_cells]
   set registers [top_registers]
