@@ -15,16 +15,20 @@ TOP_STAGE = PORT_VIEWS=$(TOP_FINAL_VIEWS) $(call flow_openroad,ashlar_ipt,$(1),$
 # repair_timing at this level did not finish its first pass in five minutes.
 TOP_REPAIR = CORNERS="SS FF" $(TOP_STAGE)
 
-# Threads of the recorded top: its floorplan, power grid, placement, clock tree, routing and
-# functional ECO ran on 8 threads, the closing ECO on FLOW_CORES (4). Detailed routing at this
-# level follows the thread count: rebuilt on 4 threads from the same clock-tree database, 29,862
-# of its 67,224 nets came out with other parasitics. The partition, also built on 8, came out
-# byte for byte the same on 4. 'private' keeps the setting from the stages these ones call for.
-TOP_ROUTE_CORES := 8
+# Threads of the top's stages
+# Detailed routing at this level follows the thread count: rebuilt on 4 threads from the same
+# clock-tree database, 29,862 of its 67,224 nets came out with other parasitics. Every stage from
+# the floorplan to the hold touch-up is pinned to one count, so that a rebuild repeats the record.
+# The partition came out byte for byte the same on 4 and 8. 'private' keeps the setting from the
+# stages these ones call for.
+TOP_ROUTE_CORES := 12
 $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb \
-  $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_repair.odb: private FLOW_CORES = $(TOP_ROUTE_CORES)
+  $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_repair.odb \
+  $(TOP_BUILD)/close_skew.odb $(TOP_BUILD)/close_balance.odb $(TOP_BUILD)/close_shift.odb \
+  $(TOP_BUILD)/close_hold.odb $(TOP_BUILD)/close_route.odb $(TOP_BUILD)/close_touch.odb \
+  $(TOP_BUILD)/eco.odb: private FLOW_CORES = $(TOP_ROUTE_CORES)
 
-.PHONY: ipt-cts ipt-route ipt-eco ipt-finish ipt-gds ipt-sdc ipt-sources ipt-handoff
+.PHONY: ipt-cts ipt-route ipt-eco ipt-finish ipt-gds ipt-sdc ipt-liberty ipt-scan-map ipt-sources ipt-handoff
 
 # Clock tree
 # The scan-clock delay into the partitions is measured in shift mode at FF, the corner where
@@ -135,6 +139,25 @@ $(TOP_VIEW_DIR)/ashlar_ipt_%.sdc: $(TOP_BUILD)/handoff.sha | $(TOP_BUILD)/final.
 	  $(call TOP_STAGE,mode_$*,flow/scripts/finish.tcl,constraints/ashlar_ipt_$*.sdc)
 ipt-sdc: $(foreach mode,func shift,$(TOP_VIEW_DIR)/ashlar_ipt_$(mode).sdc)
 
+# Timing views on the final wires, each corner in a session of its own
+# With several corners loaded, write_timing_model gives the fast view the slow corner's delays.
+$(TOP_BUILD)/liberty.sha: $(TOP_BUILD)/final.sha flow/scripts/views_top.tcl $(TOP_SDC) constraints/ashlar_ipt_func.sdc FORCE
+	$(call flow_stamp)
+$(TOP_VIEW_DIR)/ashlar_ipt_%.lib: $(TOP_BUILD)/liberty.sha | $(TOP_BUILD)/final.odb
+	CORNERS=$* $(call TOP_STAGE,liberty_$*,flow/scripts/views_top.tcl,$(TOP_SDC))
+ipt-liberty: $(foreach corner,$(PORT_CORNERS),$(TOP_VIEW_DIR)/ashlar_ipt_$(corner).lib)
+
+# Scan chain map of the 40 chains, traced on the final databases of both levels
+TOP_SCAN_MAP := $(TOP_VIEW_DIR)/ashlar_ipt_scan_chains.txt
+$(TOP_BUILD)/scan_map.sha: $(TOP_BUILD)/final.sha $(PORT_BUILD)/final.sha scripts/scan_chain_map.tcl FORCE
+	$(call flow_stamp)
+$(TOP_SCAN_MAP): $(TOP_BUILD)/scan_map.sha | $(TOP_BUILD)/final.odb $(PORT_BUILD)/final.odb
+	TOP_DB=$(TOP_BUILD)/final.odb PORT_DB=$(PORT_BUILD)/final.odb \
+	  TOP_STITCH=$(TOP_BUILD)/logs/place.log PORT_STITCH=$(PORT_BUILD)/logs/place.log MAP=$@ \
+	  $(FLOW_RUN) ashlar_ipt scan_map openroad -no_init -no_splash -threads 1 -exit scripts/scan_chain_map.tcl \
+	  || { rm -f $@; exit 1; }
+ipt-scan-map: $(TOP_SCAN_MAP)
+
 # Supply feed points of sign-off, held to the power grid
 # signoff/ashlar_ipt.sources.toml is generated from the grid and committed, since sign-off
 # reads it from the configuration. This stops when the grid has changed and the file is stale.
@@ -147,4 +170,4 @@ $(TOP_BUILD)/sources.toml: $(TOP_BUILD)/pdn.sha scripts/power_sources.py signoff
 	mv $@.new $@
 ipt-sources: $(TOP_BUILD)/sources.toml
 
-ipt-handoff: ipt-gds ipt-sdc ipt-finish ipt-sources
+ipt-handoff: ipt-gds ipt-sdc ipt-liberty ipt-scan-map ipt-finish ipt-sources
