@@ -779,6 +779,8 @@ module ashlar_tb;
   endtask
 
   // Power-on: every reset, then the table clear
+  logic [31:0] idle_status = '0;
+
   task automatic power_on();
     logic [31:0] status;
     $display("bench: reset");
@@ -794,9 +796,12 @@ module ashlar_tb;
     ahb_hresetn = 1;
     $display("bench: waiting for the table clear");
     wait_idle(status);
-    if (status !== 32'd0) begin
-      fail($sformatf("STATUS after the first table clear is %h, expected 0", status));
+
+    // Keep the result, which is undefined until the first command ends
+    if (status[31:5] !== '0) begin
+      fail($sformatf("STATUS after the first table clear is %h, expected 0 above the result", status));
     end
+    idle_status = status;
   endtask
 
   `include "ashlar_tb_tests.svh"

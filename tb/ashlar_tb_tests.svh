@@ -35,7 +35,7 @@
     write_ok(REG_KEY + 12'd3, 32'h0123_4567);
     expect_register(REG_KEY + 12'd2, 32'h0123_4567, "KEY with address bits [1:0] set");
     write_ok(REG_STATUS, 32'hFFFF_FFFF);
-    expect_register(REG_STATUS, 0, "STATUS after a write");
+    expect_register(REG_STATUS, idle_status, "STATUS after a write");
     write_ok(REG_PROBES, 32'h1234);
     expect_register(REG_PROBES, 0, "PROBES after a write");
     write_ok(12'h01C, 32'hFFFF_FFFF);
@@ -44,7 +44,7 @@
     expect_register(12'hFFC, 0, "unmapped address 0xFFC");
     expect_register(12'h800, 0, "unmapped address 0x800");
     write_ok(REG_CMD, 0);
-    expect_register(REG_STATUS, 0, "STATUS after a CMD write of 0");
+    expect_register(REG_STATUS, idle_status, "STATUS after a CMD write of 0");
     expect_register(REG_CMD, 0, "CMD after a CMD write of 0");
 
     // Check a read directly after a write to the same register
@@ -78,7 +78,7 @@
     ahb_ops[1].size = 3'd3;
     ahb_add(0, REG_STATUS, '0);
     ahb_run();
-    if (!ahb_ops[0].error || !ahb_ops[1].error || ahb_ops[2].error || ahb_ops[2].rdata !== 0) begin
+    if (!ahb_ops[0].error || !ahb_ops[1].error || ahb_ops[2].error || ahb_ops[2].rdata !== idle_status) begin
       fail($sformatf("byte read / doubleword CMD write: errors %0d %0d, STATUS %h", ahb_ops[0].error,
                      ahb_ops[1].error, ahb_ops[2].rdata));
     end
@@ -780,6 +780,9 @@
     int p;
     watchdog_ns = 40000.0;
 
+    // Misses at one per cycle on a link whose pclk is no faster than mclk
+    lookup_rate(0);
+
     // The first miss of every link after reset, then the same key deleted, mapped again and missed again
     first_misses();
 
@@ -865,34 +868,130 @@
     expect_misses(count_before, 0, "lookups right after the fill of a key mapped again");
   endtask
 
+  // A thousand misses on one link, offered in every pclk cycle, each to an empty bucket, with the anchor banks
+  // in turn. The link takes every request as offered, and PROBES rises by one each mclk cycle.
+  task automatic lookup_rate(input int p);
+    localparam int LOOKUPS = 1000;
+    // Allow five cycles in the ingress FIFO and five from its read to the router, as the latency table gives,
+    // and two PROBES reads of four cycles, since a read returns a count from within its transfer.
+    localparam int START = 5 + 5 + 2 * 4;
+    logic [31:0] probes_before;
+    logic [31:0] unmapped_before;
+    logic [31:0] probes;
+    logic [31:0] unmapped;
+    logic [31:0] hoplimit;
+    realtime first;
+    real cycles;
+    real limit;
+    int accepted;
+    int taken;
+    int edges;
+    int stalls;
+
+    // Queue the misses
+    $display("bench: %0d misses offered in every cycle on link %0d", LOOKUPS, p);
+    read_counters(probes_before, unmapped_before, hoplimit);
+    accepted = accepted_count[p];
+    for (int i = 0; i < LOOKUPS; i++) begin
+      send(p, colliding_key(free_bucket(i % 8), 3'(p)), 2'd0, 10'(i));
+    end
+
+    // Wait for the first transfer
+    do begin
+      @(posedge pclk[p]);
+      #0.01;
+    end while (accepted_count[p] == accepted);
+    first = $realtime - 0.01;
+
+    // Count refused cycles and poll PROBES until every miss has reached the table
+    edges = 0;
+    stalls = 0;
+    fork
+      begin
+        while (accepted_count[p] - accepted < LOOKUPS && edges < 4 * LOOKUPS) begin
+          taken = accepted_count[p];
+          @(posedge pclk[p]);
+          #0.01;
+          edges++;
+          if (accepted_count[p] == taken) begin
+            stalls++;
+          end
+        end
+      end
+      begin
+        do begin
+          read_ok(REG_PROBES, probes);
+        end while (probes - probes_before < LOOKUPS && $realtime - first < 4.0 * LOOKUPS * mclk_period);
+        cycles = ($realtime - first) / mclk_period;
+      end
+    join
+
+    // Check the rate against one lookup per pclk cycle, the slower clock
+    limit = (LOOKUPS - 1) * pclk_period[p % 2] + START;
+    $display("bench: link %0d: %0d misses reached the table in %0.1f mclk cycles from the first transfer, limit %0.1f",
+             p, probes - probes_before, cycles, limit);
+    $display("bench: link %0d: hostp_req_ready was 0 in %0d of %0d cycles", p, stalls, edges + 1);
+    if (probes - probes_before < LOOKUPS || cycles > limit) begin
+      fail($sformatf("link %0d: %0d misses took %0.1f mclk cycles to reach the table, limit %0.1f at one per cycle",
+                     p, LOOKUPS, cycles, limit));
+    end
+    if (stalls > 0 || accepted_count[p] - accepted < LOOKUPS) begin
+      fail($sformatf("link %0d: hostp_req_ready was 0 in %0d of %0d cycles with a request waiting", p, stalls,
+                     edges + 1));
+    end
+
+    // Every miss reached the table once and was answered unmapped
+    drain();
+    read_counters(probes, unmapped, hoplimit);
+    if (probes - probes_before !== LOOKUPS || unmapped - unmapped_before !== LOOKUPS) begin
+      fail($sformatf("link %0d: PROBES rose by %0d and UNMAPPED by %0d for %0d misses", p, probes - probes_before,
+                     unmapped - unmapped_before, LOOKUPS));
+    end
+  endtask
+
   // Sixteen misses back to back on one link, each to an empty bucket, two to each anchor bank.
-  // The link looks up one request per cycle and its tracker holds all sixteen, so the burst is answered
-  // within one empty-bucket latency and two cycles a request, one for the lookup rate and one of slack.
+  // The link looks up one request per cycle and its tracker holds all sixteen, so the answers follow the first
+  // at one a cycle, and the burst is answered within one empty-bucket latency and one cycle for each further
+  // request. One more cycle is allowed between the first and the last answer, since pclk and mclk slip past
+  // each other in the FIFO crossings.
   task automatic miss_burst(input int p);
     localparam int BURST = 16;
-    localparam int LIMIT = 23 + 2 * BURST;
+    localparam int LIMIT = 23 + BURST - 1;
+    localparam int SPREAD = BURST;
     int accepted;
     int delivered;
     int cycles;
+    int first_answer;
     $display("bench: %0d misses back to back on link %0d", BURST, p);
     accepted = accepted_count[p];
     delivered = delivered_count[p];
     for (int i = 0; i < BURST; i++) begin
       send(p, colliding_key(free_bucket(i % 8), 3'(p)), 2'd0, 10'(800 + i));
     end
-    while (accepted_count[p] == accepted) begin
+    do begin
       @(posedge pclk[p]);
-    end
+      #0.01;
+    end while (accepted_count[p] == accepted);
+
+    // Count pclk cycles to the first and the last answer
     cycles = 0;
+    first_answer = -1;
     while (delivered_count[p] - delivered < BURST && cycles < 20 * LIMIT) begin
       @(posedge pclk[p]);
+      #0.01;
       cycles++;
+      if (first_answer < 0 && delivered_count[p] != delivered) begin
+        first_answer = cycles;
+      end
     end
-    #0.01;
-    $display("bench: link %0d answered %0d misses in %0d pclk cycles from the first acceptance", p,
-             delivered_count[p] - delivered, cycles);
+    $display("bench: link %0d answered %0d misses in %0d pclk cycles from the first acceptance, %0d from the first",
+             p, delivered_count[p] - delivered, cycles, cycles - first_answer);
     if (cycles > LIMIT) begin
       fail($sformatf("link %0d took %0d cycles for a burst of %0d misses, limit %0d", p, cycles, BURST, LIMIT));
+    end
+    if (first_answer < 0 || cycles - first_answer > SPREAD) begin
+      fail($sformatf("link %0d answered a burst of %0d misses over %0d cycles from its first answer, limit %0d",
+                     p, BURST, cycles - first_answer, SPREAD));
     end
     drain();
   endtask
@@ -1581,6 +1680,97 @@
     end
     traffic_stop();
     drain();
+
+    overlapping_resets();
+  endtask
+
+  // A command that mrst_n cuts off while ahb_hresetn is also low ends with result 5, whichever reset comes first.
+  // The insert walks an eight-entry chain, at least 16 cycles, so that mrst_n always finds it running.
+  task automatic overlapping_resets();
+    logic [12:0] bucket;
+    logic [28:0] key;
+    logic [31:0] status;
+    logic [1:0] kind;
+    lookup_record record;
+    mapping_t mapping;
+    string first_reset;
+    int delay;
+    bit ahb_first;
+    watchdog_ns = $realtime + 40000.0;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      kind = variant % 2 == 0 ? COMMAND_CLEAR : COMMAND_INSERT;
+      ahb_first = variant >= 2;
+      first_reset = ahb_first ? "ahb_hresetn" : "mrst_n";
+      delay = kind == COMMAND_CLEAR ? 100 : 1;
+
+      // Prepare the command
+      key = '0;
+      mapping = '0;
+      if (kind == COMMAND_INSERT) begin
+        bucket = free_bucket(-1);
+        build_chain(bucket, 8, -1, -1);
+        key = colliding_key(bucket, 3'd4);
+        mapping = make_mapping(free_block_in_bank(3'd6), 1, 2);
+      end
+      $display("bench: command %0d cut off by mrst_n and ahb_hresetn, %s first", kind, first_reset);
+
+      // Write the command, then wait from the fclk edge that completes the CMD write
+      command_begin(kind, key, mapping);
+      ahb_ops.delete();
+      ahb_add(1, REG_KEY, {3'd0, key});
+      ahb_add(1, REG_ENTRY, entry_word(mapping));
+      ahb_add(1, REG_CMD, {30'd0, kind});
+      ahb_run();
+      if (ahb_ops[2].error) begin
+        fail($sformatf("command %0d: the CMD write got ERROR while idle", kind));
+      end
+      @(posedge fclk);
+      repeat (delay) @(posedge mclk);
+
+      // Assert both resets six cycles apart, release ahb_hresetn ten cycles after the second with fclk,
+      // and mrst_n three cycles after that
+      #0.37;
+      if (ahb_first) begin
+        ahb_hresetn = 0;
+        repeat (6) @(posedge mclk);
+        #0.37;
+      end
+      mrst_n = 0;
+      clearing = 1;
+      model_clear();
+      command_open = 0;
+      if (!ahb_first) begin
+        repeat (6) @(posedge mclk);
+        #0.37;
+        ahb_hresetn = 0;
+      end
+      repeat (9) @(posedge mclk);
+      @(negedge fclk);
+      ahb_hresetn = 1;
+      repeat (3) @(posedge mclk);
+      #0.37;
+      mrst_n = 1;
+
+      // Result 5 once the clear that follows mrst_n has ended
+      wait_idle(status);
+      if (status[3:1] !== RESULT_ABORTED) begin
+        fail($sformatf("command %0d cut off by mrst_n and ahb_hresetn (%s first) ended with result %0d, expected 5",
+                       kind, first_reset, status[3:1]));
+      end
+      else begin
+        $display("bench: command %0d ended with result 5", kind);
+      end
+      expect_register(REG_CMD, 0, "CMD after ahb_hresetn");
+      if (kind == COMMAND_INSERT) begin
+        lookup_expect(4, key, 2'd0, CODE_UNMAPPED, record);
+      end
+    end
+
+    // Commands run again on the cleared table
+    key = random_key(3'd4);
+    insert_free(key);
+    lookup_expect(4, key, 2'd0, CODE_OK, record);
   endtask
 
   // Deletes and inserts under live probes
