@@ -141,7 +141,7 @@ ipt-sdc: $(foreach mode,func shift,$(TOP_VIEW_DIR)/ashlar_ipt_$(mode).sdc)
 
 # Timing views on the final wires, each corner in a session of its own
 # With several corners loaded, write_timing_model gives the fast view the slow corner's delays.
-$(TOP_BUILD)/liberty.sha: $(TOP_BUILD)/final.sha flow/scripts/views_top.tcl $(TOP_SDC) constraints/ashlar_ipt_func.sdc FORCE
+$(TOP_BUILD)/liberty.sha: $(TOP_BUILD)/final.sha flow/scripts/views_top.tcl flow/scripts/views_port.tcl $(TOP_SDC) constraints/ashlar_ipt_func.sdc FORCE
 	$(call flow_stamp)
 $(TOP_VIEW_DIR)/ashlar_ipt_%.lib: $(TOP_BUILD)/liberty.sha | $(TOP_BUILD)/final.odb
 	CORNERS=$* $(call TOP_STAGE,liberty_$*,flow/scripts/views_top.tcl,$(TOP_SDC))

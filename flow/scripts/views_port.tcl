@@ -22,10 +22,14 @@ set_propagated_clock [all_clocks]
 set clock_slews {0 20 40 80 160}
 set data_slews {0 20 40 80}
 set loads {0.5 1 2 4 8 16 32 64}
-set clock_ports [get_ports {mclk pclk}]
+# The top's view names its own clock ports before it sources this script
+if {![info exists clock_port_names]} {
+  set clock_port_names {mclk pclk}
+}
+set clock_ports [get_ports $clock_port_names]
 set data_ports {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni {mclk pclk}} {
+  if {[get_full_name $port] ni $clock_port_names} {
     lappend data_ports $port
   }
 }
