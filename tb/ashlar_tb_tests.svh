@@ -838,6 +838,135 @@
     for (int q = 0; q < 8; q++) begin
       miss_burst(q);
     end
+
+    // Reads and writes of read-only mappings in every tracker entry of every link
+    read_only_entries();
+  endtask
+
+  // With rsp_ready low, eight unmapped misses fill each egress FIFO, and the next misses stay in the tracker until
+  // it is full, whatever entries it hands out. Every miss of a round is one opcode on a fresh read-only mapping, so
+  // each entry of each link answers that opcode at least once. Two misses more than the tracker holds cover an
+  // egress path that keeps up to two words beyond its FIFO.
+  task automatic read_only_entries();
+    localparam int FILLERS = 8;
+    localparam int MISSES = 18;
+    logic [28:0] filler [8];
+    logic [28:0] keys [2][8][MISSES];
+    logic [28:0] key;
+    logic [31:0] count_before;
+    logic [31:0] unmapped_before;
+    logic [31:0] probes;
+    logic [31:0] last;
+    logic [31:0] unmapped;
+    logic [31:0] hoplimit;
+    logic [31:0] data;
+    logic [21:0] expected;
+    mapping_t mapping;
+    int block;
+    int index;
+    int delivered [8];
+    int wrong;
+    int polls;
+    string kind;
+    string answer;
+
+    // Map fresh read-only keys with nonzero attributes, and pick an unmapped key for each link
+    $display("bench: %0d read-only mappings for each link", 2 * MISSES);
+    for (int p = 0; p < 8; p++) begin
+      filler[p] = colliding_key(free_bucket(-1), 3'(p));
+      for (int opcode = 0; opcode < 2; opcode++) begin
+        for (int i = 0; i < MISSES; i++) begin
+          do begin
+            key = random_key(3'(p));
+          end while (mappings.exists(key) || key == filler[p]);
+          do begin
+            block = random32() & 14'h3FFF;
+          end while (block_used[block]);
+          insert(key, block, 0, 1 + random_below(7));
+          keys[opcode][p][i] = key;
+        end
+      end
+    end
+
+    for (int opcode = 0; opcode < 2; opcode++) begin
+      kind = opcode == 0 ? "read" : "write";
+      answer = opcode == 0 ? "OK with block and attributes" : "NO_WRITE";
+      $display("bench: %ss of read-only mappings in every tracker entry of every link", kind);
+      read_counters(count_before, unmapped_before, hoplimit);
+
+      // Fill each egress FIFO with unmapped answers, and wait until the table has answered them all
+      for (int p = 0; p < 8; p++) begin
+        hold_ready[p] = 0;
+        delivered[p] = delivered_count[p];
+        kept_responses[p].delete();
+        keep_responses[p] = 1;
+        for (int i = 0; i < FILLERS; i++) begin
+          send(p, filler[p], 2'd0, 10'(300 + i));
+        end
+      end
+      polls = 0;
+      do begin
+        #20;
+        read_ok(REG_UNMAPPED, unmapped);
+        polls++;
+      end while (unmapped - unmapped_before < 8 * FILLERS && polls < 100);
+      #30;
+
+      // Send the misses and wait until no link sends another lookup, so that every tracker is full
+      for (int p = 0; p < 8; p++) begin
+        for (int i = 0; i < MISSES; i++) begin
+          send(p, keys[opcode][p][i], 2'(opcode), 10'(400 + i));
+        end
+      end
+      polls = 0;
+      probes = count_before;
+      do begin
+        last = probes;
+        #20;
+        read_ok(REG_PROBES, probes);
+        polls++;
+      end while ((probes != last || probes - count_before < 8 * (FILLERS + 16)) && polls < 100);
+      $display("bench: %0d lookups reached the table with every rsp_ready low", probes - count_before);
+      if (probes - count_before < 8 * (FILLERS + 16)) begin
+        fail($sformatf("%0d lookups reached the table with every rsp_ready low, %0d fill the trackers",
+                       probes - count_before, 8 * (FILLERS + 16)));
+      end
+      for (int p = 0; p < 8; p++) begin
+        if (delivered_count[p] != delivered[p]) begin
+          fail($sformatf("link %0d delivered %0d responses with rsp_ready low", p, delivered_count[p] - delivered[p]));
+        end
+        hold_ready[p] = 1;
+      end
+      drain();
+      expect_misses(count_before, 8 * (FILLERS + MISSES), "unmapped fillers and fresh read-only keys");
+
+      // Read OK with the block and attributes, write NO_WRITE with both fields 0
+      wrong = 0;
+      for (int p = 0; p < 8; p++) begin
+        keep_responses[p] = 0;
+        foreach (kept_responses[p][r]) begin
+          data = kept_responses[p][r];
+          if (data[9:0] < 10'd400) begin
+            continue;
+          end
+          index = int'(data[9:0]) - 400;
+          mapping = mappings[keys[opcode][p][index]];
+          expected = opcode == 0 ? encode_response(CODE_OK, mapping.block, mapping.attributes)
+                                 : encode_response(CODE_NO_WRITE, '0, '0);
+          if (data[31:10] !== expected) begin
+            wrong++;
+            fail($sformatf("link %0d %s of read-only key %h: code %0d block %0d attr %0d, expected %0d %0d %0d", p,
+                           kind, keys[opcode][p][index], data[26:24], data[23:10], data[31:29], expected[16:14],
+                           expected[13:0], expected[21:19]));
+          end
+        end
+        if (kept_responses[p].size() != FILLERS + MISSES) begin
+          fail($sformatf("link %0d delivered %0d responses, expected %0d", p, kept_responses[p].size(),
+                         FILLERS + MISSES));
+        end
+      end
+      $display("bench: %0d of %0d %ss answered %s", 8 * MISSES - wrong, 8 * MISSES, kind, answer);
+    end
   endtask
 
   // A miss leaves nothing behind in the tracker once it is answered: after a delete and a new insert of its
