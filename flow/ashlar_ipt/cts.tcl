@@ -275,6 +275,27 @@ proc register_trees {} {
   return [list $arrivals $nets]
 }
 
+# Return the net that carries a tree net's gate buffers, from one buffer beside the net's driver
+# Hung on the tree nets directly, up to 20 gate buffers put 45 fF on a level-3 net that the tree
+# builder never saw, and its registers came up to 45 ps after those of unloaded nets.
+proc gate_tap {net} {
+  global clock_gate_tap_buffer
+  set block [ord::get_db_block]
+  set tap_net [$block findNet [$net getName]_gates]
+  if {$tap_net ne "NULL"} {
+    return $tap_net
+  }
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_gate_tap_buffer] [$net getName]_gate_tap]
+  set tap_net [odb::dbNet_create $block [$net getName]_gates]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  return $tap_net
+}
+
 # Feed a gate's buffer from the tree net nearest to a target arrival
 proc feed_gate {buffer top target tree_nets reach} {
   set block [ord::get_db_block]
@@ -297,8 +318,13 @@ proc feed_gate {buffer top target tree_nets reach} {
     if {$distance > $reach} {
       continue
     }
+    # Take a net's arrival at its gate tap, or with the tap's nominal delay before it has one
     set driver [[$net getFirstOutput] getInst]
-    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    if {[$block findNet ${name}_gates] ne "NULL"} {
+      set arrival [get_property [get_pins ${name}_gate_tap/Y] arrival_max_rise]
+    } else {
+      set arrival [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + $::clock_gate_tap_delay}]
+    }
     set error [expr {$arrival > $target ? 2.0 * ($arrival - $target) : $target - $arrival}]
     if {$error < $best_error} {
       set best $net
@@ -311,8 +337,9 @@ proc feed_gate {buffer top target tree_nets reach} {
   if {$feed ne "NULL"} {
     [$buffer findITerm A] disconnect
   }
+  set best [gate_tap $best]
   [$buffer findITerm A] connect $best
-  # Stand the buffer beside the feeding net's driver, so that the shared tree net carries only
+  # Stand the buffer beside the feeding net's driver, so that the gate tap carries only
   # its input pin, and the buffer drives the wire to the gate. Hung at the gate, each buffer
   # added its stub of up to 60 um to an upper tree net, which delayed every register below it.
   lassign [[[$best getFirstOutput] getInst] getLocation] driver_x driver_y

@@ -30,6 +30,10 @@ set clock_gate_buffer_delay 117
 set clock_gate_subtree_delay 85
 set clock_gate_passes 8
 set clock_gate_tolerance 15
+# The gate buffers fed from one tree net hang on a tap buffer beside the net's driver, so that the
+# net carries one more input pin, not one a gate. The tap's delay is nominal until it is measured.
+set clock_gate_tap_buffer BUFx24_ASAP7_75t_L
+set clock_gate_tap_delay 30
 
 # The SRAM clock pins leave the tree builder's macro tree and join the register tree
 set sram_masters {fakeram7_2048x39 fakeram_256x64}

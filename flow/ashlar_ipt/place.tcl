@@ -68,12 +68,55 @@ if {$channel_blockages != 6} {
 }
 puts "place: soft placement blockages over the $channel_blockages channels between partitions"
 
+# Hold each pclk mux beside its partition's pclk pin for global placement
+# The edge strips are blocked below, and the muxes belong in them.
+set core [$block getCoreArea]
+set held_muxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ashlar_port"} {
+    continue
+  }
+  set pin [$inst findITerm pclk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set mux [[[$pin getNet] getFirstOutput] getInst]
+  if {$pin_y < ([$core yMin] + [$core yMax]) / 2} {
+    set mux_y [expr {[$core yMin] + 3000}]
+  } else {
+    set mux_y [expr {[$core yMax] - 4000}]
+  }
+  $mux setLocation [expr {round($pin_x)}] $mux_y
+  $mux setPlacementStatus FIRM
+  lappend held_muxes $mux
+}
+
+# Keep global placement out of the strips between the partition rows and the die edge
+# Global placement put 1,297 cells below the south row, among them the input queues and arrival
+# registers of ports 5 and 6 (342 flops), up to 100 um from their partitions' core pins and about
+# 280 um from the request router. Port buffering and legalization still put the port buffers there.
+set south_top [$core yMax]
+set north_bottom [$core yMin]
+foreach box $partition_boxes {
+  if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    set south_top [expr {min($south_top, [$box yMin])}]
+  } else {
+    set north_bottom [expr {max($north_bottom, [$box yMax])}]
+  }
+}
+foreach {y_min y_max} [list [$core yMin] $south_top $north_bottom [$core yMax]] {
+  set blockage [odb::dbBlockage_create $block [$core xMin] $y_min [$core xMax] $y_max]
+  $blockage setSoft
+}
+puts "place: soft placement blockages over both edge strips, [llength $held_muxes] pclk muxes held"
+
 # Place globally, driven by timing
 # Routability mode is left off: with the partitions open only on M7, its estimate counted
 # over a third of all tiles as overflowed and its five rounds changed nothing.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $build_dir/global_place.odb
+foreach mux $held_muxes {
+  $mux setPlacementStatus PLACED
+}
 
 # Stitch the chains by location
 scan_stitch $scan_chains $scan_domains scan_in scan_out $synchronizer_first_stage $scan_cell_vt
