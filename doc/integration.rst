@@ -215,6 +215,8 @@ The Makefile builds these views from the final databases of both levels:
      - Abstract of ``ashlar_ipt``: outline, pins and obstructions
    * - Liberty
      - Timing model of ``ashlar_ipt`` for SS, TT and FF, one file a corner
+       (``ashlar_ipt_SS.lib`` and so on), written in the same way as the
+       partition's below
    * - Netlist
      - The final Verilog netlists of ``ashlar_ipt`` and ``ashlar_port``
    * - SPEF
@@ -224,7 +226,19 @@ The Makefile builds these views from the final databases of both levels:
    * - Partition abstracts
      - LEF, Liberty for each corner and GDS of ``ashlar_port``
    * - Scan chain map
-     - The 40 chains in the order ``8+4p+c`` above, with the flops of each
+     - ``ashlar_ipt_scan_chains.txt``: for each of the 40 chains in the order
+       ``8+4p+c`` above, a line ``chain N scan_in[N] scan_out[N] flops L
+       output true|inverted``, then one line for each flop in shift order,
+       from ``scan_in`` on, with its polarity and full instance name
+
+Each Liberty model is written on the extracted wires of its level. Every
+clock-to-output arc holds two timing groups over clock-pin slew and load: the
+late delay under ``when`` equal to the clock, and the early delay under the
+opposite condition. A timer that keeps both, as OpenSTA does, takes the early
+group for hold and the late one for setup. Setup and hold checks are indexed by
+clock-pin and data-pin slew and include the on-chip variation derates of the
+sign-off constraints (0.95 early, 1.05 late), so that you apply your own derates
+to the arcs only. Inputs carry their range of pin capacitance.
 
 Figures in the Liberty models that depend on SRAM timing rest on the macros'
 typical view and are estimates.

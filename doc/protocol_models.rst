@@ -72,7 +72,8 @@ The single-port macros are modelled. An engine write, or the read and write of a
 head update, takes the macro for that cycle, so no probe read issues in it. The
 result register loses crossbar or response-network arbitration by free choice,
 at most twice in a row, which stands for the round-robin arbiters of the other
-seven sources.
+seven sources. The crossbar's start turn, which holds the hops to a bank for one
+cycle after hops have held its starts back for 15, is not modelled.
 
 The model runs in two configurations. The engine configuration has free insert
 and delete commands and no other traffic. With only two probes in flight the

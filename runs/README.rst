@@ -276,10 +276,42 @@ give.
      - 0 (router, drc)
      - 9,526
      - ``top_close.rst`` (run 13)
+   * - Five lookup credits, crossbar start turn, corrected partition views: partition rebuilt
+       and signed off (run 14)
+     - ``ashlar_port``
+     - sign-off
+     - +0.071
+     - 0
+     - +0.010 (func, FF)
+     - 0
+     - 0 (router, drc)
+     - 3,282
+     - ``credits_views.rst``
+   * - The same RTL at the top (run 14), stopped in the functional ECO
+     - ``ashlar_ipt``
+     - functional ECO, before its reroute
+     - -0.173
+     - -
+     - -0.051 (func, FF, extracted, before the ECO)
+     - 0
+     - 0 (router)
+     - -
+     - ``credits_views.rst``
+   * - Edge strips blocked at placement, gate taps in the tree (run 14b)
+     - ``ashlar_ipt``
+     - global route
+     - -0.040
+     - -3.1
+     - -0.048 (func, FF, into the partitions)
+     - 0
+     - -
+     - -
+     - ``credits_views.rst``
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
-``ashlar_ipt_place.png`` (a placement on the macro grid) and ``ashlar_ipt_route.png`` (the final top of
+``ashlar_ipt_place.png`` (run 14b's placement, with the strips between the partitions and the die edge blocked) and ``ashlar_ipt_route.png`` (the final top of
 ``top_close.rst``, run 13, after its closing ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
 global-routing congestion of the top's clock-tree database of ``top_channels.rst``.
-``signoff.csv`` holds the figures of the recorded sign-off run and is written by ``signoff run
---record``.
+``signoff.csv`` holds the figures of the recorded sign-off runs, the partition's of run 14 and the
+top's of run 13, and is written by ``signoff run --record``. ``ashlar_port_route.png`` is now run 14's
+routed partition.

@@ -392,7 +392,7 @@ SS (crossbar hop -16 ps, anchor address +1 ps, inverted read +44 ps, 14 mclk end
 the floorplan mode of ``scripts/targets.tcl`` on its database passed all eight items: channels
 11.556 to 11.792 um over 17 channels, 0 of 24 macros misoriented, 0 of 1,473 pins on the wrong
 edge, eight top chains of 1,238 to 1,239 flops. The placement picture in ``ashlar_ipt_place.png``
-is this run's.
+was this run's until run 14b's replaced it (``credits_views.rst``).
 
 The clock tree stage of the same run (``build/ashlar_ipt/cts.odb``, placement parasitics, SS):
 mclk registers without a gate 434 to 574 ps (median 480 ps), behind a gate 443 to 517 ps, fclk

@@ -1,0 +1,353 @@
+Run 14: five lookup credits, the aborted result, the crossbar's start turn and the partition views
+=================================================================================================
+
+Three RTL mends, each found by a failing bench test, and a correction of the partition's timing
+views. The partition was rebuilt to GDS and signed off at this RTL. The top was rebuilt from
+synthesis (run 14) and stopped in its functional ECO, far behind run 13 on setup. Two flow changes
+found from it brought a second build (run 14b) back on the track of the builds that closed up to
+global routing, but the top is not routed, closed or signed off at this RTL (last section).
+
+Lookup rate
+-----------
+
+A link's misses reached the table at 0.8 per ``mclk`` cycle. The credit loop is five cycles long:
+a credit spent in cycle n is registered as ``lkp_valid`` in n+1, in the top's arrival register in
+n+2, where the router takes it through the empty input queue, as ``lkp_credit`` in n+3, in the
+partition's ``credit_return`` in n+4, and the count rises in n+5. Four credits therefore gave four
+lookups in five cycles. The partition now holds five credits (``ashlar_lookup.sv``), and each port's
+input queue at the top has five entries (``ashlar_input_queue.sv``, pointers that wrap at 5).
+
+The bench's ``latency`` test now offers 1,000 misses on link 0 in every ``pclk`` cycle, each to an
+empty bucket with the anchor banks in turn. The burst test allows one cycle a request after the
+first answer (it allowed two).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Four credits (535c549)
+     - Five credits
+   * - 1,000 misses reach the table
+     - 1,258.9 cycles, limit 1,018.1: fails
+     - 1,014.9 cycles: passes
+   * - ``hostp_req_ready`` low with a request waiting
+     - 243 of 1,243 cycles: fails
+     - 0 of 1,000: passes
+   * - burst of 16 misses, last answer after the first
+     - 18 cycles, limit 16: fails on every link
+     - 15 cycles: passes
+   * - sustained workload, all ports
+     - 4,002 a kcycle (run 13's partition sign-off)
+     - 4,001 a kcycle
+
+Starved chain starts
+--------------------
+
+With five credits the bench's ``delete_in_flight`` test hung in "entry reuse under walking
+probes": STATUS stayed busy for 3,000 polls. A trace of the update engine showed it in
+``WALK_CHAIN``, and a trace of the crossbar showed why. All eight links walk one chain whose head
+lies in inverted bank 7 and whose second entry lies in bank 5, so at one lookup a cycle a hop from
+bank 7 takes bank 5 in every cycle. The engine's walk waited in anchor bank 3 as a chain start to
+bank 5, and a start goes only when no hop targets its bank. At 0.8 lookups a cycle the gaps had let
+it through. A link whose lookups start in such a bank would stall the same way.
+
+Each destination of the crossbar now counts the cycles in which hops hold its starts back, and on
+the sixteenth withholds the hops for one cycle (``ashlar_crossbar.sv``). A turn in every held-back
+cycle was tried first: ``delete_in_flight`` passed, but the sustained workload fell to 3,585
+requests a kcycle against the limit of 3,980. With the sixteenth cycle all nine bench runs pass and
+the workload stays at 4,001.
+
+Aborted result under overlapping resets
+---------------------------------------
+
+``ashlar_command_sync.sv`` cleared the result whenever ``mrst_n`` and ``ahb_hresetn`` were both low,
+ahead of the abort branch, so a command that ``mrst_n`` cut off read result 0 once both resets had
+met. The branch is gone. The bench's ``reset_ahb`` test now ends with the four cases (clear and
+insert, either reset first): each ended with 0 before and ends with 5 now. Because the power-on
+resets start from unknown toggles, they may now leave 5 or another value in STATUS.result. From
+random flop values the bench read result 5 in 4 of 8 seeds, so the interface states that the
+result is undefined until the first command ends, and the bench keeps the value that the first
+clear leaves.
+
+Mutants
+-------
+
+At this RTL the top's draw held a new control mutant, 96, which survived the bench: the
+tracker's ``entry_write[10]`` inverted in the ``selected_write`` term of link 7, so that a read of a
+read-only mapping would get the no-write code and a write of it OK. ``latency`` now ends with a
+round of reads and a round of writes of read-only mappings on all eight links, each holding
+``rsp_ready`` low behind a full egress FIFO until every link has stalled on a full tracker, so that
+all 16 entries of every link hold a lookup of the round's type. With ``entry_write[10]`` inverted in
+every instance (by hand, in a copy), 136 of 144 reads and 136 of 144 writes were answered right and
+the bench failed. ``make mutants`` on this RTL then gave the top 30 of 30 and 19 of 20 in control
+(survivor 101, as before) and the partition 29 of 30 and 16 of 20 (survivors 6, 92, 96, 103 and 107,
+as before), and ``make coverage`` 99.4% / 98.5% at the top and 99.0% / 98.0% in the partition.
+
+Partition timing views
+----------------------
+
+The partition's Liberty views made hold out of the partition read about 12 ps better at the top
+than flat timing did (run 9, FF). A wrapper around the routed partition, timed in OpenSTA once flat
+(netlist and SPEF) and once on the view, with one factor changed at a time, gave these parts of the
+error of the view that the flow wrote (view minus flat, mean over 35 outputs and 61 inputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Factor
+     - FF / TT / SS (ps)
+   * - the view as written, hold out of the partition
+     - +20.7 / +26.7 / +36.5
+   * - ``write_timing_model`` on extracted wires puts every clock-to-output arc late (exact
+       without parasitics)
+     - 11.7 to 13.9 / 15.4 to 19.1 / 21.5 to 28.6 on all 142 arcs
+   * - the late delay is written for hold as well
+     - +7.3 / +10.2 / +15.4
+   * - setup and hold checks carry no derates
+     - +7.9 / +10.2 / +14.3 (hold into the partition)
+   * - pins timed at an ideal clock edge
+     - -3.4 / -5.2 / -8.5
+   * - inputs given their largest capacitance only
+     - up to +1.5
+   * - flat timing leaves the partition's own wire off the 98 boundary nets
+     - +5.0 / +6.4 / +8.3
+   * - output load of the SDC (0, 10 or 30 fF)
+     - no effect
+
+``flow/scripts/views_port.tcl`` now writes the final views. It times every output's early and late
+delay over clock-pin slew and load and writes them as two timing groups, adds each check's derate
+to the written checks over clock-pin and data-pin slew, and gives each input its capacitance
+range. With the same parasitics as flat timing, every boundary path of the wrapper read within
+0.13 ps of flat at every corner, for setup and hold. Against flat timing as the project runs it,
+the corrected view reads hold out of the partition 5.0 / 6.4 / 8.3 ps better (mean, FF / TT / SS),
+because flat timing drops the boundary wire, not because of the view. The closing ECO's boundary
+margin of 12 ps is kept for that gap. The early views written at the partition's placement
+(``views.tcl``), which only the top's synthesis and placement read, are written as before.
+
+Not checked: the ``pclk`` host-side pins, shift mode and the scan ports were not compared, and the
+two timing groups were read by OpenSTA and OpenROAD only.
+
+Top hand-off views
+------------------
+
+``make ipt-handoff`` now also writes the top's Liberty for SS, TT and FF and the scan chain map.
+Neither has run on a final top database, since none exists at this RTL. Both were run by their own
+commands on the top's databases of this record:
+
+- The Liberty (``views_top.tcl``, which sources ``views_port.tcl`` with the top's clock ports) on the
+  clock-tree database with estimated parasitics took 14 to 19 minutes a corner beside the route,
+  1.3 GB. Its input checks match STA within 0.01 ps at every corner, where plain
+  ``write_timing_model`` was 5.9 to 52.4 ps optimistic at SS. Its output arcs match within 0.16 ps at
+  an ideal clock edge and read up to 4 ps early at 30 to 120 ps of clock slew, where the plain
+  model was up to 57.8 ps late. Its ``mclk`` clock-tree path is still written without derates
+  (552.1 ps against STA's 579.7 ps late at SS).
+- The chain map (``scripts/scan_chain_map.tcl``) on the placed top and the final partition traced
+  eight top chains of 1,285 to 1,286 flops and four partition chains of 1,120 to 1,121, each
+  partition chain expanded at all eight instances, 46,129 flops each listed once, in about 3 s. A
+  separate trace of the netlists gave the same order. It failed, as it should, on a partition with
+  one SI pin disconnected, a stitch log with a wrong length or a missing chain, a top with a
+  scan output disconnected, and a database against another placement's log.
+
+Partition layout and sign-off
+-----------------------------
+
+``make port-handoff FLOW_CORES=8`` from an empty build folder took 28 minutes. The ECO added 67 hold
+buffers and rerouted 134 nets with no router violations (setup 69.7 ps, hold 6.1 ps before and
+10.0 ps after, margin 10 ps). The final partition holds 18,293 cells, 3,282.3 um2, 55.9% of its
+core, SLVT 11.3% of cells.
+
+``signoff run signoff/ashlar_port.toml -j 6 --record``, with the bench of commit 1521284, ended
+``SIGNOFF PASS ashlar_port: 26 passed`` in 54 minutes, the lock included. An earlier run with the
+bench before the read-only check gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Earlier record (``port_final.rst``)
+   * - setup at SS, hold at FF (func)
+     - +70.8 ps, +10.0 ps
+     - +72.7 ps, +9.9 ps
+   * - cells at synthesis, cell area routed
+     - 15,618, 3,282.3 um2
+     - 15,719, 3,284.0 um2
+   * - power on the workload, static drop
+     - 3.62 mW, 0.20%
+     - 3.65 mW
+   * - sustained workload
+     - 4,001 a kcycle
+     - 4,002
+   * - mutants, coverage
+     - 29 of 30 and 16 of 20; 99.0% / 98.0%
+     - the same
+   * - targets script on the final database
+     - every item passes: utilization 55.9%, hold buffers 4.47% of cell area in 2,013
+       buffers, SLVT 11.3% of cells, chains 1,120 to 1,121 flops
+     - 4.36% hold buffers
+
+Top level
+---------
+
+``make ipt-place`` and ``make ipt-eco`` were started from an empty top build at this RTL, on 12
+threads, beside the partition's sign-off and the helper runs of this record. Routing is clean, but
+setup after the clock tree is far behind run 13's, and the run was stopped during the functional
+ECO's reroute, since the closing ECO moves clocks by tens of picoseconds, not by 170.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at SS, hold at FF)
+     - Run 14
+     - Earlier build (``top_channels.rst``, ``top_grid_eco.rst``)
+     - Time
+   * - synthesis
+     - 53,877 cells (size bar 54,000), 76 clock gates
+     - 52,397 cells, 68 clock gates
+     - 2 min
+   * - placement (ideal clocks)
+     - 61,316 cells; setup repair from -375.6 ps to -147 ps (4,770 mclk endpoints, TNS
+       -180.5 ns; crossbar hop and anchor address -79 ps), RSZ-0062
+     - 58,960 cells, +6 ps (crossbar hop), +9 ps (mclk)
+     - 24 min
+   * - clock tree
+     - setup -196 ps (6,041 mclk endpoints, TNS -336 ns); 4,958 functional and 870
+       shift-mode hold buffers
+     - -68 ps (1,487), which runs 12 and 13 repeated; 4,401 and 699
+     - 19 min
+   * - global route
+     - no overflow; setup -121 ps (4,917 endpoints, TNS -163 ns)
+     - no overflow; -55 ps (216, TNS -2.2 ns)
+     - 10 min
+   * - detailed route, extracted
+     - 0 router violations, 778,728 vias; setup -220 ps (5,968 endpoints), hold -51 ps into
+       the partitions
+     - 0 violations
+     - 47 min
+   * - shift-mode hold repair
+     - 342 delay cells, shift hold -14.3 ps to +10.0 ps
+     - -
+     - 7 min
+   * - functional ECO, before its reroute
+     - setup -172.8 ps (4,781 endpoints), 2,329 hold buffers; stopped
+     - run 13: -30.5 ps after the reroute
+     - 37 min
+
+Most of the loss is already in the placement. Global placement put 1,297 cells into the strip
+between the south row of partitions and the die edge, among them the input queues and arrival
+registers of ports 5 and 6 (342 flops), up to 100 um from their partitions' pins and about 280 um
+from the request router and the anchor queues. The worst path, from anchor bank 5's
+``queue_count`` through the router to port 5's input-queue ``write_pointer``, has 1,083 ps of data
+path at placement, with long-wire buffers of 70 to 124 ps. Why the placer chose the strip this time
+(the larger queues, the crowded hub, or the thread count) was not found.
+
+The tree then adds skew. On the failing paths the mean slack goes from -38.2 ps at placement to
+-64.1 ps after the tree, with +41.6 ps of skew against a data path 10.3 ps faster after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Placement
+     - After the tree
+     - Launch / capture (ps)
+   * - anchor 5 ``queue_count`` to port 5 ``write_pointer``
+     - -147.2
+     - -195.9
+     - 548 / 470
+   * - inverted 3 ``result.valid`` to inverted 4 queue
+     - -78.7
+     - -130.3
+     - 511 / 435
+   * - anchor 6 head to anchor 5 head
+     - -89.7
+     - -119.5
+     - 515 / 456
+
+The skew comes from the clock gates' buffers, each hung on a register-tree net that the tree
+builder sized without it: ``clknet_3_6_0`` carries 20 of them (58.6 fF against 11.9 fF on a net
+without any), and the mean register arrival under a level-3 net rises from 491 ps with no gate
+buffer to 537 ps with 13 or 20. Port 6's input-queue gates, in the edge strip where only leaf nets
+pass, clock their registers 64 ps late, which is the 65 ps worst gated offset. The eight new gates
+of the five-entry queues are not the cause (the other input-queue gates sit within -22 to +26 ps),
+and the partition views give the tree the same insertion delay and pin capacitance as before.
+
+One more finding: the engine's ``inv_hash`` broadcast reaches ``u_port6/inv_hash[0]`` with
+1,085 ps of slew on the placement estimate (a BUFx5 driving 74 fF), and the new view's setup table,
+which stops at 80 ps of data slew, extrapolates a setup of 291 ps there, where the old view gave
+46 ps. No view sets ``max_transition`` on the partition's pins, so ``repair_design`` never buffers
+that net before routing.
+
+Trials on copies of this build, on 2 threads, after the tree stage's setup repair and before hold
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Failing endpoints
+     - TNS (ns)
+     - WNS (ps)
+     - Worst gated offset (ps)
+   * - flow placement, flow tree (the build)
+     - 6,160
+     - -361.6
+     - -201.9
+     - 65.0
+   * - flow placement, gate taps
+     - 5,974
+     - -338.0
+     - -186.4
+     - 35.5
+   * - edge strips blocked, flow tree
+     - 1,936
+     - -30.8
+     - -68.6
+     - 37.0
+   * - edge strips blocked, gate taps
+     - 1,292
+     - -15.0
+     - -51.1
+     - 26.5
+
+With the edge strips blocked, placement alone read -28.3 ps after its repair (443 endpoints,
+crossbar hop -19.8 ps). Both changes are now in the flow: ``place.tcl`` holds each ``pclk`` mux
+beside its partition's pin during global placement and puts soft blockages over both edge strips,
+and ``cts.tcl`` hangs the gate buffers fed from one tree net on a single tap buffer (BUFx24) beside
+that net's driver.
+
+The flow with both changes was then run from placement through the tree stage (``make ipt-cts``,
+12 threads, run 14b). The partition's views were rewritten first, since the script that writes them
+had changed, and came out byte for byte the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at SS, hold at FF)
+     - Run 14
+     - Run 14b
+     - Earlier build
+   * - placement (ideal clocks)
+     - -147 ps, 4,770 endpoints, TNS -180.5 ns
+     - -14 ps, 84 endpoints, TNS -0.43 ns; 61,055 cells
+     - +9 ps (mclk)
+   * - clock-gate balancing, worst gated offset
+     - 65.0 ps
+     - 26.8 ps after 4 passes
+     - 30 to 35 ps
+   * - clock tree, after its repairs
+     - -196 ps, 6,041 endpoints, TNS -336 ns
+     - -54 ps, 1,300 endpoints, TNS -15.9 ns; hold -52 ps into the partitions (346),
+       -31 ps inside ``mclk``; 4,694 functional and 671 shift-mode hold buffers; 66,817
+       cells
+     - -68 ps, 1,487 endpoints; hold -45 ps into the partitions, -51 ps inside ``mclk``
+
+Run 14b is back on the track of the builds that closed. It was not carried past the tree in this
+record: routing, the ECOs, the hand-off views and sign-off of the top at this RTL are still to be
+run (``make signoff``, about five hours). The remaining setup at placement is probably the new RTL
+(the queue pointers that wrap at 5 and the start turn), which was not confirmed.
+
+Global routing of run 14b was let run before this record closed: no overflow after 5 of 30
+extra rounds, 1,129 mm of wire, setup -40 ps at SS (378 endpoints, TNS -3.1 ns), hold -48 ps into
+the partitions (328 endpoints) and -14 ps inside ``mclk`` at FF, against the earlier build's
+-55 ps (216 endpoints), -41 ps and -50 ps. Detailed routing was stopped two minutes in.

@@ -9,19 +9,24 @@ and a top level (`ashlar_ipt`).
 
 ![Routed port partition](runs/ashlar_port_route.png)
 
-The picture shows the routed port partition (runs/port_final.rst), 67.5 by 92.9 um, which is placed eight times
-at the top. The partition is routed, streamed to GDS and signed off: `signoff run signoff/ashlar_port.toml --record` ends
-`SIGNOFF PASS ashlar_port: 26 passed` (runs/port_final.rst, figures in runs/signoff.csv).
+The picture shows the routed port partition at this commit's RTL (runs/credits_views.rst, run 14), 67.5 by
+92.9 um, which is placed eight times at the top. The partition is routed, streamed to GDS and signed off:
+`signoff run signoff/ashlar_port.toml --record` ends `SIGNOFF PASS ashlar_port: 26 passed` (figures in
+runs/signoff.csv).
 
-![Routed top level, after its ECO](runs/ashlar_ipt_route.png)
+![Routed top level of run 13, at the earlier RTL](runs/ashlar_ipt_route.png)
 
-The top level is routed with no router violations, repaired by its ECO stage and a closing ECO that moves the
-clocks of clock gates and SRAMs, streamed to GDS and written out as hand-off views (runs/top_close.rst). Sign-off
-meets setup and hold at every corner in both modes, and ends `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs`: the only open item is the lvs
-wells item, a `tool:` row. It is therefore not signed off, and neither is the design as a whole. Flat timing of both
-levels passes every item, `mclk` skew (93.4 ps) included, since the closing ECO balances the clock trees of both
-levels into one window. These are the figures of run 13, which `make signoff` made in the project's folder
-from an empty build folder on a new machine (runs/top_close.rst).
+The top level is not laid out at this commit's RTL, so the design as a whole is not signed off. The picture and
+the top's figures below are those of run 13 (runs/top_close.rst), which was built from the RTL before commit
+c4eabdb (four lookup credits, four-entry input queues, no start turn in the crossbar) and read the partition
+through its earlier views. That layout met setup and hold at every corner and ended `SIGNOFF OPEN ashlar_ipt:
+28 passed; open: lvs`, the lvs wells item being a `tool:` row. A rebuild at this RTL (run 14, runs/credits_views.rst)
+routed clean but read setup -147 ps at SS after placement, -196 ps after its clock tree (run 13: -68 ps) and
+-172.8 ps after the functional ECO's repair (run 13: -30.5 ps), and was stopped there. Global placement had
+put two ports' input queues into the strip between the partitions and the die edge, and the clock gates'
+buffers loaded the upper tree nets unevenly. The flow now blocks those strips and hangs the gate buffers on tap
+buffers. With them the top reads -14 ps at placement, -54 ps after the tree and -40 ps at global route (run 14b), as
+the builds that closed did, but it has not yet been routed, closed and signed off (runs/credits_views.rst).
 
 ![Global-routing congestion of the top](runs/ashlar_ipt_congestion.png)
 
@@ -34,38 +39,65 @@ Figures come from the runs named in the last column (records in runs/), on the c
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained workload, all ports | at least 3,980 requests per 1,000 cycles | 4,002 | bench `test=workload` |
-| Bench runs | all pass, under 40 s | 9 of 9 pass at both levels, about 10 s of simulation | `make function` |
-| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 (one proved equivalent) and 16 of 20; top 30 of 30 and 19 of 20; each survivor is listed with its reason in runs/top_grid_eco.rst | `make mutants` |
+| Sustained workload, all ports | at least 3,980 requests per 1,000 cycles | 4,001 | bench `test=workload` |
+| Lookups of one link | one request per mclk cycle | 1,000 misses reach the table in 1,014.9 cycles, `hostp_req_ready` never low (bench `test=latency`) | runs/credits_views.rst |
+| Bench runs | all pass, under 40 s | 9 of 9 pass at both levels, about 15 s of simulation | `make function` |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 16 of 20; top 30 of 30 and 19 of 20; each survivor is listed with its reason in runs/top_grid_eco.rst, and the top's mutant 96 of this RTL is killed by a check of read-only mappings in every tracker entry (runs/credits_views.rst) | `make mutants` |
 | Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.4% / 98.5% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
-| Partition cells | 26,000 estimated | 15,719 at synthesis, 18,319 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/port_final.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 52,397 at synthesis (52,373 as sign-off counts them) with 68 clock gates; 58,960 placed, 65,078 at global route, 67,106 after the ECO | runs/top_grid_eco.rst |
-| Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +72.7 ps, hold +9.9 ps (FF), TNS 0 | runs/port_final.rst |
-| Partition hold buffers | at most 8% of cell area | 4.36% | runs/port_final.rst |
-| Partition utilization | 58% | 55.9% routed | runs/port_final.rst |
-| Partition SLVT share | at most 28% | 11.8% of cells, 7.4% of area | runs/port_final.rst |
-| Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition: mclk 172 to 231 ps, skew 59 ps; pclk 84 to 103 ps (SS) | runs/port_final.rst |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.65 mW on the workload | runs/port_final.rst, runs/top_grid_eco.rst |
-| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,240 to 1,241 per top chain; spread over all 40 chains 9.8%; the shift simulation passes all 40 chains on the final netlists of both levels | runs/top_grid_eco.rst |
-| Top placed setup at SS | WNS no worse than -50 ps | +6 ps at a target density of 0.45, channels between partitions blocked | runs/top_channels.rst |
-| Top after the clock tree | setup and hold met | setup -68 ps at SS (1,487 endpoints); 4,401 functional and 699 shift-mode hold buffers, after which hold reads -51 ps at FF inside mclk and -45 ps into the partitions (functional repair ends with RSZ-0064) | runs/top_channels.rst |
-| Top at global route | setup and hold met | no overflow after 6 of 30 rounds; setup -55 ps at SS (216 endpoints, TNS -2.2 ns), hold -50 ps at FF inside mclk and -41 ps into the partitions | runs/top_grid_eco.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | 0 router violations; after the functional ECO setup -30.5 ps at SS (8 endpoints), hold +2.1 ps at FF; after the closing ECO and touch-up setup +0.5 ps at SS, hold +5.0 ps (flow's own timing, run 13; run 12: +4.3 and +5.1 ps; functional ECO of run 10) | runs/top_grid_eco.rst, runs/top_close.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.73% of cell area, SLVT 15.5% of 67,539 cells, channels 11.556 to 11.792 um (runs/top_close.rst, run 13) | `make targets-ipt` |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | flat over both levels on the final databases: mclk 407.8 to 501.2 ps, skew 93.4 ps over 42,588 registers; fclk 489.4 to 507.7 ps, skew 18.2 ps (99.9 ps with mclk as one group); every pclk within 145.5 ps and 12.8 ps (runs/top_close.rst, run 13) | `make flat-timing` |
-| Top sign-off | SIGNOFF PASS | not reached: `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs`; slack passes at every corner in both modes (setup +0.5 ps at SS, hold +4.1 ps at FF, shift hold +6.1 ps at SS); lvs (wells, a `tool:` row) is open; ir (1.71%), drc, electrical, clocks and power pass; power 134.6 mW | runs/top_close.rst, run 13 |
-| Flat timing and scan shift on the final databases | as specified | func: setup +0.5 ps at SS, met at TT and FF; hold met at every corner (+2.1 ps at FF); shift: setup met, hold +6.1 / +16.4 / +2.1 ps (SS / TT / FF); all 40 chains shift (runs/top_close.rst, run 13) | `make flat-timing scan-shift-ipt` |
+| Partition cells | 26,000 estimated | 15,618 at synthesis, 18,293 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/credits_views.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 53,877 at synthesis with 76 clock gates, 61,316 placed (run 14); run 13, at the earlier RTL: 52,397 with 68 clock gates, 67,539 final | runs/credits_views.rst |
+| Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +70.8 ps, hold +10.0 ps (FF), TNS 0 | runs/credits_views.rst |
+| Partition hold buffers | at most 8% of cell area | 4.47% in 2,013 buffers | `make targets-port` |
+| Partition utilization | 58% | 55.9% routed | `make targets-port` |
+| Partition SLVT share | at most 28% | 11.3% of cells, 6.9% of area | `make targets-port` |
+| Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition, as sign-off reads them at SS: mclk 197 ps, pclk 94 ps mean insertion, skew 25 ps | runs/credits_views.rst |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.62 mW on the workload | runs/credits_views.rst |
+| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain (run 14); 1,240 to 1,241 per top chain in run 13 and 1,285 to 1,286 in run 14's placement; the shift simulation passed all 40 chains on run 13's final netlists | runs/top_grid_eco.rst |
+| Top placed setup at SS | WNS no worse than -50 ps | -14 ps (84 endpoints) with the edge strips blocked (run 14b); run 14, without them: -147 ps | runs/credits_views.rst |
+| Top after the clock tree | setup and hold met | not met, as in every build before its ECOs: run 14b -54 ps at SS (1,300 endpoints), hold -52 ps into the partitions; run 14 -196 ps; the build that runs 12 and 13 repeated: -68 ps (1,487 endpoints) | runs/credits_views.rst |
+| Top at global route | setup and hold met | not met, as in every build before its ECOs: run 14b no overflow, setup -40 ps at SS (378 endpoints, TNS -3.1 ns), hold -48 ps into the partitions; run 14 -121 ps; the earlier build -55 ps (216 endpoints) | runs/credits_views.rst |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | run 14: 0 router violations, setup -220 ps on the extracted wires and -172.8 ps after the functional ECO's repair, stopped there; run 13: +0.5 ps at SS and hold +5.0 ps after its closing ECO | runs/credits_views.rst, runs/top_close.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | run 13 only: all ten items pass (hold buffers 5.73% of cell area, SLVT 15.5% of 67,539 cells) | runs/top_close.rst |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | run 13 only: mclk 407.8 to 501.2 ps, skew 93.4 ps; fclk skew 18.2 ps (99.9 ps with mclk as one group) | runs/top_close.rst |
+| Top sign-off | SIGNOFF PASS | not reached at this RTL. Run 13, at the earlier RTL: `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs` (wells, a `tool:` row), setup +0.5 ps at SS, hold +4.1 ps at FF, IR 1.71%, power 134.6 mW | runs/top_close.rst |
+| Flat timing and scan shift on the final databases | as specified | run 13 only: func: setup +0.5 ps at SS, met at TT and FF; hold met at every corner (+2.1 ps at FF); shift: setup met, hold +6.1 / +16.4 / +2.1 ps (SS / TT / FF); all 40 chains shift (runs/top_close.rst, run 13) | `make flat-timing scan-shift-ipt` |
 
 ## RTL freeze
 
 The RTL is frozen at commit 3315bc4, the crossbar start arbiter and the skid queues' registered valid flag.
 A later RTL change needs a reason from a report, a review or a failing test, written in its commit and in runs/.
+Three have been made since, each for a failing bench test (runs/credits_views.rst):
+
+- c4eabdb: five lookup credits and five-entry input queues, since the five-cycle credit loop held a link's
+  misses to 0.8 lookups per `mclk` cycle; and the aborted result kept through overlapping resets, since a
+  command cut off by `mrst_n` while `ahb_hresetn` was also low ended with result 0.
+- 6ddb117: the crossbar gives a held-back chain start every sixteenth cycle, since at one lookup per cycle a
+  steady stream of hops into one inverted bank starved the update engine's walk (delete_in_flight).
 
 ## Open items
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
+- The top level is not laid out and signed off at this RTL. Run 14 routed it clean but stopped at setup
+  -172.8 ps at SS after the functional ECO's repair, against run 13's -30.5 ps. Placement read -147 ps, since
+  the input queues of ports 5 and 6 were placed below the south partition row, and the clock tree added about
+  40 ps of skew from the clock gates' buffers on its upper nets (runs/credits_views.rst). With the edge-strip
+  blockages and gate taps now in the flow, run 14b read -14 ps at placement, -54 ps after the tree and -40 ps at
+  global route, and was not carried further. The top's figures in the table above are run 13's, at the earlier
+  RTL, where marked. The lvs wells `tool:` row could not be tried again,
+  since no top layout exists at this RTL.
+- The new partition views extrapolate their setup checks beyond 80 ps of data slew, and no view sets
+  `max_transition` on the partition's pins, so the engine's `inv_hash` broadcast (1,085 ps of slew on the
+  placement estimate) is not buffered before routing.
+- The partition's Liberty views (`flow/scripts/views_port.tcl`) write each clock-to-output arc as two timing
+  groups, late and early, under opposite `when` conditions. OpenSTA and OpenROAD read them as intended; other
+  timers were not tried. Their `mclk` clock-tree path is still written without derates, and their tables sit
+  0.7 to 7.4 ps early at the grid points against a fresh timing session. The views written at the partition's
+  placement, which only the top's synthesis and placement read, are written by plain `write_timing_model`.
+- Flat timing (`scripts/flat_timing.tcl`) leaves the partition's own wire off the boundary nets, so it reads
+  hold out of a partition 5 to 8 ps worse (mean, FF to SS) than the partition's views. The closing ECO's 12 ps
+  boundary hold margin stands for that gap.
 - The top's repairs are bounded (100 setup passes an endpoint, 1,500 hold iterations at SS and FF), because a
   pass at this level takes seconds even at one corner. With setup repair on every endpoint the ECO took 63
   minutes, against 34 with the worst endpoint alone. Hold repair after the tree ends each time with RSZ-0064.
@@ -85,9 +117,10 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   partition's own sign-off run, which passes its wells, stands in for it.
 - The GDS holds only the outline of each fakeram SRAM, since the kit has no layout for them and their LEF pins
   stand 24 nm from their own supply bars, under the 40 nm of M4.S.2. Sign-off takes their pins from the LEF.
-- The top's own logic is 52,397 cells at synthesis against the estimate of 18,000. The enabled queue and skid
+- The top's own logic is 53,877 cells at synthesis (run 14) against the estimate of 18,000 and the size bar of
+  54,000. The enabled queue and skid
   registers cost a hold mux for each bit in a kit without enable flops. Clock gates cover the anchor queues,
-  the input queues' entries, the update engine and the command synchronizer (68 gates), and keep the count
+  the input queues' entries, the update engine and the command synchronizer (76 gates), and keep the count
   under the size bar of 54,000.
 
 ## Tools
