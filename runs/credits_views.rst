@@ -190,7 +190,7 @@ Top level
 ---------
 
 ``make ipt-place`` and ``make ipt-eco`` were started from an empty top build at this RTL, on 12
-threads, beside the partition's sign-off and the helper runs of this record. Routing is clean, but
+threads, beside the partition's sign-off and the analysis runs of this record. Routing is clean, but
 setup after the clock tree is far behind run 13's, and the run was stopped during the functional
 ECO's reroute, since the closing ECO moves clocks by tens of picoseconds, not by 170.
 
