@@ -299,12 +299,12 @@ give.
      - ``credits_views.rst``
    * - Edge strips blocked at placement, gate taps in the tree (run 14b)
      - ``ashlar_ipt``
-     - global route
+     - detailed route (setup and hold at global route)
      - -0.040
      - -3.1
      - -0.048 (func, FF, into the partitions)
      - 0
-     - -
+     - 0 (router)
      - -
      - ``credits_views.rst``
 

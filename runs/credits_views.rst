@@ -5,7 +5,7 @@ Three RTL mends, each found by a failing bench test, and a correction of the par
 views. The partition was rebuilt to GDS and signed off at this RTL. The top was rebuilt from
 synthesis (run 14) and stopped in its functional ECO, far behind run 13 on setup. Two flow changes
 found from it brought a second build (run 14b) back on the track of the builds that closed up to
-global routing, but the top is not routed, closed or signed off at this RTL (last section).
+global routing, and it routed clean, but its ECOs and sign-off have not been run (last section).
 
 Lookup rate
 -----------
@@ -342,12 +342,14 @@ had changed, and came out byte for byte the same.
        cells
      - -68 ps, 1,487 endpoints; hold -45 ps into the partitions, -51 ps inside ``mclk``
 
-Run 14b is back on the track of the builds that closed. It was not carried past the tree in this
-record: routing, the ECOs, the hand-off views and sign-off of the top at this RTL are still to be
-run (``make signoff``, about five hours). The remaining setup at placement is probably the new RTL
+Run 14b is back on the track of the builds that closed. The ECOs, the hand-off views and sign-off
+of the top at this RTL are still to be run (``make signoff``, about five hours). The remaining setup at placement is probably the new RTL
 (the queue pointers that wrap at 5 and the start turn), which was not confirmed.
 
 Global routing of run 14b was let run before this record closed: no overflow after 5 of 30
 extra rounds, 1,129 mm of wire, setup -40 ps at SS (378 endpoints, TNS -3.1 ns), hold -48 ps into
 the partitions (328 endpoints) and -14 ps inside ``mclk`` at FF, against the earlier build's
--55 ps (216 endpoints), -41 ps and -50 ps. Detailed routing was stopped two minutes in.
+-55 ps (216 endpoints), -41 ps and -50 ps. The route stage was then run again to its end
+(35 minutes, 12 threads, beside the CI run): global routing repeated the same figures, and detailed
+routing ended with 0 violations after seven passes (2,998, 1,829, 79, 1, 1, 0), 1,004 mm of wire
+and 767,833 vias.

@@ -26,7 +26,8 @@ routed clean but read setup -147 ps at SS after placement, -196 ps after its clo
 put two ports' input queues into the strip between the partitions and the die edge, and the clock gates'
 buffers loaded the upper tree nets unevenly. The flow now blocks those strips and hangs the gate buffers on tap
 buffers. With them the top reads -14 ps at placement, -54 ps after the tree and -40 ps at global route (run 14b), as
-the builds that closed did, but it has not yet been routed, closed and signed off (runs/credits_views.rst).
+the builds that closed did, and routes with no router violations, but it has not yet been through its ECOs,
+hand-off views and sign-off (runs/credits_views.rst).
 
 ![Global-routing congestion of the top](runs/ashlar_ipt_congestion.png)
 
@@ -84,7 +85,7 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   the input queues of ports 5 and 6 were placed below the south partition row, and the clock tree added about
   40 ps of skew from the clock gates' buffers on its upper nets (runs/credits_views.rst). With the edge-strip
   blockages and gate taps now in the flow, run 14b read -14 ps at placement, -54 ps after the tree and -40 ps at
-  global route, and was not carried further. The top's figures in the table above are run 13's, at the earlier
+  global route, and routed with no router violations; its ECOs and sign-off remain. The top's figures in the table above are run 13's, at the earlier
   RTL, where marked. The lvs wells `tool:` row could not be tried again,
   since no top layout exists at this RTL.
 - The new partition views extrapolate their setup checks beyond 80 ps of data slew, and no view sets
