@@ -96,6 +96,8 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   timers were not tried. Their `mclk` clock-tree path is still written without derates, and their tables sit
   0.7 to 7.4 ps early at the grid points against a fresh timing session. The views written at the partition's
   placement, which only the top's synthesis and placement read, are written by plain `write_timing_model`.
+  `flow/scripts/finish.tcl` still holds its former liberty step, which no rule calls now; it stays until that
+  file next changes, since an edit reruns the partition's final stage.
 - Flat timing (`scripts/flat_timing.tcl`) leaves the partition's own wire off the boundary nets, so it reads
   hold out of a partition 5 to 8 ps worse (mean, FF to SS) than the partition's views. The closing ECO's 12 ps
   boundary hold margin stands for that gap.
