@@ -16,8 +16,8 @@ runs/signoff.csv).
 
 ![Routed top level of run 13, at the earlier RTL](runs/ashlar_ipt_route.png)
 
-The top level is not laid out at this commit's RTL, so the design as a whole is not signed off. The picture and
-the top's figures below are those of run 13 (runs/top_close.rst), which was built from the RTL before commit
+The top level is not closed and signed off at this commit's RTL, so the design as a whole is not signed off. The
+picture and the top's figures below, where marked, are those of run 13 (runs/top_close.rst), which was built from the RTL before commit
 c4eabdb (four lookup credits, four-entry input queues, no start turn in the crossbar) and read the partition
 through its earlier views. That layout met setup and hold at every corner and ended `SIGNOFF OPEN ashlar_ipt:
 28 passed; open: lvs`, the lvs wells item being a `tool:` row. A rebuild at this RTL (run 14, runs/credits_views.rst)
@@ -80,7 +80,7 @@ Three have been made since, each for a failing bench test (runs/credits_views.rs
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The top level is not laid out and signed off at this RTL. Run 14 routed it clean but stopped at setup
+- The top level is not closed and signed off at this RTL. Run 14 routed it clean but stopped at setup
   -172.8 ps at SS after the functional ECO's repair, against run 13's -30.5 ps. Placement read -147 ps, since
   the input queues of ports 5 and 6 were placed below the south partition row, and the clock tree added about
   40 ps of skew from the clock gates' buffers on its upper nets (runs/credits_views.rst). With the edge-strip
