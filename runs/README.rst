@@ -299,8 +299,8 @@ give.
      - ``credits_views.rst``
    * - Edge strips blocked at placement, gate taps in the tree (run 14b)
      - ``ashlar_ipt``
-     - detailed route (setup and hold at global route)
-     - -0.040
+     - functional ECO, before its reroute (TNS at global route)
+     - -0.009
      - -3.1
      - -0.048 (func, FF, into the partitions)
      - 0

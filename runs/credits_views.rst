@@ -353,3 +353,10 @@ the partitions (328 endpoints) and -14 ps inside ``mclk`` at FF, against the ear
 (35 minutes, 12 threads, beside the CI run): global routing repeated the same figures, and detailed
 routing ended with 0 violations after seven passes (2,998, 1,829, 79, 1, 1, 0), 1,004 mm of wire
 and 767,833 vias.
+
+The ECO stage followed while this record was written. The shift-mode repair added 601 delay cells
+(shift hold -39.0 ps to +10.0 ps). On the extracted routed wires the functional ECO began at setup
+-79.1 ps at SS and hold -61.4 ps at FF (run 14: -220.2 ps and -70.7 ps), and its repair left setup
+-8.5 ps on 2,460 endpoints and hold +10.0 ps with 1,904 hold buffers, before its reroute (run 14:
+-172.8 ps; run 13: -30.5 ps after the reroute). The run was stopped during that reroute, when this
+record closed.
