@@ -299,10 +299,10 @@ give.
      - ``credits_views.rst``
    * - Edge strips blocked at placement, gate taps in the tree (run 14b)
      - ``ashlar_ipt``
-     - functional ECO, before its reroute (TNS at global route)
-     - -0.009
+     - functional ECO (TNS at global route)
+     - -0.045
      - -3.1
-     - -0.048 (func, FF, into the partitions)
+     - -0.000 (func, FF)
      - 0
      - 0 (router)
      - -

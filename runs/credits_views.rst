@@ -358,5 +358,7 @@ The ECO stage followed while this record was written. The shift-mode repair adde
 (shift hold -39.0 ps to +10.0 ps). On the extracted routed wires the functional ECO began at setup
 -79.1 ps at SS and hold -61.4 ps at FF (run 14: -220.2 ps and -70.7 ps), and its repair left setup
 -8.5 ps on 2,460 endpoints and hold +10.0 ps with 1,904 hold buffers, before its reroute (run 14:
--172.8 ps; run 13: -30.5 ps after the reroute). The run was stopped during that reroute, when this
-record closed.
+-172.8 ps). Every signal net was rerouted with 0 router violations, and the extracted wires then
+read setup -45.1 ps and hold -0.2 ps (run 13: -30.5 ps and +2.1 ps). The stage took 40 minutes. The
+run was stopped as the closing ECO began, when this record closed; the closing ECO had brought run
+13 from -30.5 ps to +0.5 ps.

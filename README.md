@@ -26,8 +26,8 @@ routed clean but read setup -147 ps at SS after placement, -196 ps after its clo
 put two ports' input queues into the strip between the partitions and the die edge, and the clock gates'
 buffers loaded the upper tree nets unevenly. The flow now blocks those strips and hangs the gate buffers on tap
 buffers. With them the top reads -14 ps at placement, -54 ps after the tree and -40 ps at global route (run 14b), as
-the builds that closed did, routes with no router violations, and reads -8.5 ps at SS after the functional ECO's
-repair, before its reroute. It was stopped there, so its closing ECO, hand-off views and sign-off remain
+the builds that closed did, routes with no router violations, and reads setup -45.1 ps at SS and hold -0.2 ps at FF after the functional
+ECO (run 13: -30.5 and +2.1 ps). It was stopped there, so its closing ECO, hand-off views and sign-off remain
 (runs/credits_views.rst).
 
 ![Global-routing congestion of the top](runs/ashlar_ipt_congestion.png)
@@ -59,7 +59,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Top placed setup at SS | WNS no worse than -50 ps | -14 ps (84 endpoints) with the edge strips blocked (run 14b); run 14, without them: -147 ps | runs/credits_views.rst |
 | Top after the clock tree | setup and hold met | not met, as in every build before its ECOs: run 14b -54 ps at SS (1,300 endpoints), hold -52 ps into the partitions; run 14 -196 ps; the build that runs 12 and 13 repeated: -68 ps (1,487 endpoints) | runs/credits_views.rst |
 | Top at global route | setup and hold met | not met, as in every build before its ECOs: run 14b no overflow, setup -40 ps at SS (378 endpoints, TNS -3.1 ns), hold -48 ps into the partitions; run 14 -121 ps; the earlier build -55 ps (216 endpoints) | runs/credits_views.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | run 14b: 0 router violations, setup -79.1 ps on the extracted wires and -8.5 ps after the functional ECO's repair, before its reroute, stopped there; run 14: -220 ps and -172.8 ps; run 13: +0.5 ps at SS and hold +5.0 ps after its closing ECO | runs/credits_views.rst, runs/top_close.rst |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | run 14b: 0 router violations, setup -79.1 ps on the extracted wires and -45.1 ps after the functional ECO, hold -0.2 ps, stopped there; run 14: -220 ps and -172.8 ps; run 13: +0.5 ps at SS and hold +5.0 ps after its closing ECO | runs/credits_views.rst, runs/top_close.rst |
 | Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | run 13 only: all ten items pass (hold buffers 5.73% of cell area, SLVT 15.5% of 67,539 cells) | runs/top_close.rst |
 | Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | run 13 only: mclk 407.8 to 501.2 ps, skew 93.4 ps; fclk skew 18.2 ps (99.9 ps with mclk as one group) | runs/top_close.rst |
 | Top sign-off | SIGNOFF PASS | not reached at this RTL. Run 13, at the earlier RTL: `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs` (wells, a `tool:` row), setup +0.5 ps at SS, hold +4.1 ps at FF, IR 1.71%, power 134.6 mW | runs/top_close.rst |
@@ -86,8 +86,8 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   the input queues of ports 5 and 6 were placed below the south partition row, and the clock tree added about
   40 ps of skew from the clock gates' buffers on its upper nets (runs/credits_views.rst). With the edge-strip
   blockages and gate taps now in the flow, run 14b read -14 ps at placement, -54 ps after the tree and -40 ps at
-  global route, routed with no router violations and read -8.5 ps after the functional ECO's repair; it
-  was stopped in that ECO's reroute, and its closing ECO and sign-off remain. The top's figures in the table above are run 13's, at the earlier
+  global route, routed with no router violations and read -45.1 ps after the functional ECO; it was
+  stopped there, and its closing ECO and sign-off remain. The top's figures in the table above are run 13's, at the earlier
   RTL, where marked. The lvs wells `tool:` row could not be tried again,
   since no top layout exists at this RTL.
 - The new partition views extrapolate their setup checks beyond 80 ps of data slew, and no view sets
