@@ -505,11 +505,17 @@ estimates, so the ECO stage repeats it on the extracted routed wires before its
 functional repair. The AHB-Lite inputs need it most, because they reach the
 ``fclk`` flops, whose ``sclk`` arrival is about 160 ps after the mean.
 
-The functional ECO repairs setup by sizing and threshold swaps alone, and it
-cannot mend a path whose cells are all SLVT already. Such paths end at the clock
-gates of the anchor queues, whose enables must settle about 140 ps ahead of
-their flops, and at the anchor SRAMs' address pins. A closing ECO therefore
-moves clock edges. Each gate and each SRAM has a clock buffer of its own, and
+The functional ECO repairs setup by sizing and threshold swaps alone, since
+rebuffering there stops on the routed nets' guides, so it cannot mend a long
+wire. The closing ECO's first step therefore repairs setup once more on the
+extracted wires of that result, with buffering: the crossbar's two-pin nets from
+the input queues to the anchor banks, 110 to 180 um long, carry 40 to 97 ps of
+wire delay once routed, which only repeaters mend. A net on which rebuffering
+stops (RSZ-0074, a global route that misses a pin) is held and left to sizing,
+and the repair starts again. Nor can sizing mend a path whose cells are all SLVT
+already. Such paths end at the clock gates of the anchor queues, whose enables
+must settle about 140 ps ahead of their flops, and at the anchor SRAMs' address
+pins. The closing ECO therefore also moves clock edges. Each gate and each SRAM has a clock buffer of its own, and
 the closing stage feeds that buffer from a later net of the register tree, or
 puts up to three delay buffers in front of it. A gate may come later only as far
 as its flops' own outgoing paths allow, and none of its flops may then be clocked

@@ -14,6 +14,10 @@ set close_boundary_hold_margin 12
 # Shift-mode hold margin added on the paths from the inputs to the top's registers
 set close_shift_input_hold_margin 12
 
+# Setup repair on the extracted wires of the functional ECO, with buffering (ps, passes)
+set close_setup_repair_margin 15
+set close_setup_repair_passes 10
+
 # Skew moves: passes over the failing endpoints, the least move worth making (ps), and how far
 # (dbu) a new feeding net may pass from a gate's or SRAM's clock buffer
 set close_skew_passes 6

@@ -6,13 +6,18 @@ set step $::env(CLOSE_STEP)
 source $flow_dir/ashlar_ipt/eco_common.tcl
 
 # Take the previous step's database
-# Each step is a session of its own: skew closes setup at clock gates and SRAMs by later clocks
-# on the extracted wires of the repaired database, balance brings every register of both
-# levels into the flat skew window, shift repairs shift-mode hold after both, hold repairs
-# functional hold at SS and FF, and route reroutes the changed nets and writes eco.odb.
+# Each step is a session of its own: setup repairs setup on the extracted wires of the
+# functional ECO's database, skew closes setup at clock gates and SRAMs by later clocks, balance
+# brings every register of both levels into the flat skew window, shift repairs shift-mode hold
+# after them, hold repairs functional hold at SS and FF, and route reroutes the changed nets and
+# writes eco.odb.
 switch $step {
-  skew {
+  setup {
     set input eco_repair
+    set output close_setup
+  }
+  skew {
+    set input close_setup
     set output close_skew
   }
   balance {
@@ -39,7 +44,7 @@ switch $step {
 # Extract the repaired database in a session of its own
 # Extraction rewrites the wires of every net in the database it reads, so the database that
 # is rerouted later must never have been extracted.
-if {$step eq "skew"} {
+if {$step eq "setup"} {
   file delete -force $build_dir/eco_repair.spef
   exec openroad -no_init -exit >@ stdout 2>@ stderr << [join [list \
     "set_thread_count $::env(NUM_CORES)" \
@@ -62,7 +67,7 @@ set block [ord::get_db_block]
 
 # Nets that earlier steps changed, to be rerouted in the last step
 set changed_before {}
-if {$step ne "skew"} {
+if {$step ne "setup"} {
   set changed_before [read_net_list $build_dir/$input.nets]
 }
 
@@ -95,6 +100,12 @@ if {$step eq "route"} {
 # route step, and the estimate must follow it (EST-0104 otherwise). Nets that the earlier steps
 # changed keep placement estimates: estimate first, then the extracted values overwrite the nets
 # that they name, and the changed nets are estimated again.
+# The setup step routes every net globally first, so that rebuffering builds its trees from
+# guides of the present placement rather than those that the functional ECO left.
+if {$step eq "setup"} {
+  set_route_layers
+  global_route -congestion_report_file $build_dir/reports/congestion_close_guides.rpt
+}
 start_incremental_route
 estimate_parasitics -placement
 foreach corner $corners {
@@ -114,6 +125,40 @@ if {$step eq "shift"} {
     -max_iterations $hold_repair_iterations
   set_dont_use $hold_cells
   puts [format "close: worst shift hold %.1f ps after repair" [sta::worst_slack -min]]
+} elseif {$step eq "setup"} {
+  puts [format "close: worst setup %.1f ps, worst hold %.1f ps before setup repair (margin %s ps)" \
+          [sta::worst_slack -max] [sta::worst_slack -min] $close_setup_repair_margin]
+  # Rebuffering stops with RSZ-0074 on a net whose global route reaches only some of its
+  # pins. Such a net is set dont_touch, so that it keeps its buffers, and the repair starts
+  # again from where it stopped; the nets are freed once it ends.
+  set untouchable {}
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {repair_timing -setup -setup_margin $close_setup_repair_margin -skip_last_gasp \
+                         -skip_gate_cloning -skip_buffer_removal -max_passes $close_setup_repair_passes} message]
+    set repair_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name] || [llength $untouchable] >= 50} {
+      utl::error FLW 44 "setup repair stopped: $message"
+    }
+    set net [$block findNet [string map {\\ {}} $net_name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $net_name]
+    }
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      utl::error FLW 45 "setup repair stopped again on net $net_name: $message"
+    }
+    $net setDoNotTouch 1
+    lappend untouchable $net
+    puts "close: setup repair stopped at net [$net getName], which is left to sizing; starting again"
+  }
+  foreach net $untouchable {
+    $net setDoNotTouch 0
+  }
+  puts [format "close: worst setup %.1f ps, worst hold %.1f ps after setup repair" \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
 } elseif {$step eq "skew"} {
   puts [format "close: worst setup %.1f ps, worst hold %.1f ps before the skew moves (margin %s ps)" \
           [sta::worst_slack -max] [sta::worst_slack -min] $close_setup_margin]

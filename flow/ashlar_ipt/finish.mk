@@ -24,7 +24,8 @@ TOP_REPAIR = CORNERS="SS FF" $(TOP_STAGE)
 TOP_ROUTE_CORES := 12
 $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb \
   $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_repair.odb \
-  $(TOP_BUILD)/close_skew.odb $(TOP_BUILD)/close_balance.odb $(TOP_BUILD)/close_shift.odb \
+  $(TOP_BUILD)/close_setup.odb $(TOP_BUILD)/close_skew.odb $(TOP_BUILD)/close_balance.odb \
+  $(TOP_BUILD)/close_shift.odb \
   $(TOP_BUILD)/close_hold.odb $(TOP_BUILD)/close_route.odb $(TOP_BUILD)/close_touch.odb \
   $(TOP_BUILD)/eco.odb: private FLOW_CORES = $(TOP_ROUTE_CORES)
 
@@ -70,15 +71,18 @@ $(TOP_BUILD)/eco_repair.odb: $(TOP_BUILD)/eco.sha | $(TOP_BUILD)/route.odb
 	mv $(TOP_BUILD)/eco.odb $@
 
 # Closing ECO on the repaired routed database
-# Setup at clock gates and SRAMs that sizing could not mend is closed by clock skew, the clock
-# trees of both levels are balanced into the flat skew window, shift-mode hold is repaired on
-# the result, then functional hold, and only the changed nets are rerouted. The balance step
-# runs at SS alone, the corner at which flat timing judges skew.
+# Setup is repaired once more on the extracted wires, now with buffering, which the functional
+# ECO leaves out. Setup at clock gates and SRAMs that this could not mend is closed by clock
+# skew, the clock trees of both levels are balanced into the flat skew window, shift-mode hold
+# is repaired on the result, then functional hold, and only the changed nets are rerouted. The
+# balance step runs at SS alone, the corner at which flat timing judges skew.
 TOP_CLOSE_SCRIPTS := $(TOP_FLOW)/eco_close.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/eco_skew.tcl \
   $(TOP_FLOW)/eco_balance.tcl $(TOP_FLOW)/close_settings.tcl constraints/ashlar_port_func.sdc
 $(TOP_BUILD)/close.sha: $(TOP_BUILD)/eco.sha $(TOP_CLOSE_SCRIPTS) FORCE
 	$(call flow_stamp)
-$(TOP_BUILD)/close_skew.odb: $(TOP_BUILD)/close.sha | $(TOP_BUILD)/eco_repair.odb
+$(TOP_BUILD)/close_setup.odb: $(TOP_BUILD)/close.sha | $(TOP_BUILD)/eco_repair.odb
+	CLOSE_STEP=setup $(call TOP_REPAIR,close_setup,$(TOP_FLOW)/eco_close.tcl,$(TOP_SDC))
+$(TOP_BUILD)/close_skew.odb: $(TOP_BUILD)/close_setup.odb
 	CLOSE_STEP=skew $(call TOP_REPAIR,close_skew,$(TOP_FLOW)/eco_close.tcl,$(TOP_SDC))
 $(TOP_BUILD)/close_balance.odb: $(TOP_BUILD)/close_skew.odb
 	CLOSE_STEP=balance CORNERS=SS $(call TOP_STAGE,close_balance,$(TOP_FLOW)/eco_close.tcl,$(TOP_SDC))
