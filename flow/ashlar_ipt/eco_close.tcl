@@ -130,13 +130,15 @@ if {$step eq "shift"} {
           [sta::worst_slack -max] [sta::worst_slack -min] $close_setup_repair_margin]
   # Rebuffering stops with RSZ-0074 on a net whose global route reaches only some of its
   # pins. Such a net is set dont_touch, so that it keeps its buffers, and the repair starts
-  # again from where it stopped; the nets are freed once it ends.
+  # again from where it stopped; the nets are freed once it ends. The repair's output is held
+  # and then logged with that one error marked as handled, since the stage fails on any other.
   set untouchable {}
   while 1 {
-    utl::teeStringBegin
+    utl::redirectStringBegin
     set failed [catch {repair_timing -setup -setup_margin $close_setup_repair_margin -skip_last_gasp \
                          -skip_gate_cloning -skip_buffer_removal -max_passes $close_setup_repair_passes} message]
-    set repair_log [utl::teeStringEnd]
+    set repair_log [utl::redirectStringEnd]
+    puts -nonewline [regsub -all -line {^\[ERROR RSZ-0074\]} $repair_log {close: handled RSZ-0074:}]
     if {!$failed} {
       break
     }
