@@ -41,19 +41,22 @@ switch $step {
   }
 }
 
-# Extract the repaired database in a session of its own
-# Extraction rewrites the wires of every net in the database it reads, so the database that
-# is rerouted later must never have been extracted.
-if {$step eq "setup"} {
-  file delete -force $build_dir/eco_repair.spef
+# Extract the routed database that the step starts from in a session of its own
+# The setup step starts from the functional ECO's result and reroutes its own changes, and the
+# later steps all read the wires of that rerouted result. Extraction rewrites the wires of every
+# net in the database it reads, so the database that is rerouted later must never have been
+# extracted.
+set routed [expr {$step eq "setup" ? "eco_repair" : "close_setup"}]
+if {$step in {setup skew}} {
+  file delete -force $build_dir/$routed.spef
   exec openroad -no_init -exit >@ stdout 2>@ stderr << [join [list \
     "set_thread_count $::env(NUM_CORES)" \
-    "read_db $build_dir/eco_repair.odb" \
+    "read_db $build_dir/$routed.odb" \
     "define_process_corner -ext_model_index 0 X" \
     "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
-    "write_spef $build_dir/eco_repair.spef"] "\n"]
-  if {![file exists $build_dir/eco_repair.spef]} {
-    utl::error FLW 43 "extraction of $build_dir/eco_repair.odb wrote no parasitics"
+    "write_spef $build_dir/$routed.spef"] "\n"]
+  if {![file exists $build_dir/$routed.spef]} {
+    utl::error FLW 43 "extraction of $build_dir/$routed.odb wrote no parasitics"
   }
 }
 
@@ -67,7 +70,7 @@ set block [ord::get_db_block]
 
 # Nets that earlier steps changed, to be rerouted in the last step
 set changed_before {}
-if {$step ne "setup"} {
+if {$step ni {setup skew}} {
   set changed_before [read_net_list $build_dir/$input.nets]
 }
 
@@ -109,7 +112,7 @@ if {$step eq "setup"} {
 start_incremental_route
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/eco_repair.spef
+  read_spef -corner $corner $build_dir/$routed.spef
 }
 reestimate_nets $changed_before
 read_checked_sdc $::env(SDC_FILE)
@@ -196,6 +199,20 @@ if {$step eq "shift"} {
 legalize_changed $before
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_close_$step.rpt
 set changed [changed_nets $before $changed_before]
+
+# The setup step reroutes its changes at once, since placement estimates read the long nets
+# that it touches up to 33 ps slower than their routed wires, which misled the skew moves
+if {$step eq "setup"} {
+  eco_reroute $changed $build_dir/reports/close_setup_drc.rpt
+  filler_placement $filler_cells
+  check_placement -verbose
+  global_connect
+  check_supplies {VDD VSS}
+  write_net_list $build_dir/$output.nets {}
+  write_db $build_dir/$output.odb
+  puts "close: setup step wrote $output.odb, [llength $changed] nets rerouted, took [expr {[clock seconds] - $start_time}] s"
+  exit
+}
 write_net_list $build_dir/$output.nets $changed
 write_db $build_dir/$output.odb
 puts "close: $step step wrote $output.odb, [llength $changed] nets to reroute, took [expr {[clock seconds] - $start_time}] s"
