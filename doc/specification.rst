@@ -512,7 +512,9 @@ extracted wires of that result, with buffering: the crossbar's two-pin nets from
 the input queues to the anchor banks, 110 to 180 um long, carry 40 to 97 ps of
 wire delay once routed, which only repeaters mend. A net on which rebuffering
 stops (RSZ-0074, a global route that misses a pin) is held and left to sizing,
-and the repair starts again. Nor can sizing mend a path whose cells are all SLVT
+and the repair starts again. The step reroutes its changes at once, so that the
+steps after it read routed wires rather than placement estimates, which read
+such nets up to about 30 ps slow. Nor can sizing mend a path whose cells are all SLVT
 already. Such paths end at the clock gates of the anchor queues, whose enables
 must settle about 140 ps ahead of their flops, and at the anchor SRAMs' address
 pins. The closing ECO therefore also moves clock edges. Each gate and each SRAM has a clock buffer of its own, and

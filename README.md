@@ -178,10 +178,11 @@ The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separat
 extraction rewrites every net's wiring and drops the router's patches, and then repairs, reroutes only the
 changed nets and refills. It passes the routed database through when nothing needs repair. At the top, its
 result is `eco_repair.odb`, and a closing ECO follows (`flow/ashlar_ipt/eco_close.tcl`, runs/top_close.rst). It
-repairs setup once more on the extracted wires, with buffering, which the functional ECO leaves out, closes
-setup at clock gates and SRAMs by feeding their own clock buffers later, balances the clock trees of both
-levels into the flat skew window by threshold swaps (`eco_balance.tcl`), repeats the shift-mode hold repair,
-repairs functional hold, and reroutes only the changed nets. A touch-up (`eco_touch.tcl`) then repairs hold once
+repairs setup once more on the extracted wires, with buffering, which the functional ECO leaves out, and reroutes
+those changes at once. On the extracted result it then closes setup at clock gates and SRAMs by feeding their own
+clock buffers later, balances the clock trees of both levels into the flat skew window by threshold swaps
+(`eco_balance.tcl`), repeats the shift-mode hold repair, repairs functional hold, and reroutes only the changed
+nets. A touch-up (`eco_touch.tcl`) then repairs hold once
 more on the extracted wires of that result.
 
 ## Layout of the repository
