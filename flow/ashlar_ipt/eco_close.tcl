@@ -103,12 +103,6 @@ if {$step eq "route"} {
 # route step, and the estimate must follow it (EST-0104 otherwise). Nets that the earlier steps
 # changed keep placement estimates: estimate first, then the extracted values overwrite the nets
 # that they name, and the changed nets are estimated again.
-# The setup step routes every net globally first, so that rebuffering builds its trees from
-# guides of the present placement rather than those that the functional ECO left.
-if {$step eq "setup"} {
-  set_route_layers
-  global_route -congestion_report_file $build_dir/reports/congestion_close_guides.rpt
-}
 start_incremental_route
 estimate_parasitics -placement
 foreach corner $corners {

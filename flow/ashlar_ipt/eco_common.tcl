@@ -142,8 +142,8 @@ proc changed_nets {before given} {
   return $names
 }
 
-# The route stage's layers and adjustments for global routing
-proc set_route_layers {} {
+# Global routing in increments, with the route stage's layers and adjustments
+proc start_incremental_route {} {
   global min_routing_layer max_routing_layer global_route_adjustment global_route_layer_adjustments
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
@@ -152,11 +152,6 @@ proc set_route_layers {} {
       set_global_routing_layer_adjustment $layer $adjustment
     }
   }
-}
-
-# Global routing in increments
-proc start_incremental_route {} {
-  set_route_layers
   global_route -start_incremental
 }
 
