@@ -5,7 +5,9 @@ Three RTL mends, each found by a failing bench test, and a correction of the par
 views. The partition was rebuilt to GDS and signed off at this RTL. The top was rebuilt from
 synthesis (run 14) and stopped in its functional ECO, far behind run 13 on setup. Two flow changes
 found from it brought a second build (run 14b) back on the track of the builds that closed up to
-global routing, and it routed clean, but its ECOs and sign-off have not been run (last section).
+global routing, and it routed clean. Its functional ECO left setup at -45.1 ps; a new first step of
+the closing ECO, a setup repair with buffering on the extracted wires, closed it, and run 14b was
+taken to its hand-off views and signed off (last two sections).
 
 Lookup rate
 -----------
@@ -362,3 +364,77 @@ The ECO stage followed while this record was written. The shift-mode repair adde
 read setup -45.1 ps and hold -0.2 ps (run 13: -30.5 ps and +2.1 ps). The stage took 40 minutes. The
 run was stopped as the closing ECO began, when this record closed; the closing ECO had brought run
 13 from -30.5 ps to +0.5 ps.
+
+Run 14b: closing ECO
+--------------------
+
+The closing ECO was started on run 14b's ``eco_repair.odb`` as it stood (10:20, 12 threads). Its skew
+step read setup -45.1 ps at SS on the extracted wires and ended at -32.0 ps, with 13 cells added:
+the skew moves mend only endpoints at clock gates and SRAMs, and 197 endpoints below the margin were
+register paths. The run was stopped there.
+
+Cause. The worst paths run from the input queues' read pointers (``_94870_`` and its like, copies of
+``u_core.g_port[6].u_input_queue.read_pointer[0]`` that synthesis made for fanout) through the
+five-entry read mux and the crossbar to the anchor banks' ``arriving`` and ``queue`` registers, for
+example to anchor bank 5's ``arriving[26]`` at -45.1 ps: 900 ps of data path, launched at 480.5 ps and
+captured at 430.5 ps. On the 197 failing paths, 79 nets carry more than 25 ps of wire delay, most of
+them two-pin nets of 110 to 180 um between long-wire buffers, with 40 to 97 ps each; ``net24618``
+(177 um, 36.9 fF, 5.0 kOhm, so on the lower layers) takes 96.7 ps. The functional ECO repairs setup
+by sizing and threshold swaps alone (rebuffering there stopped with RSZ-0074 in an earlier run), so
+it cannot mend a long wire. Its own estimate had read -8.5 ps before it rerouted every net.
+
+Mend, in the flow (``flow/ashlar_ipt/eco_close.tcl``, ``CLOSE_STEP=setup``, commits 770e8fb to
+35b29ae): a first step of the closing ECO extracts the functional ECO's result, starts the
+incremental route and runs ``repair_timing -setup`` with buffering to a margin of 15 ps. Rebuffering
+stopped with RSZ-0074 five times, each on a net whose global route reached only some of its pins
+(``_10244_``, ``_00288_``, ``_10285_``, ``_09857_``, ``_00006_``, the anchor banks' credit and head
+counters and two read-pointer copies); each such net is set dont_touch and the repair starts again. The
+setup then read +6.5 ps on the step's estimates (4 cells added, 68 resized, 25 swapped to another
+threshold flavour, 13 moved).
+
+Three builds of the step were stopped before the one kept:
+
+- Left to the last step's reroute, the changes were read by the skew step on placement estimates, at
+  -43.7 ps: anchor bank 5's SRAM address path went from +7.7 ps to -43.7 ps, since the nets of moved
+  and resized cells fell back to placement estimates, which read ``net24768`` (185 um) at 84.9 ps of
+  wire delay against 51.8 ps on its routed wire. The setup step now reroutes its own changes and
+  refills, and the skew step extracts that database.
+- One build also routed every net globally before the repair, meant to give rebuffering fresh guides.
+  The repair came out the same, RSZ-0074 stopped it on the same nets, and it was taken out. That build
+  was stopped during its detailed routing, on the belief that the full global route had dropped every
+  wire; the build without it routed alike (2,061, 101, 49, 0 violations), so that belief, which the
+  commit that took the global route out states, was wrong: the incremental route's end drops the
+  wires of the changed nets only, and the detailed router walks the whole die in each pass.
+- The stage launcher fails a stage on any ``[ERROR`` line; the handled RSZ-0074 lines are now logged
+  as handled.
+
+The kept build (12:27 to 13:28, 12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - setup
+     - -45.1 ps to +6.5 ps on its estimates; 270 nets rerouted, router violations 2,061, 101, 49, 0
+     - 21 min
+   * - skew, on the extracted wires of the setup step
+     - setup +1.2 ps before and after: 20 endpoints below the 12 ps margin, no move kept
+     - 5 min
+   * - balance
+     - flat window 399.9 to 506.0 ps (skew 106.1 ps) before, 409.0 to 495.4 ps (86.4 ps) after: three
+       gates' clock paths swapped to SLVT, three partition clock buffers to slower flavours
+     - 4 min
+   * - shift
+     - shift hold -13.1 ps to +10.0 ps, 125 hold buffers
+     - 4 min
+   * - hold
+     - hold -0.2 ps to +5.0 ps at SS and FF, 71 hold buffers, 12 ps more on the boundary paths
+     - 6 min
+   * - route
+     - 484 nets rerouted, 0 router violations; setup +1.2 ps at SS, hold +5.2 ps on the extracted wires
+     - 19 min
+
+The estimates of the shift and hold steps had read setup -9.8 ps at ``scan_out[11]`` (the 24 fF wire
+from port 0's ``scan_out[3]`` to the output buffer); the extracted wires read it met.
