@@ -307,11 +307,21 @@ give.
      - 0 (router)
      - -
      - ``credits_views.rst``
+   * - Run 14b closed by a setup step in the closing ECO, handed off and signed off
+     - ``ashlar_ipt``
+     - sign-off (rtl fails, lvs wells open; flat timing fails at the host inputs, -0.109)
+     - +0.001
+     - 0
+     - +0.005 (func, FF)
+     - 0
+     - 0 (router), drc passes
+     - 9,913
+     - ``credits_views.rst``
 
 The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
-``ashlar_ipt_place.png`` (run 14b's placement, with the strips between the partitions and the die edge blocked) and ``ashlar_ipt_route.png`` (the final top of
-``top_close.rst``, run 13, after its closing ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
+``ashlar_ipt_place.png`` (run 14b's placement, with the strips between the partitions and the die edge blocked) and ``ashlar_ipt_route.png`` (run 14b's
+final top, after its closing ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
 global-routing congestion of the top's clock-tree database of ``top_channels.rst``.
 ``signoff.csv`` holds the figures of the recorded sign-off runs, the partition's of run 14 and the
-top's of run 13, and is written by ``signoff run --record``. ``ashlar_port_route.png`` is now run 14's
+top's of run 14b, and is written by ``signoff run --record``. ``ashlar_port_route.png`` is now run 14's
 routed partition.

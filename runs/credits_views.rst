@@ -438,3 +438,100 @@ The kept build (12:27 to 13:28, 12 threads):
 
 The estimates of the shift and hold steps had read setup -9.8 ps at ``scan_out[11]`` (the 24 fF wire
 from port 0's ``scan_out[3]`` to the output buffer); the extracted wires read it met.
+
+Run 14b: hand-off, sign-off and own checks
+------------------------------------------
+
+``make ipt-handoff`` then ran the hold touch-up (hold +5.2 ps against its 5 ps margin, so
+``eco.odb`` is a copy of the rerouted database), the final stage, GDS, the two modes' constraints
+and timing, the top's Liberty views (13 to 14 minutes a corner) and the scan chain map, on 12
+threads from 13:28. The final top holds 70,286 own cells in 9,913 um2.
+
+The top's sign-off (``signoff run signoff/ashlar_ipt.toml -j 8 --record``) and the own checks
+(``make -k -j 2 xcheck checks CHECK_THREADS=3``) were started on the final database beside the
+Liberty step, since neither reads the top's Liberty.
+
+The top's sign-off ended ``SIGNOFF FAIL ashlar_ipt (not signed off): 27 passed; failed: rtl; open: lvs``
+(15:03, 77 minutes on 8 threads). Setup +1.2 ps at SS and hold +5.2 ps at FF in the functional mode
+(``top_close_paths.txt``), drop 1.53% (10.7 mV), power 134.7 mW on the workload, drc on 278 of the die's
+1,386 windows, 53,853 cells at synthesis against the bar of 54,000, the top's mutants 2 of 2 items
+(survivor 101 as before), equiv (final netlist against the synthesized one) and gatesim (the bench on the
+final netlist, 18 items) pass. lvs is open on the same 1,344 partition n-wells as before (the ``tool:``
+row, tried again here).
+
+The rtl check fails: of 10,234 registers, 2,656 read as different and 4,283 as unmatched, and 168 of
+2,120 SRAM inputs likewise. 102 registers of the RTL have no partner in the final netlist (24 bits of the
+crossbar's ``start_wait`` counters, 24 of the input queues' read pointers, 21 of their counts, 12 of their
+write pointers, and anchor-queue pointers, counts and ``arriving`` bits) and 127 flops of the netlist none
+in the RTL, 69 of them unnamed flops that synthesis made (``_94870_`` and on), each with the same input as
+a named read pointer. Every point whose cone reaches an unpaired register reads as different or
+unmatched; three bits of the credit pool are undecided. Run 13's top, at the earlier RTL, passed this
+check. The check's help names lost flop names as what makes failures of this kind, and keeping the names
+in synthesis and rebuilding the top is the likely mend; it was not tried, since it means a new top
+build. Both rtl items were added to ``signoff/pending`` after this run had started, so its verdict reads
+FAIL; no run was made with the present list.
+
+Own checks on the final databases of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13 (earlier RTL)
+     - Run 14b
+   * - flat mclk at SS
+     - 407.8 to 501.2 ps, skew 93.4 ps
+     - 409.9 to 495.5 ps, skew 85.6 ps, PASS
+   * - fclk at SS
+     - 489.4 to 507.7 ps, skew 18.2 ps
+     - 479.4 to 496.7 ps, skew 17.3 ps, PASS
+   * - pclk at SS
+     - within 146 ps, skew 13 ps
+     - within 145.4 ps, skew 15.2 ps at most, PASS
+   * - func setup at SS / TT / FF
+     - +0.5 / +90.8 / +135.4 ps
+     - **-109.0** (FAIL, TNS -11.7 ns) / +87.8 / +125.1 ps
+   * - func hold at SS / TT / FF
+     - +18.6 / +9.9 / +2.1 ps
+     - +19.6 / +11.7 / +3.2 ps
+   * - shift hold at SS / TT / FF
+     - +6.1 / +16.4 / +2.1 ps
+     - +18.2 / +15.7 / +9.8 ps
+   * - scan shift
+     - 40 chains pass
+     - 40 chains pass (4 of the partition alone), 1,285 to 1,286 flops on the top's chains
+   * - targets script
+     - every item passes
+     - every item passes; hold buffers 5.93% of 9,913 um2 in 8,066 buffers, SLVT 17.4% of
+       70,286 cells, channels 11.556 to 11.792 um
+   * - four-state reset check
+     - passes
+     - passes
+
+Flat timing fails at SS on the host links' inputs. Every failing endpoint starts at a
+``hostp_rsp_ready`` (host 1 also at ``host1_req_valid``, -15.0 ps) and ends at the partition's
+egress FIFO; the worst, ``host3_rsp_ready`` to ``u_port3/u_egress_fifo.rd_data[11]``, reads
+-109.0 ps. The top's own paths read +1.2 ps at worst (``_94870_``, the read-pointer copy), as in
+the closing ECO. Two things meet on these inputs:
+
+- The input delay counts from the mean clock arrival at the registers, as sign-off defines a port
+  budget. Flat timing sees the partitions' ``pclk`` registers, whose mean arrival is 146.6 ps
+  after the edge at the die's pin. The top's sign-off reads each partition as its view and sees no
+  ``pclk`` register, so the SDC's fallback counts from the clock's edge (``-clock pclkp``), and the
+  same path reads +126.2 ps there (``host0_rsp_ready``, sign-off's ``timing/func/SS/setup.rpt``).
+  Flat timing's reading is the one that the limit means; the top's sign-off is 146.6 ps lenient on
+  these ports.
+- Each ``hostp_rsp_ready`` passes through five to eight hold buffers at the top (about 29 ps each
+  at SS): on ``host0_rsp_ready`` two and on ``host3_rsp_ready`` three were there after the tree
+  stage's repairs (``route.odb``), and the ECO stage added three and five more (``eco_repair.odb``);
+  the closing ECO added none. The ECO stage's shift-mode repair (601 delay cells, shift hold -39.0 ps
+  to +10.0 ps) times only shift mode, and its functional hold repair reads these inputs through the
+  views, where setup has 126 ps to spare; which of the two added them was not separated. Run 13
+  passed flat timing; the new partition views, which no longer read boundary hold 20 to 36 ps
+  early, ask more hold at the partitions' pins. That this is why more buffers went in was not
+  confirmed.
+
+Not mended in this run: the shift-mode hold repair at these inputs would need functional setup in
+the same session, or a hold fix that does not sit on the functional path, and the top's SDC would
+need to count the host budgets from the partitions' mean ``pclk`` arrival, which sign-off would
+then judge as flat timing does. Both need another closing ECO and sign-off run.

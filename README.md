@@ -14,21 +14,17 @@ The picture shows the routed port partition at this commit's RTL (runs/credits_v
 `signoff run signoff/ashlar_port.toml --record` ends `SIGNOFF PASS ashlar_port: 26 passed` (figures in
 runs/signoff.csv).
 
-![Routed top level of run 13, at the earlier RTL](runs/ashlar_ipt_route.png)
+![Routed top level, run 14b](runs/ashlar_ipt_route.png)
 
-The top level is not closed and signed off at this commit's RTL, so the design as a whole is not signed off. The
-picture and the top's figures below, where marked, are those of run 13 (runs/top_close.rst), which was built from the RTL before commit
-c4eabdb (four lookup credits, four-entry input queues, no start turn in the crossbar) and read the partition
-through its earlier views. That layout met setup and hold at every corner and ended `SIGNOFF OPEN ashlar_ipt:
-28 passed; open: lvs`, the lvs wells item being a `tool:` row. A rebuild at this RTL (run 14, runs/credits_views.rst)
-routed clean but read setup -147 ps at SS after placement, -196 ps after its clock tree (run 13: -68 ps) and
--172.8 ps after the functional ECO's repair (run 13: -30.5 ps), and was stopped there. Global placement had
-put two ports' input queues into the strip between the partitions and the die edge, and the clock gates'
-buffers loaded the upper tree nets unevenly. The flow now blocks those strips and hangs the gate buffers on tap
-buffers. With them the top reads -14 ps at placement, -54 ps after the tree and -40 ps at global route (run 14b), as
-the builds that closed did, routes with no router violations, and reads setup -45.1 ps at SS and hold -0.2 ps at FF after the functional
-ECO (run 13: -30.5 and +2.1 ps). It was stopped there, so its closing ECO, hand-off views and sign-off remain
-(runs/credits_views.rst).
+The picture shows the routed top level at this commit's RTL (run 14b, runs/credits_views.rst), with the eight
+partitions in two rows and the sixteen SRAMs between them. Reading the partitions through their views, its
+sign-off meets setup at SS (+1.2 ps) and hold at FF (+5.2 ps), drc, ir and power. The top is not signed off, so
+the design as a whole is not signed off: its sign-off run ends `SIGNOFF FAIL ashlar_ipt (not signed off): 27
+passed; failed: rtl; open: lvs`. The rtl check cannot pair 127 flops of the final netlist with the RTL, 69 of
+them unnamed copies that synthesis made of the input queues' read pointers; the lvs wells item is the known
+`tool:` row. The project's flat timing of both levels also fails setup at SS on the host links' inputs
+(-109.0 ps), which the views hide from sign-off. Both are open items below; the rtl items are now listed in
+`signoff/pending` as well.
 
 ![Global-routing congestion of the top](runs/ashlar_ipt_congestion.png)
 
@@ -48,22 +44,22 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.4% / 98.5% | `make coverage` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
 | Partition cells | 26,000 estimated | 15,618 at synthesis, 18,293 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/credits_views.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 53,877 at synthesis with 76 clock gates, 61,316 placed (run 14); run 13, at the earlier RTL: 52,397 with 68 clock gates, 67,539 final | runs/credits_views.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 53,853 at synthesis as sign-off counts them (48,993 with buffers and ties aside), with 76 clock gates; 70,286 final in 9,913 um2 (run 14b) | runs/credits_views.rst |
 | Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +70.8 ps, hold +10.0 ps (FF), TNS 0 | runs/credits_views.rst |
 | Partition hold buffers | at most 8% of cell area | 4.47% in 2,013 buffers | `make targets-port` |
 | Partition utilization | 58% | 55.9% routed | `make targets-port` |
 | Partition SLVT share | at most 28% | 11.3% of cells, 6.9% of area | `make targets-port` |
 | Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition, as sign-off reads them at SS: mclk 197 ps, pclk 94 ps mean insertion, skew 25 ps | runs/credits_views.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.62 mW on the workload | runs/credits_views.rst |
-| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain (run 14); 1,240 to 1,241 per top chain in run 13 and 1,285 to 1,286 in run 14's placement; the shift simulation passed all 40 chains on run 13's final netlists | runs/top_grid_eco.rst |
+| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,285 to 1,286 per top chain; the shift simulation passes all 40 chains on the final netlists (run 14b) | runs/credits_views.rst |
 | Top placed setup at SS | WNS no worse than -50 ps | -14 ps (84 endpoints) with the edge strips blocked (run 14b); run 14, without them: -147 ps | runs/credits_views.rst |
 | Top after the clock tree | setup and hold met | not met, as in every build before its ECOs: run 14b -54 ps at SS (1,300 endpoints), hold -52 ps into the partitions; run 14 -196 ps; the build that runs 12 and 13 repeated: -68 ps (1,487 endpoints) | runs/credits_views.rst |
 | Top at global route | setup and hold met | not met, as in every build before its ECOs: run 14b no overflow, setup -40 ps at SS (378 endpoints, TNS -3.1 ns), hold -48 ps into the partitions; run 14 -121 ps; the earlier build -55 ps (216 endpoints) | runs/credits_views.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | run 14b: 0 router violations, setup -79.1 ps on the extracted wires and -45.1 ps after the functional ECO, hold -0.2 ps, stopped there; run 14: -220 ps and -172.8 ps; run 13: +0.5 ps at SS and hold +5.0 ps after its closing ECO | runs/credits_views.rst, runs/top_close.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | run 13 only: all ten items pass (hold buffers 5.73% of cell area, SLVT 15.5% of 67,539 cells) | runs/top_close.rst |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | run 13 only: mclk 407.8 to 501.2 ps, skew 93.4 ps; fclk skew 18.2 ps (99.9 ps with mclk as one group) | runs/top_close.rst |
-| Top sign-off | SIGNOFF PASS | not reached at this RTL. Run 13, at the earlier RTL: `SIGNOFF OPEN ashlar_ipt: 28 passed; open: lvs` (wells, a `tool:` row), setup +0.5 ps at SS, hold +4.1 ps at FF, IR 1.71%, power 134.6 mW | runs/top_close.rst |
-| Flat timing and scan shift on the final databases | as specified | run 13 only: func: setup +0.5 ps at SS, met at TT and FF; hold met at every corner (+2.1 ps at FF); shift: setup met, hold +6.1 / +16.4 / +2.1 ps (SS / TT / FF); all 40 chains shift (runs/top_close.rst, run 13) | `make flat-timing scan-shift-ipt` |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | run 14b: 0 router violations; setup -79.1 ps on the extracted wires, -45.1 ps after the functional ECO, +1.2 ps at SS and hold +5.2 ps after the closing ECO | runs/credits_views.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.93% of cell area in 8,066 buffers, SLVT 17.4% of 70,286 cells, channels 11.556 to 11.792 um (run 14b) | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | mclk 409.9 to 495.5 ps, skew 85.6 ps; fclk 479.4 to 496.7 ps, skew 17.3 ps; pclk within 145.4 ps, skew 15.2 ps at most (flat timing, run 14b) | runs/credits_views.rst |
+| Top sign-off | SIGNOFF PASS | not signed off: `SIGNOFF FAIL ashlar_ipt (not signed off): 27 passed; failed: rtl; open: lvs` (run 14b); the rtl check fails on 127 unpaired flops, lvs on the wells `tool:` row; setup +1.2 ps at SS, hold +5.2 ps at FF, IR drop 1.53%, power 134.7 mW, drc passes | runs/credits_views.rst, runs/signoff.csv |
+| Flat timing and scan shift on the final databases | as specified | not met: func setup **-109.0 ps** at SS (TNS -11.7 ns) on the host links' inputs, +87.8 / +125.1 ps at TT / FF; the top's own paths +1.2 ps at SS; hold +19.6 / +11.7 / +3.2 ps; shift: setup met, hold +18.2 / +15.7 / +9.8 ps (SS / TT / FF); all 40 chains shift (run 14b) | `make flat-timing scan-shift-ipt`, runs/credits_views.rst |
 
 ## RTL freeze
 
@@ -81,15 +77,21 @@ Three have been made since, each for a failing bench test (runs/credits_views.rs
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The top level is not closed and signed off at this RTL. Run 14 routed it clean but stopped at setup
-  -172.8 ps at SS after the functional ECO's repair, against run 13's -30.5 ps. Placement read -147 ps, since
-  the input queues of ports 5 and 6 were placed below the south partition row, and the clock tree added about
-  40 ps of skew from the clock gates' buffers on its upper nets (runs/credits_views.rst). With the edge-strip
-  blockages and gate taps now in the flow, run 14b read -14 ps at placement, -54 ps after the tree and -40 ps at
-  global route, routed with no router violations and read -45.1 ps after the functional ECO; it was
-  stopped there, and its closing ECO and sign-off remain. The top's figures in the table above are run 13's, at the earlier
-  RTL, where marked. The lvs wells `tool:` row could not be tried again,
-  since no top layout exists at this RTL.
+- The top's sign-off fails its rtl check (run 14b): synthesis of this RTL left 127 flops of the final netlist
+  without a partner in the RTL, among them 69 unnamed copies of the input queues' read pointers, and 102 RTL
+  registers (the input queues' pointers and counts, the crossbar's `start_wait` counters, some anchor-queue
+  pointers) without one, so every register and SRAM input whose cone reaches them reads as different or
+  unmatched. Run 13, at the earlier RTL, passed it. The final netlist matches the synthesized one (equiv) and
+  passes the bench at gate level (gatesim). Keeping the flops' names in synthesis and rebuilding the top is the
+  likely mend; it was not tried. The item is listed in `signoff/pending`.
+- Flat timing of both levels fails setup at SS on the host links' inputs by up to 109.0 ps (TNS -11.7 ns; every
+  `hostp_rsp_ready`, and `host1_req_valid` at -15.0 ps). Port budgets count from the mean clock arrival at the
+  registers. Flat timing sees the partitions' `pclk` registers, 146.6 ps after the edge at the pin; the top's
+  sign-off reads the partitions as views, sees no `pclk` register, and counts from the edge, so it reads the same
+  paths at +126 ps. Each of these inputs also passes five to eight hold buffers at the top, put in by the tree
+  stage's and the ECO stage's hold repairs, at about 29 ps each. Mending it needs a shift-mode hold fix that
+  stays off the functional path, and host budgets in the top's SDC that count from the partitions' mean `pclk`
+  arrival, and then another closing ECO and sign-off (runs/credits_views.rst).
 - The new partition views extrapolate their setup checks beyond 80 ps of data slew, and no view sets
   `max_transition` on the partition's pins, so the engine's `inv_hash` broadcast (1,085 ps of slew on the
   placement estimate) is not buffered before routing.
@@ -111,9 +113,11 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   build, but the hold repair after the tree mirrored one instance fewer from the same database, so run 12's
   routed top differs from run 11's; a third run of that stage repeated run 12's. Run 13, on a new machine,
   mirrored as many instances as run 12, but its functional ECO changed 3,081 cells against run 12's 3,234,
-  so the two builds part by that stage at the latest, and it ended with setup +0.5 ps at SS where run 12 had +4.3 ps. Its stage
+  so the two builds part by that stage at the latest, and it ended with setup +0.5 ps at SS where run 12 had +4.3 ps.
+  Run 13 met every item that run 12 met. Run 14b, at the present RTL, is now the recorded top; it was built
+  stage by stage in the working build, not by one `make signoff`, so no rebuild has repeated it yet. Its stage
   results are listed in runs/build_digest.txt (`scripts/build_digest.sh`), so that the next rebuild can be
-  compared file by file. Run 13 met every item that run 12 met, and is now the recorded top.
+  compared file by file (runs/credits_views.rst).
 - Six mutants survive the bench: the top's 101 and the partition's 6, 92, 96, 103 and 107. For each of them no
   observable difference was found (runs/top_grid_eco.rst). Partition 93 is now killed by a check that a fill
   behind a filtered fill takes the free victim entry.
@@ -122,8 +126,8 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   partition's own sign-off run, which passes its wells, stands in for it.
 - The GDS holds only the outline of each fakeram SRAM, since the kit has no layout for them and their LEF pins
   stand 24 nm from their own supply bars, under the 40 nm of M4.S.2. Sign-off takes their pins from the LEF.
-- The top's own logic is 53,877 cells at synthesis (run 14) against the estimate of 18,000 and the size bar of
-  54,000. The enabled queue and skid
+- The top's own logic is 53,853 cells at synthesis as sign-off counts them (run 14b) against the estimate of
+  18,000 and the size bar of 54,000. The enabled queue and skid
   registers cost a hold mux for each bit in a kit without enable flops. Clock gates cover the anchor queues,
   the input queues' entries, the update engine and the command synchronizer (76 gates), and keep the count
   under the size bar of 54,000.
@@ -172,7 +176,7 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | `make ipt-scan-map` | the map of all 40 scan chains with their flops in shift order, traced on the final databases of both levels and held to the stitch logs (`scripts/scan_chain_map.tcl`); part of `ipt-handoff` |
 | `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, and the targets script on both final databases |
 | `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst) |
-| `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 13's |
+| `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 14b's |
 
 The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separate OpenROAD session, because
 extraction rewrites every net's wiring and drops the router's patches, and then repairs, reroutes only the
