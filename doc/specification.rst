@@ -434,8 +434,10 @@ toggles are therefore realigned as follows:
   Otherwise the result returns to 0 in the first cycle of the reset.
 * While ``ahb_hresetn`` is active, the ``fclk`` side clears its request toggle
   to 0, and the ``mclk`` side copies it into its taken toggle without starting
-  a command. The ``fclk`` side keeps a command pending while the engine runs
-  it, so STATUS.busy stays 1 until it ends.
+  a command. A toggle change that this clear makes is no command, so it aborts
+  nothing, even while ``mrst_n`` is active too. The ``fclk`` side keeps a
+  command pending while the engine runs it, so STATUS.busy stays 1 until it
+  ends.
 * While both are active, the ``mclk`` side clears its done toggle to 0 instead
   of flipping it, so every toggle starts from 0. A command that ``mrst_n`` cuts
   off still ends with result 5 and keeps it while both resets are active.
@@ -600,7 +602,11 @@ either half sees its own reset, it sends a reset request to the other half.
 That half stops its handshakes, drops ``req_ready`` or ``rsp_valid`` at its
 host-side port, and acknowledges. Only then do both halves clear their
 pointers, so neither can deliver an old word or accept a request while the other
-is in reset. The halves are released in order once both resets have ended, the
+is in reset. A half raises a new request only after it has seen the other
+half's acknowledgement of the last one fall, so that one reset's
+acknowledgement is never taken for the next one's. A reset that is asserted
+again before then keeps its half stopped, and the half asks again once the
+acknowledgement has fallen. The halves are released in order once both resets have ended, the
 reading half last. ``req_ready`` and ``rsp_valid`` are 0 from the moment either
 side's reset is seen until the release.
 

@@ -77,6 +77,11 @@ module ashlar_async_fifo #(
   );
 
   // Hold the write half while either half is in reset
+  // A new reset request is raised only once the read half's acknowledgement of the last one is
+  // seen low, so that the acknowledgement of one reset is never taken for that of the next. A
+  // reset that comes again while it is still seen keeps the half stopped and asks again once it
+  // has fallen; if the reset has ended by then, the pointers that the last handshake cleared
+  // have not moved since.
   assign wr_stop_next = !wr_rst_n | wr_request | wr_acknowledge | (|rd_handshake_synced);
 
   // Clear pointers only once the read half has stopped too
@@ -92,7 +97,8 @@ module ashlar_async_fifo #(
   always_ff @(posedge wr_clk) begin
     wr_in_reset <= wr_stop_next;
     wr_ready <= !wr_stop_next & !wr_full_next & !wr_hold;
-    wr_request <= !wr_rst_n | (wr_request & !(rd_handshake_synced[0] & wr_cleared));
+    wr_request <= (!wr_rst_n & (wr_request | !rd_handshake_synced[0]))
+                | (wr_request & !(rd_handshake_synced[0] & wr_cleared));
     wr_acknowledge <= rd_handshake_synced[1] & wr_in_reset;
     wr_cleared <= wr_clear;
   end
@@ -114,7 +120,7 @@ module ashlar_async_fifo #(
     end
   end
 
-  // Hold the read half while either half is in reset
+  // Hold the read half while either half is in reset, with the same rule for its requests
   assign rd_stop_next = !rd_rst_n | rd_request | rd_acknowledge | (|wr_handshake_synced);
 
   // Clear pointers only once the write half has stopped too
@@ -127,7 +133,8 @@ module ashlar_async_fifo #(
   always_ff @(posedge rd_clk) begin
     rd_in_reset <= rd_stop_next;
     rd_valid <= !rd_stop_next & (rd_load | (rd_valid & !rd_ready));
-    rd_request <= !rd_rst_n | (rd_request & !(wr_handshake_synced[0] & rd_cleared));
+    rd_request <= (!rd_rst_n & (rd_request | !wr_handshake_synced[0]))
+                | (rd_request & !(wr_handshake_synced[0] & rd_cleared));
     rd_acknowledge <= wr_handshake_synced[1] & rd_in_reset;
     rd_cleared <= rd_clear;
   end

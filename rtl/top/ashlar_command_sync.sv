@@ -64,7 +64,10 @@ module ashlar_command_sync (
   assign request_event = request_toggle != request_seen;
   assign accept_request = mclk_reset_n && !fclk_reset_seen && request_event && !engine_busy && cmd_ready;
   assign engine_finish = engine_busy && cmd_done;
-  assign abort_command = !mclk_reset_n && !engine_finish && (engine_busy || request_event);
+  // A toggle change that comes with fclk_reset_seen is the fclk reset clearing the toggle, not a
+  // command, so it aborts nothing.
+  assign abort_command = !mclk_reset_n && !engine_finish
+                         && (engine_busy || (request_event && !fclk_reset_seen));
 
   // Follow the request toggle
   // While either reset is active the request is copied without starting the engine.
