@@ -47,25 +47,59 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Host links
-# No register of the top runs on pclk, whose only sinks are the partitions' pins. The
-# delays then count from the clock's edge, as at_mean_arrival would return, and the
-# measurement is skipped because it walks every register of the top once for each clock.
-for {set port 0} {$port < 8} {incr port} {
-  if {[llength [all_registers -clock pclk$port]] > 0} {
-    set pclk_outside [at_mean_arrival pclk$port]
-  } else {
-    set pclk_outside [list -clock pclk$port]
+# Flat, the partitions' pclk registers are the only sinks of pclk, and at_mean_arrival finds
+# them. Through its timing view a partition hides them, so the budgets count from its pclk pin,
+# and the mean insertion behind that pin comes from the table written with the view. The input
+# setup and output hold budgets then count from the registers' mean arrival, as flat. Input hold
+# and output setup stay counted from the pin, which is earlier and so stricter, because sign-off
+# takes a port delay as written against the pin of a view.
+proc partition_insertion {pin} {
+  set views build/ashlar_port/views
+  if {[info exists ::env(PORT_VIEWS)]} {
+    set views $::env(PORT_VIEWS)
   }
+  set slew [get_property $pin slew_max_rise]
+  set largest 0.0
+  foreach cell [get_lib_cells */ashlar_port] {
+    if {![regexp {^ashlar_port_(\w+)/} [get_full_name $cell] -> corner]} {
+      error "no corner in the name of the partition's view [get_full_name $cell]"
+    }
+    source [file join $views ashlar_port_${corner}_insertion.tcl]
+    set table [dict get $::clock_insertion ashlar_port $corner pclk]
+    set insertion [lindex $table end]
+    for {set index 2} {$index < [llength $table]} {incr index 2} {
+      lassign [lrange $table [expr {$index - 2}] [expr {$index + 1}]] low low_time high high_time
+      if {$slew <= $high} {
+        set insertion [expr {$low_time + ($high_time - $low_time) * max(0.0, $slew - $low) / ($high - $low)}]
+        break
+      }
+    }
+    set largest [expr {max($largest, $insertion)}]
+  }
+  return $largest
+}
+
+set mclk_outside [at_mean_arrival mclk]
+for {set port 0} {$port < 8} {incr port} {
   set host_inputs [get_ports "host${port}_req_valid host${port}_req_data[*] host${port}_rsp_ready"]
   set host_outputs [get_ports "host${port}_req_ready host${port}_rsp_valid host${port}_rsp_data[*]"]
-  set_input_delay {*}$pclk_outside -max 450 $host_inputs
-  set_input_delay {*}$pclk_outside -min 0 $host_inputs
-  set_output_delay {*}$pclk_outside -max 450 $host_outputs
-  set_output_delay {*}$pclk_outside -min 0 $host_outputs
+  if {[get_property [get_cells u_port$port] is_hierarchical] || [llength $mclk_outside] < 4} {
+    set pclk_outside [at_mean_arrival pclk$port]
+    set_input_delay {*}$pclk_outside -max 450 $host_inputs
+    set_input_delay {*}$pclk_outside -min 0 $host_inputs
+    set_output_delay {*}$pclk_outside -max 450 $host_outputs
+    set_output_delay {*}$pclk_outside -min 0 $host_outputs
+  } else {
+    set pin [get_pins u_port$port/pclk]
+    set insertion [partition_insertion $pin]
+    set_input_delay -clock pclk$port -reference_pin $pin -max [expr {450 + $insertion}] $host_inputs
+    set_input_delay -clock pclk$port -reference_pin $pin -min 0 $host_inputs
+    set_output_delay -clock pclk$port -reference_pin $pin -max 450 $host_outputs
+    set_output_delay -clock pclk$port -reference_pin $pin -min [expr {-$insertion}] $host_outputs
+  }
 }
 
 # DRAM read-return pass-through
-set mclk_outside [at_mean_arrival mclk]
 set pass_inputs [get_ports {dram_in_valid dram_in_data[*]}]
 set pass_outputs [get_ports {dram_out_valid dram_out_data[*]}]
 set_input_delay {*}$mclk_outside -max 550 $pass_inputs

@@ -91,6 +91,26 @@ foreach clock_slew $clock_slews {
   }
 }
 
+# Record each clock's mean insertion behind its pin over clock-pin slew
+# A top that reads this view sees no register behind the pin, so it counts the host budgets
+# from the pin and adds this table's insertion (constraints/ashlar_ipt_func.sdc).
+if {$level eq "ashlar_port"} {
+  set insertion {}
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach name $clock_port_names {
+      dict lappend insertion $name $clock_slew [format %.3f [mean_clock_arrival $name]]
+    }
+  }
+  set channel [open $build_dir/views/${level}_${corner}_insertion.tcl w]
+  puts $channel "# Mean clock insertion of $level at $corner, ps over clock-pin slew in ps (flow/scripts/views_port.tcl)"
+  dict for {name values} $insertion {
+    puts $channel [list dict set ::clock_insertion $level $corner $name $values]
+  }
+  close $channel
+  puts "views: $corner insertion [dict get $insertion pclk] (pclk)"
+}
+
 # Take the same slacks without derates, and each output's early and late delay at every load
 unset_timing_derate
 set outputs {}
