@@ -51,6 +51,9 @@ module ashlar_tb;
     end
   end
 
+  // Host links whose pclk follows mclk edge for edge instead of its group clock
+  bit pclk_in_phase [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
   // Clocks: fclk toggles with every rising mclk edge in the same step, so the 1:2 pair has no delta skew
   initial begin
     void'($value$plusargs("period_ns=%f", mclk_period));
@@ -58,8 +61,18 @@ module ashlar_tb;
       #(mclk_period / 2.0);
       mclk = 1;
       fclk = ~fclk;
+      for (int p = 0; p < 8; p++) begin
+        if (pclk_in_phase[p]) begin
+          pclk[p] = 1;
+        end
+      end
       #(mclk_period / 2.0);
       mclk = 0;
+      for (int p = 0; p < 8; p++) begin
+        if (pclk_in_phase[p]) begin
+          pclk[p] = 0;
+        end
+      end
     end
   end
 
@@ -67,16 +80,19 @@ module ashlar_tb;
   // distinct event times low, which sets the simulation speed.
   real pclk_period [2] = '{1.0011, 0.9978};
   real pclk_phase [2] = '{0.05, 0.31};
+  logic group_clock [2] = '{0, 0};
 
   for (genvar g = 0; g < 2; g++) begin : host_clocks
     initial begin
       #(pclk_phase[g]);
       forever begin
         #(pclk_period[g] * mclk_period / 2.0);
-        pclk[g] = ~pclk[g];
-        pclk[g + 2] = pclk[g];
-        pclk[g + 4] = pclk[g];
-        pclk[g + 6] = pclk[g];
+        group_clock[g] = ~group_clock[g];
+        for (int k = 0; k < 4; k++) begin
+          if (!pclk_in_phase[g + 2 * k]) begin
+            pclk[g + 2 * k] = group_clock[g];
+          end
+        end
       end
     end
   end
@@ -828,6 +844,7 @@ module ashlar_tb;
       directed_waiting[p] = 0;
       directed_record[p] = null;
       pclk_cycle[p] = 0;
+      pclk_in_phase[p] = 0;
       host_low[p] = 0;
       mrst_low[p] = 0;
       host_release_wait[p] = 0;

@@ -1554,6 +1554,84 @@
     end
   endtask
 
+  // Move a host link's pclk onto the edges of mclk, with the link held in reset across the change
+  task automatic host_clock_in_phase(input int p);
+    #0.41;
+    host_rst_n[p] = 0;
+    repeat (6) @(posedge mclk);
+    pclk_in_phase[p] = 1;
+    repeat (6) @(posedge mclk);
+    #0.41;
+    host_rst_n[p] = 1;
+  endtask
+
+  // Two host reset pulses, given in pclk cycles, from a tenth of a cycle ahead of a rising pclk edge
+  task automatic host_reset_twice(input int p, input real low_first, input real high, input real low_second);
+    @(posedge pclk[p]);
+    #(0.9 * mclk_period);
+    host_rst_n[p] = 0;
+    #(low_first * mclk_period);
+    host_rst_n[p] = 1;
+    #(high * mclk_period);
+    host_rst_n[p] = 0;
+    #(low_second * mclk_period);
+    host_rst_n[p] = 1;
+  endtask
+
+  // Host reset pulses close together on link 5, with its pclk in phase with mclk. Before each pair the link is
+  // offered a request in every cycle with rsp_ready low, so its ingress FIFO holds requests that wait for the
+  // lookup pipeline, and then a few answers leave so that requests are also accepted just ahead of the reset.
+  // The scoreboard fails any answer to a request that a reset dropped, and the final drain any request accepted
+  // after the last release and never answered.
+  task automatic host_reset_pairs();
+    logic [28:0] key;
+    real low_first;
+    real high;
+    real low_second;
+    int errors;
+    int shapes;
+    watchdog_ns = $realtime + 40000.0;
+
+    for (int i = 0; i < 4; i++) begin
+      key = random_key(3'd5);
+      insert_free(key);
+      traffic_keys[5].push_back(key);
+    end
+    traffic_keys[5].push_back(random_key(3'd5));
+    host_clock_in_phase(5);
+    traffic_idle[5] = 0;
+    traffic_on[5] = 1;
+
+    // Sweep the first low time from 4 to 8 cycles and the high time from 1 to 4 cycles in quarter cycles. The
+    // second low time steps through its nine values from 4 to 6 cycles along the sweep, and is 4 cycles in the
+    // shapes 8, 1, 4 and 5.25, 3, 4.
+    shapes = 0;
+    for (int first = 16; first <= 32; first++) begin
+      for (int gap = 4; gap <= 16; gap++) begin
+        low_first = first / 4.0;
+        high = gap / 4.0;
+        low_second = 4.0 + ((first + 7 * gap + 3) % 9) / 4.0;
+        random_ready[5] = 0;
+        hold_ready[5] = 0;
+        repeat (24) @(posedge pclk[5]);
+        random_ready[5] = 1;
+        repeat (12) @(posedge pclk[5]);
+        errors = error_count;
+        host_reset_twice(5, low_first, high, low_second);
+        repeat (20) @(posedge pclk[5]);
+        shapes++;
+        if (error_count > errors) begin
+          $display("bench: host5_rst_n low %0.2f, high %0.2f, low %0.2f cycles: %0d errors", low_first, high,
+                   low_second, error_count - errors);
+        end
+      end
+    end
+    traffic_stop();
+    drain();
+    $display("bench: %0d pairs of host5_rst_n pulses, %0d requests accepted and %0d answered on link 5", shapes,
+             accepted_count[5], delivered_count[5]);
+  endtask
+
   task automatic test_reset_host();
     logic [28:0] deep [8];
     logic [28:0] filler [8];
@@ -1666,6 +1744,8 @@
       fail($sformatf("%0d of 8 lookups after the resets hit a victim entry: a dropped response filled it",
                      8 - (after - probes)));
     end
+
+    host_reset_pairs();
   endtask
 
   // ahb_hresetn alone
@@ -1813,8 +1893,35 @@
     overlapping_resets();
   endtask
 
+  // Overlap mrst_n and ahb_hresetn: the second assertion six cycles after the first, ahb_hresetn released with
+  // fclk ten cycles later, and mrst_n three cycles after that
+  task automatic reset_overlap(input bit ahb_first);
+    #0.37;
+    if (ahb_first) begin
+      ahb_hresetn = 0;
+      repeat (6) @(posedge mclk);
+      #0.37;
+    end
+    mrst_n = 0;
+    clearing = 1;
+    model_clear();
+    command_open = 0;
+    if (!ahb_first) begin
+      repeat (6) @(posedge mclk);
+      #0.37;
+      ahb_hresetn = 0;
+    end
+    repeat (9) @(posedge mclk);
+    @(negedge fclk);
+    ahb_hresetn = 1;
+    repeat (3) @(posedge mclk);
+    #0.37;
+    mrst_n = 1;
+  endtask
+
   // A command that mrst_n cuts off while ahb_hresetn is also low ends with result 5, whichever reset comes first.
   // The insert walks an eight-entry chain, at least 16 cycles, so that mrst_n always finds it running.
+  // With no command pending or running, the same overlap leaves result 0.
   task automatic overlapping_resets();
     logic [12:0] bucket;
     logic [28:0] key;
@@ -1824,8 +1931,9 @@
     mapping_t mapping;
     string first_reset;
     int delay;
+    int commands;
     bit ahb_first;
-    watchdog_ns = $realtime + 40000.0;
+    watchdog_ns = $realtime + 60000.0;
 
     for (int variant = 0; variant < 4; variant++) begin
       kind = variant % 2 == 0 ? COMMAND_CLEAR : COMMAND_INSERT;
@@ -1856,30 +1964,7 @@
       end
       @(posedge fclk);
       repeat (delay) @(posedge mclk);
-
-      // Assert both resets six cycles apart, release ahb_hresetn ten cycles after the second with fclk,
-      // and mrst_n three cycles after that
-      #0.37;
-      if (ahb_first) begin
-        ahb_hresetn = 0;
-        repeat (6) @(posedge mclk);
-        #0.37;
-      end
-      mrst_n = 0;
-      clearing = 1;
-      model_clear();
-      command_open = 0;
-      if (!ahb_first) begin
-        repeat (6) @(posedge mclk);
-        #0.37;
-        ahb_hresetn = 0;
-      end
-      repeat (9) @(posedge mclk);
-      @(negedge fclk);
-      ahb_hresetn = 1;
-      repeat (3) @(posedge mclk);
-      #0.37;
-      mrst_n = 1;
+      reset_overlap(ahb_first);
 
       // Result 5 once the clear that follows mrst_n has ended
       wait_idle(status);
@@ -1893,6 +1978,26 @@
       expect_register(REG_CMD, 0, "CMD after ahb_hresetn");
       if (kind == COMMAND_INSERT) begin
         lookup_expect(4, key, 2'd0, CODE_UNMAPPED, record);
+      end
+    end
+
+    // One or two finished commands since the last ahb_hresetn, then the same overlap with nothing to cut off
+    for (int variant = 0; variant < 4; variant++) begin
+      commands = variant % 2 + 1;
+      ahb_first = variant >= 2;
+      first_reset = ahb_first ? "ahb_hresetn" : "mrst_n";
+      $display("bench: %0d command(s) done, then mrst_n and ahb_hresetn, %s first", commands, first_reset);
+      for (int i = 0; i < commands; i++) begin
+        insert_free(random_key(3'd4));
+      end
+      reset_overlap(ahb_first);
+      wait_idle(status);
+      if (status !== 0) begin
+        fail($sformatf("%0d command(s) done, mrst_n and ahb_hresetn, %s first: result %0d, STATUS %h, expected 0",
+                       commands, first_reset, status[3:1], status));
+      end
+      else begin
+        $display("bench: result 0");
       end
     end
 
