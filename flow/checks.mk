@@ -13,7 +13,8 @@ CHECK_TOP_NETLIST ?= $(TOP_BUILD)/views/ashlar_ipt.v
 CHECK_TOP_DB ?= $(TOP_BUILD)/final.odb
 CHECK_TOP_STITCH ?= $(TOP_BUILD)/logs/place.log
 
-# The top's parasitics; give CHECK_TOP_SPEF= (empty) to time the top's nets without wire RC
+# The top's parasitics; with CHECK_TOP_SPEF= (empty) the top's nets have no wire RC, and flat
+# timing fails its boundary_parasitics item
 CHECK_TOP_SPEF ?= $(TOP_BUILD)/views/ashlar_ipt_%CORNER%.spef
 
 CHECK_OUT ?= build/checks

@@ -58,6 +58,14 @@ proc parse {pattern text what} {
   return $value
 }
 
+# Report a net across the hierarchy, or return nothing if it cannot be reported
+proc net_report {net} {
+  sta::redirect_string_begin
+  set failed [catch {report_net -digits 6 [get_full_name $net]}]
+  set text [sta::redirect_string_end]
+  return [expr {$failed ? "" : $text}]
+}
+
 # Check the inputs
 set corner [setting CORNER]
 set mode [setting MODE]
@@ -129,17 +137,84 @@ if {[llength $unknown]} {
 }
 puts "flat_timing: linked ashlar_ipt with 8 partitions, $leaves leaf cells, in [expr {[clock seconds] - $started}] s"
 
-# Read the parasitics of both levels
-if {$top_spef ne ""} {
-  read_spef $top_spef
-  puts "flat_timing: read top parasitics $top_spef"
+# Join both levels' wires at every partition pin
+# OpenSTA keeps both wires of a boundary net read from two files only if the top's SPEF comes
+# first, and then loses the partition's couplings at its ports. A top SPEF read later replaces
+# the net and drops the partition's wire without a warning. Each boundary net is therefore
+# merged into one net of the top's SPEF, and no net is read twice.
+if {$top_spef eq ""} {
+  verdict boundary_parasitics 0 "no top parasitics (TOP_SPEF), so the top's wires are left out and every figure below is an estimate"
+  foreach partition $partitions {
+    read_spef -path $partition $port_spef
+  }
 } else {
-  puts "flat_timing: NOTE no top parasitics given, so the top's own nets are timed without wire RC and every figure below is an estimate"
+  source [file join $repository scripts stitch_spef.tcl]
+  set stitched_spef [file join $out ashlar_ipt_stitched.spef]
+  set inner_spef [file join $out ashlar_port_inner.spef]
+  if {[catch {stitch::write $top_spef $port_spef ashlar_port $stitched_spef $inner_spef} stitched]} {
+    stop "cannot stitch the boundary nets: $stitched"
+  }
+  if {[lsort [dict get $stitched instances]] ne $partitions} {
+    stop "the top's parasitics reach the partitions [lsort [dict get $stitched instances]], not $partitions"
+  }
+  puts "flat_timing: merged [dict get $stitched nets] top nets with the partition's wires at [dict get $stitched pins] pins in [expr {[clock seconds] - $started}] s"
+  set text [capture $out/parasitics.rpt [list read_spef $stitched_spef]]
+  foreach partition $partitions {
+    append text [capture $out/parasitics.rpt [list read_spef -path $partition $inner_spef]]
+  }
+  set warnings [regexp -all -line {^(Warning|Error)} $text]
+  puts "flat_timing: read both levels' parasitics in [expr {[clock seconds] - $started}] s, $warnings warnings"
+
+  # Check that every boundary net holds both wires
+  set missing {}
+  set channel [open $out/boundary_nets.rpt w]
+  puts $channel "# partition pin, stitched and read wire capacitance (fF) of its net"
+  foreach entry [dict get $stitched caps] {
+    lassign $entry pin expected
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    set read ""
+    if {$net ni {"" NULL}} {
+      regexp {Wire capacitance: ([0-9.]+(?:e[-+]?[0-9]+)?)} [net_report $net] -> read
+    }
+    puts $channel [format "%-32s %10.6f %10s" $pin $expected $read]
+    if {$read eq "" || abs($read - $expected) > 1e-4 + 1e-4 * $expected} {
+      lappend missing $pin
+    }
+  }
+  close $channel
+  set empty [llength [dict get $stitched empty]]
+  verdict boundary_parasitics [expr {!$warnings && ![llength $missing]}] [format "%d nets read with both wires of %d, %d warnings, %d pins without a wire inside the partition%s" \
+    [expr {[dict get $stitched nets] - [llength $missing]}] [dict get $stitched nets] $warnings $empty \
+    [expr {[llength $missing] ? ", such as [lrange $missing 0 2]" : ""}]]
 }
-foreach partition $partitions {
-  read_spef -path $partition $port_spef
+
+# Check that every net with a load has its wire
+set text [capture $out/parasitics.rpt {report_parasitic_annotation -report_unannotated}]
+set unread {}
+set partial 0
+set section ""
+foreach line [split $text \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+    set section $kind
+    if {$kind ne "unannotated"} {
+      set partial $count
+    }
+  } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+    if {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      lappend unread $name
+      continue
+    }
+    if {$net ni {"" NULL} && ![regexp {Number of loads: 0\M} [net_report $net]]} {
+      lappend unread $name
+    }
+  }
 }
-puts "flat_timing: read partition parasitics for 8 instances in [expr {[clock seconds] - $started}] s"
+verdict annotation [expr {![llength $unread] && !$partial}] [format "%d drivers with loads but no wire%s, %d with loads left off their wire" \
+  [llength $unread] [expr {[llength $unread] ? " (such as [lrange $unread 0 2])" : ""}] $partial]
 
 # Read the mode's constraints on the built trees
 set ::clock_tree_built 1
