@@ -81,7 +81,8 @@ module ashlar_async_fifo #(
   // seen low, so that the acknowledgement of one reset is never taken for that of the next. A
   // reset that comes again while it is still seen keeps the half stopped and asks again once it
   // has fallen; if the reset has ended by then, the pointers that the last handshake cleared
-  // have not moved since.
+  // have not moved since. A half acknowledges only once its own reset has ended, so that at
+  // power-up, with both resets active, both requests are raised from a known acknowledgement.
   assign wr_stop_next = !wr_rst_n | wr_request | wr_acknowledge | (|rd_handshake_synced);
 
   // Clear pointers only once the read half has stopped too
@@ -99,7 +100,7 @@ module ashlar_async_fifo #(
     wr_ready <= !wr_stop_next & !wr_full_next & !wr_hold;
     wr_request <= (!wr_rst_n & (wr_request | !rd_handshake_synced[0]))
                 | (wr_request & !(rd_handshake_synced[0] & wr_cleared));
-    wr_acknowledge <= rd_handshake_synced[1] & wr_in_reset;
+    wr_acknowledge <= rd_handshake_synced[1] & wr_in_reset & wr_rst_n;
     wr_cleared <= wr_clear;
   end
 
@@ -135,7 +136,7 @@ module ashlar_async_fifo #(
     rd_valid <= !rd_stop_next & (rd_load | (rd_valid & !rd_ready));
     rd_request <= (!rd_rst_n & (rd_request | !wr_handshake_synced[0]))
                 | (rd_request & !(wr_handshake_synced[0] & rd_cleared));
-    rd_acknowledge <= wr_handshake_synced[1] & rd_in_reset;
+    rd_acknowledge <= wr_handshake_synced[1] & rd_in_reset & rd_rst_n;
     rd_cleared <= rd_clear;
   end
 
