@@ -137,15 +137,6 @@ Links 0 to 3 are on the north edge and links 4 to 7 on the south edge, each
 from west to east. Each host link's clock and reset pins lie beside its data
 pins. The pass-through latency is fixed at two ``mclk`` cycles.
 
-Known miss: the host links' input budgets count, as every budget here does,
-from the clock's mean arrival at the registers that take the inputs, which for
-``pclkp`` sit in the partition, about 147 ps after the edge at the pin at SS.
-Timed flat on the final layout, the ``hostp_rsp_ready`` inputs meet setup at SS
-only with an input delay of up to 341 ps from that mean arrival, against the
-450 ps of the table, and ``host1_req_valid`` with up to 435 ps. A timer that reads
-the partitions through their Liberty views sees no ``pclkp`` register, counts the
-input delay from the clock's edge at the pin instead, and reads these inputs met.
-
 Scan
 ----
 

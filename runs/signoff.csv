@@ -14,16 +14,16 @@ ashlar_ipt,synth_cells,53853
 ashlar_ipt,timed_endpoints,46140
 ashlar_ipt,wire_length_um,1.00739e+06
 ashlar_port,bench_sustained_requests_per_kcycle,4001
-ashlar_port,cell_area_um2,3282.32
+ashlar_port,cell_area_um2,3285.11
 ashlar_port,core_area_um2,5927.64
 ashlar_port,die_area_um2,6269.4
 ashlar_port,excepted_endpoints,380
 ashlar_port,exceptions,23
-ashlar_port,hold_slack_ns,0.009989
+ashlar_port,hold_slack_ns,0.009962
 ashlar_port,max_delays_ns,11
 ashlar_port,period_ns,1
-ashlar_port,power_mw,3.61601
-ashlar_port,setup_slack_ns,0.070814
-ashlar_port,synth_cells,15618
+ashlar_port,power_mw,3.66747
+ashlar_port,setup_slack_ns,0.077716
+ashlar_port,synth_cells,15789
 ashlar_port,timed_endpoints,18224
-ashlar_port,wire_length_um,125021
+ashlar_port,wire_length_um,124783
