@@ -317,11 +317,30 @@ give.
      - 0 (router), drc passes
      - 9,913
      - ``credits_views.rst``
+   * - Run 15: reset handshakes, register names kept in the top's synthesis, host budgets through the views
+     - ``ashlar_port``
+     - sign-off (PASS, at 3de49dc)
+     - +0.078
+     - 0
+     - +0.010 (func, FF)
+     - 0
+     - 0 (router), drc passes
+     - 3,285
+     - ``reset_rebuild.rst``
+   * - Run 15 at the top
+     - ``ashlar_ipt``
+     - sign-off (setup fails by 6.6 ps at SS, lvs wells open; rtl passes; flat mclk skew 112.9 ps)
+     - -0.007
+     - -0.010
+     - +0.005 (func, FF)
+     - 0
+     - 0 (router), drc passes
+     - 9,854
+     - ``reset_rebuild.rst``
 
-The layout pictures are ``ashlar_port_place.png``, ``ashlar_port_route.png`` and
-``ashlar_ipt_place.png`` (run 14b's placement, with the strips between the partitions and the die edge blocked) and ``ashlar_ipt_route.png`` (run 14b's
-final top, after its closing ECO), from the runs above. ``ashlar_ipt_congestion.png`` is the
-global-routing congestion of the top's clock-tree database of ``top_channels.rst``.
-``signoff.csv`` holds the figures of the recorded sign-off runs, the partition's of run 14 and the
-top's of run 14b, and is written by ``signoff run --record``. ``ashlar_port_route.png`` is now run 14's
-routed partition.
+The layout pictures are run 15's: ``ashlar_port_place.png`` and ``ashlar_port_route.png`` (the partition placed
+and routed), ``ashlar_ipt_place.png`` (the top placed, with the strips between the partitions and the die edge
+blocked) and ``ashlar_ipt_route.png`` (the final top, after its closing ECO).
+``ashlar_ipt_congestion.png`` is the global-routing congestion of the top's clock-tree database of
+``top_channels.rst``. ``signoff.csv`` holds the figures of the recorded sign-off runs, both of run 15, and is
+written by ``signoff run --record``.

@@ -1,18 +1,18 @@
 name,figure,value
 ashlar_ipt,bench_sustained_requests_per_kcycle,4001
-ashlar_ipt,cell_area_um2,9913.19
+ashlar_ipt,cell_area_um2,9854.14
 ashlar_ipt,core_area_um2,131802
 ashlar_ipt,die_area_um2,133386
 ashlar_ipt,excepted_endpoints,36
 ashlar_ipt,exceptions,11
-ashlar_ipt,hold_slack_ns,0.005239
+ashlar_ipt,hold_slack_ns,0.005072
 ashlar_ipt,max_delays_ns,11
 ashlar_ipt,period_ns,1
-ashlar_ipt,power_mw,134.673
-ashlar_ipt,setup_slack_ns,0.001216
-ashlar_ipt,synth_cells,53853
-ashlar_ipt,timed_endpoints,46140
-ashlar_ipt,wire_length_um,1.00739e+06
+ashlar_ipt,power_mw,135.201
+ashlar_ipt,setup_slack_ns,-0.006567
+ashlar_ipt,synth_cells,53504
+ashlar_ipt,timed_endpoints,45884
+ashlar_ipt,wire_length_um,1.01701e+06
 ashlar_port,bench_sustained_requests_per_kcycle,4001
 ashlar_port,cell_area_um2,3285.11
 ashlar_port,core_area_um2,5927.64

@@ -9,22 +9,17 @@ and a top level (`ashlar_ipt`).
 
 ![Routed port partition](runs/ashlar_port_route.png)
 
-The picture shows the routed port partition at this commit's RTL (runs/credits_views.rst, run 14), 67.5 by
-92.9 um, which is placed eight times at the top. The partition is routed, streamed to GDS and signed off:
+The picture shows the routed port partition of run 15 (runs/reset_rebuild.rst), 67.5 by 92.9 um, which is placed
+eight times at the top. It is routed, streamed to GDS and signed off at the RTL of commit 3de49dc:
 `signoff run signoff/ashlar_port.toml --record` ends `SIGNOFF PASS ashlar_port: 26 passed` (figures in
-runs/signoff.csv).
+runs/signoff.csv). This commit's RTL adds one change to the FIFOs' reset handshake after that run (see RTL freeze),
+so the partition must be laid out and signed off again.
 
-![Routed top level, run 14b](runs/ashlar_ipt_route.png)
+![Routed top level, run 15](runs/ashlar_ipt_route.png)
 
-The picture shows the routed top level at this commit's RTL (run 14b, runs/credits_views.rst), with the eight
-partitions in two rows and the sixteen SRAMs between them. Reading the partitions through their views, its
-sign-off meets setup at SS (+1.2 ps) and hold at FF (+5.2 ps), drc, ir and power. The top is not signed off, so
-the design as a whole is not signed off: its sign-off run ends `SIGNOFF FAIL ashlar_ipt (not signed off): 27
-passed; failed: rtl; open: lvs`. The rtl check cannot pair 127 flops of the final netlist with the RTL, 69 of
-them unnamed copies that synthesis made of the input queues' read pointers; the lvs wells item is the known
-`tool:` row. The project's flat timing of both levels also fails setup at SS on the host links' inputs
-(-109.0 ps), which the views hide from sign-off. Both are open items below; the rtl items are now listed in
-`signoff/pending` as well.
+The picture shows the routed top level of run 15, with the eight partitions in two rows and the sixteen SRAMs
+between them. The top is not signed off, so the design as a whole is not signed off: its sign-off run ends
+`SIGNOFF FAIL ashlar_ipt (not signed off): 27 passed; failed: slack; open: lvs`. Reading the partitions through their views, it misses setup at SS by 6.6 ps on four endpoints and meets hold at FF (+5.1 ps), drc, ir (1.53%) and power (135.2 mW); the rtl check, which failed on run 14b, now passes, and the lvs wells item is the known `tool:` row. The project's flat timing of both levels meets the host links' budgets (worst +10.1 ps at SS) but fails the same setup paths and the `mclk` skew limit (112.9 ps). The open items below give the causes.
 
 ![Global-routing congestion of the top](runs/ashlar_ipt_congestion.png)
 
@@ -39,98 +34,91 @@ Figures come from the runs named in the last column (records in runs/), on the c
 |---|---|---|---|
 | Sustained workload, all ports | at least 3,980 requests per 1,000 cycles | 4,001 | bench `test=workload` |
 | Lookups of one link | one request per mclk cycle | 1,000 misses reach the table in 1,014.9 cycles, `hostp_req_ready` never low (bench `test=latency`) | runs/credits_views.rst |
-| Bench runs | all pass, under 40 s | 9 of 9 pass at both levels, about 15 s of simulation | `make function` |
-| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 16 of 20; top 30 of 30 and 19 of 20; each survivor is listed with its reason in runs/top_grid_eco.rst, and the top's mutant 96 of this RTL is killed by a check of read-only mappings in every tracker entry (runs/credits_views.rst) | `make mutants` |
-| Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.4% / 98.5% | `make coverage` |
+| Bench runs | all pass, under 40 s | 9 of 9 pass at both levels, about 17 s of simulation | `make function` |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 16 of 20 (run 15); top 30 of 30 and 19 of 20 (run 15); survivors are listed under open items | runs/reset_rebuild.rst |
+| Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.4% / 98.5% (run 15) | runs/reset_rebuild.rst |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
-| Partition cells | 26,000 estimated | 15,618 at synthesis, 18,293 routed, with `VICTIM_ENTRIES` = 48, the top of its range | runs/credits_views.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 53,853 at synthesis as sign-off counts them (48,993 with buffers and ties aside), with 76 clock gates; 70,286 final in 9,913 um2 (run 14b) | runs/credits_views.rst |
-| Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +70.8 ps, hold +10.0 ps (FF), TNS 0 | runs/credits_views.rst |
-| Partition hold buffers | at most 8% of cell area | 4.47% in 2,013 buffers | `make targets-port` |
+| Partition cells | 26,000 estimated | 15,789 at synthesis, 18,398 routed, with `VICTIM_ENTRIES` = 48, the top of its range (run 15) | runs/reset_rebuild.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 53,504 at synthesis as sign-off counts them; 70,069 final in 9,854 um2 (run 15) | runs/reset_rebuild.rst |
+| Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +77.7 ps, hold +10.0 ps (FF), TNS 0 (run 15) | runs/reset_rebuild.rst |
+| Partition hold buffers | at most 8% of cell area | 4.39% of cell area in 1,979 buffers (run 15) | `make targets-port` |
 | Partition utilization | 58% | 55.9% routed | `make targets-port` |
-| Partition SLVT share | at most 28% | 11.3% of cells, 6.9% of area | `make targets-port` |
-| Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition, as sign-off reads them at SS: mclk 197 ps, pclk 94 ps mean insertion, skew 25 ps | runs/credits_views.rst |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.62 mW on the workload | runs/credits_views.rst |
-| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,285 to 1,286 per top chain; the shift simulation passes all 40 chains on the final netlists (run 14b) | runs/credits_views.rst |
-| Top placed setup at SS | WNS no worse than -50 ps | -14 ps (84 endpoints) with the edge strips blocked (run 14b); run 14, without them: -147 ps | runs/credits_views.rst |
-| Top after the clock tree | setup and hold met | not met, as in every build before its ECOs: run 14b -54 ps at SS (1,300 endpoints), hold -52 ps into the partitions; run 14 -196 ps; the build that runs 12 and 13 repeated: -68 ps (1,487 endpoints) | runs/credits_views.rst |
-| Top at global route | setup and hold met | not met, as in every build before its ECOs: run 14b no overflow, setup -40 ps at SS (378 endpoints, TNS -3.1 ns), hold -48 ps into the partitions; run 14 -121 ps; the earlier build -55 ps (216 endpoints) | runs/credits_views.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | run 14b: 0 router violations; setup -79.1 ps on the extracted wires, -45.1 ps after the functional ECO, +1.2 ps at SS and hold +5.2 ps after the closing ECO | runs/credits_views.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 5.93% of cell area in 8,066 buffers, SLVT 17.4% of 70,286 cells, channels 11.556 to 11.792 um (run 14b) | `make targets-ipt` |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | mclk 409.9 to 495.5 ps, skew 85.6 ps; fclk 479.4 to 496.7 ps, skew 17.3 ps; pclk within 145.4 ps, skew 15.2 ps at most (flat timing, run 14b) | runs/credits_views.rst |
-| Top sign-off | SIGNOFF PASS | not signed off: `SIGNOFF FAIL ashlar_ipt (not signed off): 27 passed; failed: rtl; open: lvs` (run 14b); the rtl check fails on 127 unpaired flops, lvs on the wells `tool:` row; setup +1.2 ps at SS, hold +5.2 ps at FF, IR drop 1.53%, power 134.7 mW, drc passes | runs/credits_views.rst, runs/signoff.csv |
-| Flat timing and scan shift on the final databases | as specified | not met: func setup **-109.0 ps** at SS (TNS -11.7 ns) on the host links' inputs, +87.8 / +125.1 ps at TT / FF; the top's own paths +1.2 ps at SS; hold +19.6 / +11.7 / +3.2 ps; shift: setup met, hold +18.2 / +15.7 / +9.8 ps (SS / TT / FF); all 40 chains shift (run 14b) | `make flat-timing scan-shift-ipt`, runs/credits_views.rst |
+| Partition SLVT share | at most 28% | 15.8% of cells, 10.3% of area (run 15) | `make targets-port` |
+| Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition, as sign-off reads them at SS: mclk 199 ps, pclk 98 ps mean insertion, skew 31 ps (run 15) | runs/reset_rebuild.rst |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at 3de49dc, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.67 mW on the workload (run 15) | runs/reset_rebuild.rst |
+| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,277 to 1,278 per top chain; the shift simulation passes all 40 chains on the final netlists (run 15) | `make scan-shift` |
+| Top placed setup at SS | WNS no worse than -50 ps | -5 ps (1 endpoint), run 15 | runs/reset_rebuild.rst |
+| Top after the clock tree | setup and hold met | not met, as in every build before its ECOs: -44 ps at SS (1,307 endpoints), hold -70 ps inside `mclk` and -45 ps into the partitions (run 15) | runs/reset_rebuild.rst |
+| Top at global route | setup and hold met | not met, as in every build before its ECOs: no overflow, setup -41 ps at SS, hold -44 ps at FF (run 15) | runs/reset_rebuild.rst |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | not met: 0 router violations; setup -57.0 ps on the extracted wires, -9.3 ps after the functional ECO, **-6.6 ps** at SS after the closing ECO (4 endpoints); hold +5.1 ps at FF (run 15) | runs/reset_rebuild.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 6.29% of cell area in 8,499 buffers, SLVT 14.8% of 70,069 cells, channels 11.556 to 11.792 um (run 15) | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | not met: mclk 409.3 to 522.2 ps, skew **112.9 ps**; fclk 477.3 to 497.1 ps, skew 19.8 ps; pclk at most 149.5 ps, skew 16.8 ps at most (flat timing, run 15) | runs/reset_rebuild.rst |
+| Top sign-off | SIGNOFF PASS | not signed off: `SIGNOFF FAIL ashlar_ipt (not signed off): 27 passed; failed: slack; open: lvs` (run 15); setup **-6.6 ps** at SS on four endpoints, hold +5.1 ps at FF, IR drop 1.53%, power 135.2 mW; rtl, drc, equiv, gatesim, bench, mutants and coverage pass; lvs wells is the `tool:` row | runs/reset_rebuild.rst, runs/signoff.csv |
+| Flat timing and scan shift on the final databases | as specified | not met: func setup **-6.6 ps** at SS on the top's own paths (the host inputs meet their budgets, worst +10.1 ps), +103.1 / +140.0 ps at TT / FF; hold +14.3 / +9.6 / +3.0 ps; shift: setup met, hold +12.3 / +12.0 / +8.2 ps (SS / TT / FF); `mclk` skew 112.9 ps; all 40 chains shift (run 15) | `make flat-timing scan-shift-ipt`, runs/reset_rebuild.rst |
 
 ## RTL freeze
 
 The RTL is frozen at commit 3315bc4, the crossbar start arbiter and the skid queues' registered valid flag.
 A later RTL change needs a reason from a report, a review or a failing test, written in its commit and in runs/.
-Three have been made since, each for a failing bench test (runs/credits_views.rst):
+These have been made since:
 
 - c4eabdb: five lookup credits and five-entry input queues, since the five-cycle credit loop held a link's
   misses to 0.8 lookups per `mclk` cycle; and the aborted result kept through overlapping resets, since a
-  command cut off by `mrst_n` while `ahb_hresetn` was also low ended with result 0.
+  command cut off by `mrst_n` while `ahb_hresetn` was also low ended with result 0 (runs/credits_views.rst).
 - 6ddb117: the crossbar gives a held-back chain start every sixteenth cycle, since at one lookup per cycle a
   steady stream of hops into one inverted bank starved the update engine's walk (delete_in_flight).
+- 3de49dc: a FIFO half raises a new reset request only once the other half's acknowledgement is low, since a
+  host reset asserted again soon after its release made the ingress FIFO replay dropped requests; and an
+  `fclk` reset's clear of the request toggle aborts no command, since `mrst_n` followed by `ahb_hresetn` with
+  nothing pending ended with result 5 (reset_host and reset_ahb, runs/reset_rebuild.rst).
+- aa9257e: a FIFO half acknowledges only once its own reset has ended, since after 3de49dc the four-state
+  reset check (`make xcheck`) read `rsp_valid` unknown for 3,000 cycles after reset. Run 15's layouts are at
+  3de49dc and do not carry this change (runs/reset_rebuild.rst).
 
 ## Open items
 
 Every open sign-off item is listed in `signoff/pending`. The main ones are these:
 
-- The top's sign-off fails its rtl check (run 14b): synthesis of this RTL left 127 flops of the final netlist
-  without a partner in the RTL, among them 69 unnamed copies of the input queues' read pointers, and 102 RTL
-  registers (the input queues' pointers and counts, the crossbar's `start_wait` counters, some anchor-queue
-  pointers) without one, so every register and SRAM input whose cone reaches them reads as different or
-  unmatched. Run 13, at the earlier RTL, passed it. The final netlist matches the synthesized one (equiv) and
-  passes the bench at gate level (gatesim). Keeping the flops' names in synthesis and rebuilding the top is the
-  likely mend; it was not tried. The item is listed in `signoff/pending`.
-- Flat timing of both levels fails setup at SS on the host links' inputs by up to 109.0 ps (TNS -11.7 ns; every
-  `hostp_rsp_ready`, and `host1_req_valid` at -15.0 ps). Port budgets count from the mean clock arrival at the
-  registers. Flat timing sees the partitions' `pclk` registers, 146.6 ps after the edge at the pin; the top's
-  sign-off reads the partitions as views, sees no `pclk` register, and counts from the edge, so it reads the same
-  paths at +126 ps. Each of these inputs also passes five to eight hold buffers at the top, put in by the tree
-  stage's and the ECO stage's hold repairs, at about 29 ps each. Mending it needs a shift-mode hold fix that
-  stays off the functional path, and host budgets in the top's SDC that count from the partitions' mean `pclk`
-  arrival, and then another closing ECO and sign-off (runs/credits_views.rst).
+- The top misses setup at SS by 6.6 ps on four endpoints (run 15, TNS -10.0 ps): register paths from one inverted
+  bank's result register through the crossbar's hop logic to another's, launched 58 ps later than they are
+  captured. The closing ECO's setup step left +15.2 ps on its placement estimates and -6.4 ps on the extracted
+  wires, and the later steps did not gain it back (runs/reset_rebuild.rst).
+- Flat timing fails the `mclk` skew limit: the flat window is 409.3 to 522.2 ps at SS (112.9 ps, against 100 ps).
+  The balance step could not move the latest top registers earlier without losing setup into them. The item is
+  a project row in `signoff/pending`.
+- This commit's RTL is newer than run 15's layouts by aa9257e (the FIFO halves acknowledge only after their own
+  reset), so both levels must be laid out and signed off again. Run 15's partition sign-off passed at 3de49dc.
+- The closing ECO's 12 ps boundary hold margin (`flow/ashlar_ipt/close_settings.tcl`) was set for a gap between
+  flat timing and the partition's views that flat timing, now reading every boundary net stitched across both
+  levels, does not show out of the partitions (flat reads that hold 1.1 ps better than the views at FF on run
+  14b). Run 15 was closed with it, and the setting and its comment are unchanged. Into the partitions, flat timing
+  reads hold 5.9 ps worse than the views on average at FF (up to 33 ps, on pins with slack to spare; the worst
+  pin agrees within 0.1 ps), which was not traced.
+- The host links' hold budgets into a partition and setup budgets out of it are counted from the partition's
+  `pclk` pin when the partition is read as a view, since sign-off takes a port delay on a view as written
+  against the pin. That is stricter than flat timing by the partition's insertion (89 ps at SS).
 - The new partition views extrapolate their setup checks beyond 80 ps of data slew, and no view sets
-  `max_transition` on the partition's pins, so the engine's `inv_hash` broadcast (1,085 ps of slew on the
-  placement estimate) is not buffered before routing.
-- The partition's Liberty views (`flow/scripts/views_port.tcl`) write each clock-to-output arc as two timing
-  groups, late and early, under opposite `when` conditions. OpenSTA and OpenROAD read them as intended; other
-  timers were not tried. Their `mclk` clock-tree path is still written without derates, and their tables sit
-  0.7 to 7.4 ps early at the grid points against a fresh timing session. The views written at the partition's
-  placement, which only the top's synthesis and placement read, are written by plain `write_timing_model`.
-  `flow/scripts/finish.tcl` still holds its former liberty step, which no rule calls now; it stays until that
-  file next changes, since an edit reruns the partition's final stage.
-- Flat timing (`scripts/flat_timing.tcl`) leaves the partition's own wire off the boundary nets, so it reads
-  hold out of a partition 5 to 8 ps worse (mean, FF to SS) than the partition's views. The closing ECO's 12 ps
-  boundary hold margin stands for that gap.
+  `max_transition` on the partition's pins. Their `mclk` clock-tree path is written without derates, and their
+  tables sit 0.7 to 7.4 ps early at the grid points against a fresh timing session. The views written at the
+  partition's placement, which only the top's synthesis and placement read, are written by plain
+  `write_timing_model`. `flow/scripts/finish.tcl` still holds its former liberty step, which no rule calls now.
 - The top's repairs are bounded (100 setup passes an endpoint, 1,500 hold iterations at SS and FF), because a
-  pass at this level takes seconds even at one corner. With setup repair on every endpoint the ECO took 63
-  minutes, against 34 with the worst endpoint alone. Hold repair after the tree ends each time with RSZ-0064.
-- The top's build does not repeat byte for byte. `make signoff` ran to its end from a clean checkout (run 12,
-  runs/top_close.rst): the partition and the top up to its clock tree came out as in the earlier working
-  build, but the hold repair after the tree mirrored one instance fewer from the same database, so run 12's
-  routed top differs from run 11's; a third run of that stage repeated run 12's. Run 13, on a new machine,
-  mirrored as many instances as run 12, but its functional ECO changed 3,081 cells against run 12's 3,234,
-  so the two builds part by that stage at the latest, and it ended with setup +0.5 ps at SS where run 12 had +4.3 ps.
-  Run 13 met every item that run 12 met. Run 14b, at the present RTL, is now the recorded top; it was built
-  stage by stage in the working build, not by one `make signoff`, so no rebuild has repeated it yet. Its stage
-  results are listed in runs/build_digest.txt (`scripts/build_digest.sh`), so that the next rebuild can be
-  compared file by file (runs/credits_views.rst).
-- Six mutants survive the bench: the top's 101 and the partition's 6, 92, 96, 103 and 107. For each of them no
-  observable difference was found (runs/top_grid_eco.rst). Partition 93 is now killed by a check that a fill
-  behind a filtered fill takes the free victim entry.
+  pass at this level takes seconds even at one corner. Hold repair after the tree ends each time with RSZ-0064.
+- The top's build does not repeat byte for byte (runs/top_close.rst). Run 15 was built by `make ipt-place` and
+  `make ipt-handoff`, not by one `make signoff`; its stage results are listed in runs/build_digest.txt.
+- Mutant survivors without a killing test: the top's 101 and the partition's 6, 30, 92, 96, 102 and 106.
+  For all but the partition's 30 the reasoning in runs/top_grid_eco.rst and runs/reset_rebuild.rst finds no
+  observable difference. The partition's 30 holds the tracker's `selected_busy` at 0, which blocks every fill of
+  the victim cache from a response; why the bench does not see it was not looked into.
 - The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions' n-wells, inside blocks
   that the check traces only to their pins. It stays open as a 'tool:' row in `signoff/pending`, and the
   partition's own sign-off run, which passes its wells, stands in for it.
 - The GDS holds only the outline of each fakeram SRAM, since the kit has no layout for them and their LEF pins
   stand 24 nm from their own supply bars, under the 40 nm of M4.S.2. Sign-off takes their pins from the LEF.
-- The top's own logic is 53,853 cells at synthesis as sign-off counts them (run 14b) against the estimate of
-  18,000 and the size bar of 54,000. The enabled queue and skid
-  registers cost a hold mux for each bit in a kit without enable flops. Clock gates cover the anchor queues,
-  the input queues' entries, the update engine and the command synchronizer (76 gates), and keep the count
-  under the size bar of 54,000.
+- The top's own logic is 53,504 cells at synthesis as sign-off counts them (run 15) against the estimate of
+  18,000 and the size bar of 54,000. The enabled queue and skid registers cost a hold mux for each bit in a kit
+  without enable flops. Clock gates cover the anchor queues, the input queues' entries, the update engine and
+  the command synchronizer, and keep the count under the size bar.
 
 ## Tools
 
@@ -176,7 +164,7 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | `make ipt-scan-map` | the map of all 40 scan chains with their flops in shift order, traced on the final databases of both levels and held to the stitch logs (`scripts/scan_chain_map.tcl`); part of `ipt-handoff` |
 | `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, and the targets script on both final databases |
 | `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst) |
-| `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 14b's |
+| `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 15's |
 
 The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separate OpenROAD session, because
 extraction rewrites every net's wiring and drops the router's patches, and then repairs, reroutes only the
