@@ -84,8 +84,8 @@ Every open sign-off item is listed in `signoff/pending`. The main ones are these
   captured. The closing ECO's setup step left +15.2 ps on its placement estimates and -6.4 ps on the extracted
   wires, and the later steps did not gain it back (runs/reset_rebuild.rst).
 - Flat timing fails the `mclk` skew limit: the flat window is 409.3 to 522.2 ps at SS (112.9 ps, against 100 ps).
-  The balance step could not move the latest top registers earlier without losing setup into them. The item is
-  a project row in `signoff/pending`.
+  The balance step could not move the latest top registers earlier without losing setup into them. Sign-off
+  does not judge flat timing, so the item stands here and in runs/reset_rebuild.rst, not in `signoff/pending`.
 - This commit's RTL is newer than run 15's layouts by aa9257e (the FIFO halves acknowledge only after their own
   reset), so both levels must be laid out and signed off again. Run 15's partition sign-off passed at 3de49dc.
 - The closing ECO's 12 ps boundary hold margin (`flow/ashlar_ipt/close_settings.tcl`) was set for a gap between
