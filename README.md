@@ -77,15 +77,15 @@ These have been made since:
 
 ## Open items
 
-Every open sign-off item is listed in `signoff/pending`. The main ones are these:
+Every open sign-off item, and each miss of the project's own checks (under a key without a colon, such as
+`flat_timing`), is listed in `signoff/pending`. The main ones are these:
 
 - The top misses setup at SS by 6.6 ps on four endpoints (run 15, TNS -10.0 ps): register paths from one inverted
   bank's result register through the crossbar's hop logic to another's, launched 58 ps later than they are
   captured. The closing ECO's setup step left +15.2 ps on its placement estimates and -6.4 ps on the extracted
   wires, and the later steps did not gain it back (runs/reset_rebuild.rst).
 - Flat timing fails the `mclk` skew limit: the flat window is 409.3 to 522.2 ps at SS (112.9 ps, against 100 ps).
-  The balance step could not move the latest top registers earlier without losing setup into them. Sign-off
-  does not judge flat timing, so the item stands here and in runs/reset_rebuild.rst, not in `signoff/pending`.
+  The balance step could not move the latest top registers earlier without losing setup into them.
 - This commit's RTL is newer than run 15's layouts by aa9257e (the FIFO halves acknowledge only after their own
   reset), so both levels must be laid out and signed off again. Run 15's partition sign-off passed at 3de49dc.
 - The closing ECO's 12 ps boundary hold margin (`flow/ashlar_ipt/close_settings.tcl`) was set for a gap between
