@@ -845,8 +845,9 @@
 
   // With rsp_ready low, eight unmapped misses fill each egress FIFO, and the next misses stay in the tracker until
   // it is full, whatever entries it hands out. Every miss of a round is one opcode on a fresh read-only mapping, so
-  // each entry of each link answers that opcode at least once. Two misses more than the tracker holds cover an
-  // egress path that keeps up to two words beyond its FIFO.
+  // each entry of each link answers that opcode at least once. Each of those answers is found and fills the victim
+  // cache, so the round's keys then hit. Two misses more than the tracker holds cover an egress path that keeps up to
+  // two words beyond its FIFO.
   task automatic read_only_entries();
     localparam int FILLERS = 8;
     localparam int MISSES = 18;
@@ -966,6 +967,17 @@
         end
       end
       $display("bench: %0d of %0d %ss answered %s", 8 * MISSES - wrong, 8 * MISSES, kind, answer);
+
+      // Repeat the round: each found answer filled the victim cache from its tracker entry, so every key hits
+      $display("bench: the same %ss again, each a victim hit", kind);
+      read_ok(REG_PROBES, count_before);
+      for (int p = 0; p < 8; p++) begin
+        for (int i = 0; i < MISSES; i++) begin
+          send(p, keys[opcode][p][i], 2'(opcode), 10'(500 + i));
+        end
+      end
+      drain();
+      expect_misses(count_before, 0, $sformatf("%ss of read-only keys filled from every tracker entry", kind));
     end
   endtask
 
