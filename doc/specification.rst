@@ -525,9 +525,12 @@ puts up to three delay buffers in front of it. A gate may come later only as far
 as its flops' own outgoing paths allow, and none of its flops may then be clocked
 after the latest flop of the tree. An SRAM may leave up to 30 ps of hold at its
 pins to the hold repair that follows. That repair runs at SS and FF, with 12 ps
-more margin on the paths into and out of the partitions, because flat timing of
-both levels reads those paths about that much worse than the partitions' views.
-Only the nets of changed cells are rerouted.
+more margin on the paths into the partitions, because flat timing of both levels
+reads hold into a partition worse than the partition's view (5.9 ps on average at
+FF). Out of the partitions flat timing reads hold no worse, and those paths get no
+extra margin. Only the nets of changed cells are rerouted, and a cell swapped to
+another threshold flavour is held in place while the changed cells are legalized,
+so that its wires stay.
 
 The same ECO then balances the ``mclk`` trees of both levels into the flat skew
 window, which flat timing judges over every register of the top and of the
@@ -537,12 +540,15 @@ measures the partition's own insertion on the partition's netlist and parasitics
 as a function of the slew at its clock pin, and adds the arrival at that pin. The
 target window is 408 to 502 ps, 94 ps against the limit of 100. Registers later
 than the window have the cells of their clock path swapped to SLVT from the
-highest cell whose registers all begin at least 20 ps inside the window; a swap
-is kept only if the register gains and setup into the registers below, clock-gate
-enables included, keeps its margin. Partitions that begin too early have the
-buffers that feed only partition clock pins swapped to slower flavours (LVT, then
-RVT), the nearest first, as long as no partition passes the window's end and
-setup out of them keeps its margin. A threshold swap keeps every wire, which a
+highest cell whose registers all begin at least 20 ps inside the window. Setup
+that the earlier clock costs the paths into the registers below, clock-gate
+enables included, is won back by swapping cells of those paths to SLVT, and the
+swaps are kept only if the register gains and that setup keeps its margin. Where
+the latest register stays after the window's end, the window's early end moves up
+by the difference, so that the window keeps its width. Partitions that begin
+before it have the buffers that feed only partition clock pins swapped to slower
+flavours (LVT, then RVT), the nearest first, as long as no partition passes the
+window's end and setup out of them keeps its margin. A threshold swap keeps every wire, which a
 delay buffer in front of a pin would not: the long feeding net would go on
 placement estimates, 17 ps later than its extracted wires. A top register that
 still begins too early gets a delay buffer in front of its clock pin. The
@@ -550,6 +556,13 @@ shift-mode hold repair follows these moves, with 12 ps more margin on the paths
 from the inputs, because flat timing takes the shift-mode port budgets from a
 register nearer the mean arrival over both levels, which lay about 13 ps earlier
 than the top's own.
+
+A touch-up closes the ECO on the extracted wires of the rerouted result. Where
+hold is short of 5 ps it repairs hold with the same boundary margin, reroutes the
+changed nets and extracts them. Every path then short of 3 ps of setup has its
+cells swapped to SLVT, the slowest stage first. A threshold swap keeps every wire,
+so the extracted parasitics still hold and nothing is rerouted, and a swap that
+gains less than 0.5 ps or costs hold its margin is undone.
 
 Crossings between ``pclk`` and ``mclk`` pass only through the asynchronous FIFOs
 and reset synchronizers, which use the two-flop ``ashlar_sync`` wrapper. Their

@@ -8,9 +8,13 @@
 set close_setup_margin 12
 set close_hold_margin 5
 set close_shift_hold_margin 10
-# Hold margin added on paths out of and into the partitions, for the boundary wire that flat
-# timing leaves out (up to 6 ps at FF) on top of the hold margin
-set close_boundary_hold_margin 12
+# Hold margin added on paths out of and into the partitions, on top of the hold margin (ps)
+# Flat timing with the boundary nets stitched read hold into the partitions 5.9 ps worse than
+# the views on average at FF (up to 33 ps on pins with slack to spare, the worst pin within
+# 0.1 ps), and hold out of them 1.1 ps better (run 14b, runs/reset_rebuild.rst). Only the paths
+# into the partitions get a margin.
+set close_boundary_hold_margin_out 0
+set close_boundary_hold_margin_in 12
 # Shift-mode hold margin added on the paths from the inputs to the top's registers
 set close_shift_input_hold_margin 12
 
@@ -32,6 +36,12 @@ set close_sram_hold_repair 30
 set close_delay_buffer BUFx4f_ASAP7_75t_L
 set close_delay_limit 3
 
+# Touch-up on the extracted wires of the rerouted database: hold margin that starts a hold
+# repair, setup margin that the threshold swaps work to (ps), and the most swaps
+set close_touch_hold_margin 5
+set close_touch_setup_margin 3
+set close_touch_swaps 200
+
 # Rounds of rerouting the nets at router markers
 set close_route_retries 2
 
@@ -49,6 +59,8 @@ set close_balance_derates {0.95 1.05}
 # A late register's clock path may come earlier down from the highest cell whose registers all
 # begin this much inside the window (ps) and number no more than the group limit
 set close_balance_room 20
-set close_balance_group 400
+set close_balance_group 600
+# Data-path threshold swaps allowed for one group's earlier clock
+set close_balance_data_swaps 40
 # Input slews at the partitions' clock pin at which the partition's own insertion is measured
 set close_balance_slews {0 20 40 60 80 100 140 200}

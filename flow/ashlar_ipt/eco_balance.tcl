@@ -237,16 +237,6 @@ proc early_room_chain {pin low room limit} {
   return $chain
 }
 
-# Return a cell's master in another threshold flavour, or "" when it has none
-proc flavour_master {cell flavour} {
-  set name [get_property $cell ref_name]
-  if {![regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavour" other] || $other eq $name} {
-    return ""
-  }
-  set master [[ord::get_db] findMaster $other]
-  return [expr {$master eq "NULL" ? "" : $master}]
-}
-
 # Balance the flat clock window
 # Only threshold swaps are tried and undone, since they keep every wire: a rewiring, or a delay
 # buffer in front of a pin, puts its nets on placement estimates, which read the long clock
@@ -256,7 +246,10 @@ proc flavour_master {cell flavour} {
 #   number no more than close_balance_group, are swapped to SLVT. The swap is undone unless the
 #   register gains at least the least move, every register below stays inside the window's
 #   early end, and setup into the sinks below (gate enables too) keeps the margin or its value
-#   before.
+#   before, once data-path cells into them have been swapped to SLVT to win the loss back. A
+#   group whose swap is undone is not tried again.
+# - The window's early end then moves up, so that the window keeps its width from the latest
+#   register that the late side left.
 # - Early side, partitions: the buffers that feed only partition clock pins are swapped to LVT,
 #   then RVT, the nearest first, while a partition below them begins before the window. A swap
 #   is undone when a partition below would end after the window or setup out of them would
@@ -265,7 +258,7 @@ proc flavour_master {cell flavour} {
 #   delay buffer in front of its clock pin.
 proc close_balance {margin} {
   global close_balance_earliest close_balance_latest close_min_move
-  global close_balance_room close_balance_group
+  global close_balance_room close_balance_group close_balance_data_swaps close_hold_margin
   set block [ord::get_db_block]
   set insertion [partition_insertion]
   foreach row $insertion {
@@ -288,6 +281,7 @@ proc close_balance {margin} {
   }
   puts "balance: [llength $late] registers later than $high ps"
   set swapped {}
+  set undone {}
   foreach pin_name $late {
     set pin [get_pins $pin_name]
     if {[lindex [plain_arrival $pin] 1] <= $high} {
@@ -300,6 +294,9 @@ proc close_balance {margin} {
     }
     set top_cell [lindex $chain 0]
     set top_name [get_full_name $top_cell]
+    if {[dict exists $undone $top_name]} {
+      continue
+    }
     set sinks [sinks_below [get_pins -of_objects $top_cell -filter "direction==output"]]
     set below [sink_clock_pins $sinks]
 
@@ -323,8 +320,16 @@ proc close_balance {margin} {
       lassign [pin_window $below] after_low after_high
       set setup_after [worst_slack max -to $sinks]
       set pin_after [lindex [plain_arrival [get_pins $pin_name]] 1]
-      set kept [expr {$pin_before - $pin_after >= $close_min_move && $after_low >= $low &&
-                      $setup_after >= min($setup_before, $margin)}]
+      set floor [expr {min($setup_before, $margin)}]
+      set moved [expr {$pin_before - $pin_after >= $close_min_move && $after_low >= $low}]
+
+      # Win back the setup that the earlier clock costs by data-path swaps
+      set data_swaps {}
+      if {$moved && $setup_after < $floor} {
+        set data_swaps [setup_swaps $floor $close_hold_margin $close_balance_data_swaps -to $sinks]
+        set setup_after [worst_slack max -to $sinks]
+      }
+      set kept [expr {$moved && $setup_after >= $floor}]
       set summary [format "balance: %d cells from %s down swapped to SLVT: %d registers %.1f to %.1f ps, were %.1f to %.1f; setup into them %.1f ps, was %.1f" \
                      [expr {[llength $swaps] / 2}] $top_name [llength $below] $after_low $after_high \
                      $before_low $before_high $setup_after $setup_before]
@@ -335,12 +340,18 @@ proc close_balance {margin} {
         }
       } else {
         puts "$summary; undone"
-        foreach {name old} $swaps {
+        foreach {name old} [concat $swaps $data_swaps] {
           [$block findInst $name] swapMaster [[ord::get_db] findMaster $old]
         }
+        dict set undone $top_name 1
       }
     }
   }
+
+  # Move the window's early end up by what the late side could not reach
+  lassign [report_balance "late side done" [balanced_pins] $insertion] reached_low reached_high
+  set low [expr {max($low, $reached_high - ($close_balance_latest - $close_balance_earliest))}]
+  puts [format "balance: early side works to %.1f ps" $low]
 
   # Early side: partitions
   # The buffers that feed only partition clock pins are swapped to slower flavours, the

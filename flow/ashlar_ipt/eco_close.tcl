@@ -179,7 +179,7 @@ if {$step eq "shift"} {
   puts [format "close: worst setup %.1f ps, worst hold %.1f ps before hold repair (margin %s ps)" \
           [sta::worst_slack -max] [sta::worst_slack -min] $close_hold_margin]
   source $flow_dir/ashlar_ipt/eco_skew.tcl
-  boundary_hold_margin $close_boundary_hold_margin
+  boundary_hold_margin $close_boundary_hold_margin_out $close_boundary_hold_margin_in
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $close_hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_iterations $hold_repair_iterations

@@ -37,6 +37,9 @@ proc cell_record {inst} {
   }
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
+proc flavourless_record {record} {
+  return [lreplace $record 0 0 [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $record 0] {}]]
+}
 proc record_cells {} {
   set records {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -46,7 +49,9 @@ proc record_cells {} {
 }
 
 # Legalize new, resized and moved cells with every unchanged cell locked
-# Clock buffers of gates, SRAMs and launch registers get padding, as in the clock-tree stage.
+# A cell swapped to another threshold flavour counts as unchanged, since the placer would
+# otherwise flip or move it and its wires would have to be rerouted. Clock buffers of gates,
+# SRAMs and launch registers get padding, as in the clock-tree stage.
 proc legalize_changed {before} {
   global clock_gate_buffer_padding
   set block [ord::get_db_block]
@@ -54,7 +59,8 @@ proc legalize_changed {before} {
   set padded {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set unchanged [expr {[dict exists $before $name] && [dict get $before $name] eq [cell_record $inst]}]
+    set unchanged [expr {[dict exists $before $name] &&
+                         [flavourless_record [dict get $before $name]] eq [flavourless_record [cell_record $inst]]}]
     if {[$inst getPlacementStatus] eq "PLACED" && $unchanged} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -96,8 +102,7 @@ proc changed_nets {before given} {
       if {$old eq $record} {
         continue
       }
-      if {[lrange $old 1 end] eq [lrange $record 1 end] &&
-          [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $old 0] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $record 0] {}]} {
+      if {[flavourless_record $old] eq [flavourless_record $record]} {
         # Another threshold flavour of the same cell has the same layout of pins: the wires stay
         dict incr counts swapped
         continue

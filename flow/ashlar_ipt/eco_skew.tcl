@@ -320,15 +320,17 @@ proc min_delay_margin {from to margin probe_from probe_to} {
 }
 
 # Ask for more hold at the partitions' boundary in this session
-# Flat timing leaves the partition's own wire off the boundary nets, whose drivers sit outside
-# the partition's parasitics, and so reads hold out of a partition up to 6 ps (FF) worse than
-# the partition's view. The repair gets a min-delay exception on the boundary paths, for this
-# session only, so that both pass. Its effect is measured on the worst path and its value
-# corrected once.
-proc boundary_hold_margin {margin} {
+# Flat timing of both levels reads hold into a partition worse than the top does through the
+# partition's view, and hold out of a partition no worse. The repair gets a min-delay exception
+# on the boundary paths of each direction that has a margin, for this session only, so that both
+# pass. Its effect is measured on the worst path and its value corrected once.
+proc boundary_hold_margin {out_margin in_margin} {
   set partitions [partition_cells]
   set registers [top_registers]
-  foreach {from to} [list $partitions $registers $registers $partitions] {
+  foreach {from to margin} [list $partitions $registers $out_margin $registers $partitions $in_margin] {
+    if {$margin <= 0} {
+      continue
+    }
     set paths [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1]
     if {[llength $paths] == 0} {
       utl::error FLW 44 "no hold path found at the partitions' boundary"
@@ -365,4 +367,102 @@ proc input_hold_margin {margin} {
   lassign [min_delay_margin $inputs $registers $margin $start_pin $end_pin] before final value
   puts [format "close: input hold from %s to %s %.1f ps, %.1f ps with a min delay of %.1f ps" \
           [get_full_name $start_pin] [get_full_name $end_pin] $before $final $value]
+}
+
+# Return a cell's master in another threshold flavour, or "" when it has none
+proc flavour_master {cell flavour} {
+  set name [get_property $cell ref_name]
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavour" other] || $other eq $name} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $other]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# Swap the cells of the failing setup paths to SLVT, the slowest stage of each path first
+# A threshold swap keeps the footprint and every wire, so the extracted parasitics still hold
+# after it and nothing is rerouted. A swap is undone unless its endpoint gains at least 0.5 ps
+# and hold keeps its margin or its value before. The arguments after the limit narrow the
+# paths (-to sinks). Every path is read before the first swap, since a swap leaves the paths
+# found before it invalid. Returns the kept swaps as instance names and former masters.
+proc setup_swaps {margin hold_margin limit args} {
+  set block [ord::get_db_block]
+  set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
+  set kept {}
+  set tried {}
+  while {[llength $kept] / 2 < $limit} {
+    set work {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+                    -slack_max $margin -sort_by_slack {*}$args] {
+      set stages {}
+      set start [get_full_name [get_property $path startpoint]]
+      set started 0
+      set previous {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_full_name $pin] eq $start} {
+          set started 1
+        }
+        if {$started && $previous ne "" && [get_property $pin direction] eq "output"} {
+          lassign $previous previous_cell previous_arrival
+          set cell [get_full_name [get_cells -of_objects $pin]]
+          if {$previous_cell eq $cell} {
+            lappend stages [list $cell [expr {$arrival - $previous_arrival}]]
+          }
+        }
+        set previous [list [get_full_name [get_cells -quiet -of_objects $pin]] $arrival]
+      }
+      lappend work [list [get_full_name [get_property $path endpoint]] $stages]
+    }
+    if {![llength $work]} {
+      break
+    }
+
+    # Swap the slowest stage of each path that has an SLVT twin and was not tried there
+    set progress 0
+    foreach item $work {
+      lassign $item end_name stages
+      set end_point [get_pins -quiet $end_name]
+      if {$end_point eq ""} {
+        set end_point [get_ports $end_name]
+      }
+      set slack [worst_slack max -to $end_point]
+      if {$slack >= $margin} {
+        continue
+      }
+      foreach stage [lsort -real -decreasing -index 1 $stages] {
+        set name [lindex $stage 0]
+        if {[dict exists $tried "$name $end_name"]} {
+          continue
+        }
+        dict set tried "$name $end_name" 1
+        set master [flavour_master [get_cells $name] SL]
+        if {$master eq ""} {
+          continue
+        }
+        set inst [$block findInst $name]
+        set old [[$inst getMaster] getName]
+        $inst swapMaster $master
+        set new_slack [worst_slack max -to $end_point]
+        if {$new_slack - $slack >= 0.5 && [sta::worst_slack -min] >= $hold_floor} {
+          lappend kept $name $old
+          set progress 1
+          puts [format "swap: %s %s to %s, setup at %s %.1f ps, was %.1f" \
+                  $name $old [$master getName] $end_name $new_slack $slack]
+          break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $old]
+      }
+      if {[llength $kept] / 2 >= $limit} {
+        break
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  puts [format "swap: %d cells swapped to SLVT, worst setup %.1f ps, worst hold %.1f ps" \
+          [expr {[llength $kept] / 2}] [sta::worst_slack -max] [sta::worst_slack -min]]
+  return $kept
 }
