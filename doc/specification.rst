@@ -557,9 +557,11 @@ from the inputs, because flat timing takes the shift-mode port budgets from a
 register nearer the mean arrival over both levels, which lay about 13 ps earlier
 than the top's own.
 
-A touch-up closes the ECO on the extracted wires of the rerouted result. Where
-hold is short of 5 ps it repairs hold with the same boundary margin, reroutes the
-changed nets and extracts them. Every path then short of 3 ps of setup has its
+A touch-up closes the ECO on the extracted wires of the rerouted result. It
+repairs slew with a 5% margin, because the functional ECO repaired slew on
+placement estimates and then rerouted every net. Where hold is short of 5 ps it
+repairs hold with the same boundary margin, and it reroutes the changed nets and
+extracts them. Every path then short of 3 ps of setup has its
 cells swapped to SLVT, the slowest stage first. A threshold swap keeps every wire,
 so the extracted parasitics still hold and nothing is rerouted, and a swap that
 gains less than 0.5 ps or costs hold its margin is undone.

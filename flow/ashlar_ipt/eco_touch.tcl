@@ -40,18 +40,25 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "touch: setup %.1f ps, hold %.1f ps on the extracted wires" $setup_before $hold_before]
 
-# Repair hold on the extracted wires when it is short of its margin, with the boundary margin
-# of the hold step, reroute the changed nets and read their extracted wires
-set changed {}
-if {$hold_before < $close_touch_hold_margin} {
-  set before [record_cells]
+# Repair slew on the extracted wires, then hold where it is short of its margin, with the
+# boundary margin of the hold step
+# The functional ECO repairs slew on placement estimates of the nets that it changes and then
+# reroutes every net, so a long net can come out over the limit.
+set close_touch_design_margins {-slew_margin 5}
+set before [record_cells]
+repair_design {*}$close_touch_design_margins
+if {[sta::worst_slack -min] < $close_touch_hold_margin} {
   boundary_hold_margin $close_boundary_hold_margin_out $close_boundary_hold_margin_in
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $close_touch_hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_iterations $hold_repair_iterations
   set_dont_use $hold_cells
   puts [format "touch: setup %.1f ps, hold %.1f ps after hold repair" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
 
+# Reroute the changed nets and read their extracted wires
+set changed {}
+if {[record_cells] ne $before} {
   legalize_changed $before
   set changed [changed_nets $before {}]
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_close_touch.rpt
