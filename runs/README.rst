@@ -337,10 +337,30 @@ give.
      - 0 (router), drc passes
      - 9,854
      - ``reset_rebuild.rst``
+   * - Run 16, partition at aa9257e
+     - ``ashlar_port``
+     - sign-off (SIGNOFF PASS, 26 checks)
+     - +0.064
+     - 0
+     - +0.010 (func, FF)
+     - 0
+     - 0 (router), drc passes
+     - 3,231
+     - ``close_swaps.rst``
+   * - Run 16 at the top, threshold swaps in the closing ECO
+     - ``ashlar_ipt``
+     - sign-off (every check passes but lvs wells, the tool row; flat mclk skew 85.9 ps)
+     - +0.003
+     - 0
+     - +0.005 (func, FF)
+     - 0
+     - 0 (router), drc passes
+     - 9,853
+     - ``close_swaps.rst``
 
-The layout pictures are run 15's: ``ashlar_port_place.png`` and ``ashlar_port_route.png`` (the partition placed
+The layout pictures are run 16's: ``ashlar_port_place.png`` and ``ashlar_port_route.png`` (the partition placed
 and routed), ``ashlar_ipt_place.png`` (the top placed, with the strips between the partitions and the die edge
 blocked) and ``ashlar_ipt_route.png`` (the final top, after its closing ECO).
 ``ashlar_ipt_congestion.png`` is the global-routing congestion of the top's clock-tree database of
-``top_channels.rst``. ``signoff.csv`` holds the figures of the recorded sign-off runs, both of run 15, and is
+``top_channels.rst``. ``signoff.csv`` holds the figures of the recorded sign-off runs, both of run 16, and is
 written by ``signoff run --record``.

@@ -1,29 +1,29 @@
 name,figure,value
 ashlar_ipt,bench_sustained_requests_per_kcycle,4001
-ashlar_ipt,cell_area_um2,9854.14
+ashlar_ipt,cell_area_um2,9853.35
 ashlar_ipt,core_area_um2,131802
 ashlar_ipt,die_area_um2,133386
 ashlar_ipt,excepted_endpoints,36
 ashlar_ipt,exceptions,11
-ashlar_ipt,hold_slack_ns,0.005072
+ashlar_ipt,hold_slack_ns,0.005163
 ashlar_ipt,max_delays_ns,11
 ashlar_ipt,period_ns,1
-ashlar_ipt,power_mw,135.201
-ashlar_ipt,setup_slack_ns,-0.006567
+ashlar_ipt,power_mw,134.929
+ashlar_ipt,setup_slack_ns,0.003024
 ashlar_ipt,synth_cells,53504
 ashlar_ipt,timed_endpoints,45884
-ashlar_ipt,wire_length_um,1.01701e+06
+ashlar_ipt,wire_length_um,1.01674e+06
 ashlar_port,bench_sustained_requests_per_kcycle,4001
-ashlar_port,cell_area_um2,3285.11
+ashlar_port,cell_area_um2,3231.26
 ashlar_port,core_area_um2,5927.64
 ashlar_port,die_area_um2,6269.4
 ashlar_port,excepted_endpoints,380
 ashlar_port,exceptions,23
-ashlar_port,hold_slack_ns,0.009962
+ashlar_port,hold_slack_ns,0.009847
 ashlar_port,max_delays_ns,11
 ashlar_port,period_ns,1
-ashlar_port,power_mw,3.66747
-ashlar_port,setup_slack_ns,0.077716
-ashlar_port,synth_cells,15789
+ashlar_port,power_mw,3.61959
+ashlar_port,setup_slack_ns,0.064387
+ashlar_port,synth_cells,15672
 ashlar_port,timed_endpoints,18224
-ashlar_port,wire_length_um,124783
+ashlar_port,wire_length_um,123246

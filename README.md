@@ -9,17 +9,19 @@ and a top level (`ashlar_ipt`).
 
 ![Routed port partition](runs/ashlar_port_route.png)
 
-The picture shows the routed port partition of run 15 (runs/reset_rebuild.rst), 67.5 by 92.9 um, which is placed
-eight times at the top. It is routed, streamed to GDS and signed off at the RTL of commit 3de49dc:
+The picture shows the routed port partition of run 16 (runs/close_swaps.rst), 67.5 by 92.9 um, which is placed
+eight times at the top. It is routed, streamed to GDS and signed off at this commit's RTL:
 `signoff run signoff/ashlar_port.toml --record` ends `SIGNOFF PASS ashlar_port: 26 passed` (figures in
-runs/signoff.csv). This commit's RTL adds one change to the FIFOs' reset handshake after that run (see RTL freeze),
-so the partition must be laid out and signed off again.
+runs/signoff.csv).
 
-![Routed top level, run 15](runs/ashlar_ipt_route.png)
+![Routed top level, run 16](runs/ashlar_ipt_route.png)
 
-The picture shows the routed top level of run 15, with the eight partitions in two rows and the sixteen SRAMs
-between them. The top is not signed off, so the design as a whole is not signed off: its sign-off run ends
-`SIGNOFF FAIL ashlar_ipt (not signed off): 27 passed; failed: slack; open: lvs`. Reading the partitions through their views, it misses setup at SS by 6.6 ps on four endpoints and meets hold at FF (+5.1 ps), drc, ir (1.53%) and power (135.2 mW); the rtl check, which failed on run 14b, now passes, and the lvs wells item is the known `tool:` row. The project's flat timing of both levels meets the host links' budgets (worst +10.1 ps at SS) but fails the same setup paths and the `mclk` skew limit (112.9 ps). The open items below give the causes.
+The picture shows the routed top level of run 16, with the eight partitions in two rows and the sixteen SRAMs
+between them. Its sign-off run ends `SIGNOFF OPEN ashlar_ipt (not signed off): 28 passed; open: lvs`. Every check
+passes except the lvs wells item, which is the known `tool:` row (see open items), so the design as a whole is
+not signed off. Reading the partitions through their views, the top meets setup at SS (+3.0 ps) and hold at FF
+(+5.2 ps), drc, ir (1.53%), power (134.9 mW) and rtl. The project's flat timing of both levels passes every
+item, with the flat `mclk` window at 85.9 ps against 100 ps.
 
 ![Global-routing congestion of the top](runs/ashlar_ipt_congestion.png)
 
@@ -35,26 +37,26 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Sustained workload, all ports | at least 3,980 requests per 1,000 cycles | 4,001 | bench `test=workload` |
 | Lookups of one link | one request per mclk cycle | 1,000 misses reach the table in 1,014.9 cycles, `hostp_req_ready` never low (bench `test=latency`) | runs/credits_views.rst |
 | Bench runs | all pass, under 40 s | 9 of 9 pass at both levels, about 17 s of simulation | `make function` |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 16 of 20 (run 15); top 30 of 30 and 19 of 20 (run 15); survivors are listed under open items | runs/reset_rebuild.rst |
-| Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.4% / 98.5% (run 15) | runs/reset_rebuild.rst |
+| Mutants | 26 of 30, 14 of 20 in control | partition 29 of 30 and 16 of 20 (run 16); top 30 of 30 and 19 of 20 (run 16); survivors are listed under open items | runs/close_swaps.rst |
+| Coverage | 90% of lines and branches | partition 99.0% / 98.0%, top 99.4% / 98.5% (run 16) | runs/close_swaps.rst |
 | Four-state reset check | no control output unknown after reset | passes on the RTL; fails as it should with `mrst_n` never asserted | `scripts/xcheck.sh` |
-| Partition cells | 26,000 estimated | 15,789 at synthesis, 18,398 routed, with `VICTIM_ENTRIES` = 48, the top of its range (run 15) | runs/reset_rebuild.rst |
-| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 53,504 at synthesis as sign-off counts them; 70,069 final in 9,854 um2 (run 15) | runs/reset_rebuild.rst |
-| Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +77.7 ps, hold +10.0 ps (FF), TNS 0 (run 15) | runs/reset_rebuild.rst |
-| Partition hold buffers | at most 8% of cell area | 4.39% of cell area in 1,979 buffers (run 15) | `make targets-port` |
-| Partition utilization | 58% | 55.9% routed | `make targets-port` |
-| Partition SLVT share | at most 28% | 15.8% of cells, 10.3% of area (run 15) | `make targets-port` |
-| Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition, as sign-off reads them at SS: mclk 199 ps, pclk 98 ps mean insertion, skew 31 ps (run 15) | runs/reset_rebuild.rst |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at 3de49dc, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.67 mW on the workload (run 15) | runs/reset_rebuild.rst |
-| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,277 to 1,278 per top chain; the shift simulation passes all 40 chains on the final netlists (run 15) | `make scan-shift` |
-| Top placed setup at SS | WNS no worse than -50 ps | -5 ps (1 endpoint), run 15 | runs/reset_rebuild.rst |
-| Top after the clock tree | setup and hold met | not met, as in every build before its ECOs: -44 ps at SS (1,307 endpoints), hold -70 ps inside `mclk` and -45 ps into the partitions (run 15) | runs/reset_rebuild.rst |
-| Top at global route | setup and hold met | not met, as in every build before its ECOs: no overflow, setup -41 ps at SS, hold -44 ps at FF (run 15) | runs/reset_rebuild.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | not met: 0 router violations; setup -57.0 ps on the extracted wires, -9.3 ps after the functional ECO, **-6.6 ps** at SS after the closing ECO (4 endpoints); hold +5.1 ps at FF (run 15) | runs/reset_rebuild.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 6.29% of cell area in 8,499 buffers, SLVT 14.8% of 70,069 cells, channels 11.556 to 11.792 um (run 15) | `make targets-ipt` |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | not met: mclk 409.3 to 522.2 ps, skew **112.9 ps**; fclk 477.3 to 497.1 ps, skew 19.8 ps; pclk at most 149.5 ps, skew 16.8 ps at most (flat timing, run 15) | runs/reset_rebuild.rst |
-| Top sign-off | SIGNOFF PASS | not signed off: `SIGNOFF FAIL ashlar_ipt (not signed off): 27 passed; failed: slack; open: lvs` (run 15); setup **-6.6 ps** at SS on four endpoints, hold +5.1 ps at FF, IR drop 1.53%, power 135.2 mW; rtl, drc, equiv, gatesim, bench, mutants and coverage pass; lvs wells is the `tool:` row | runs/reset_rebuild.rst, runs/signoff.csv |
-| Flat timing and scan shift on the final databases | as specified | not met: func setup **-6.6 ps** at SS on the top's own paths (the host inputs meet their budgets, worst +10.1 ps), +103.1 / +140.0 ps at TT / FF; hold +14.3 / +9.6 / +3.0 ps; shift: setup met, hold +12.3 / +12.0 / +8.2 ps (SS / TT / FF); `mclk` skew 112.9 ps; all 40 chains shift (run 15) | `make flat-timing scan-shift-ipt`, runs/reset_rebuild.rst |
+| Partition cells | 26,000 estimated | 15,672 at synthesis, 18,199 routed, with `VICTIM_ENTRIES` = 48, the top of its range (run 16) | runs/close_swaps.rst |
+| Top's own cells | 18,000 estimated, sign-off size bar 54,000 | 53,504 at synthesis as sign-off counts them; 70,140 final in 9,853 um2 (run 16) | runs/close_swaps.rst |
+| Partition timing, signed off | setup and hold met at SS, TT and FF in both modes | setup +64.4 ps, hold +9.8 ps (FF), TNS 0 (run 16) | runs/close_swaps.rst |
+| Partition hold buffers | at most 8% of cell area | 4.45% of cell area in 1,974 buffers (run 16) | `make targets-port` |
+| Partition utilization | 58% | 55.0% routed (run 16) | `make targets-port` |
+| Partition SLVT share | at most 28% | 14.0% of cells, 9.0% of area (run 16) | `make targets-port` |
+| Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition, as sign-off reads them at SS: mclk 194 ps, pclk 97 ps mean insertion at the port registers, within 7.1 ps of the mean (run 16) | runs/close_swaps.rst |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.62 mW on the workload (run 16) | runs/close_swaps.rst |
+| Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,277 to 1,278 per top chain; the shift simulation passes all 40 chains on the final netlists (run 16) | `make scan-shift` |
+| Top placed setup at SS | WNS no worse than -50 ps | -18 ps (30 endpoints), run 16 | runs/close_swaps.rst |
+| Top after the clock tree | setup and hold met | not met, as in every build before its ECOs: -53 ps at SS (504 endpoints), hold -81 ps inside `mclk` and -45 ps into the partitions (run 16) | runs/close_swaps.rst |
+| Top at global route | setup and hold met | not met, as in every build before its ECOs: no overflow, setup -32 ps at SS, hold -40 ps at FF (run 16) | runs/close_swaps.rst |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | met: 0 router violations; setup -59.0 ps on the extracted wires, -28.4 ps after the functional ECO, -6.6 ps after the closing ECO's reroute, +3.0 ps at SS after the touch-up's threshold swaps; hold +5.2 ps at FF (run 16) | runs/close_swaps.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 6.35% of cell area in 8,573 buffers, SLVT 15.3% of 70,140 cells, channels 11.556 to 11.792 um (run 16) | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | met: mclk 415.9 to 501.8 ps, skew 85.9 ps; fclk 454.2 to 472.6 ps, skew 18.4 ps; pclk at most 151.9 ps, skew 20.1 ps at most (flat timing, run 16) | runs/close_swaps.rst |
+| Top sign-off | SIGNOFF PASS | not signed off: `SIGNOFF OPEN ashlar_ipt (not signed off): 28 passed; open: lvs` (run 16); setup +3.0 ps at SS, hold +5.2 ps at FF, IR drop 1.53%, power 134.9 mW; rtl, drc, electrical, equiv, gatesim, bench, mutants and coverage pass; lvs wells is the `tool:` row | runs/close_swaps.rst, runs/signoff.csv |
+| Flat timing and scan shift on the final databases | as specified | met: func setup +3.0 / +98.5 / +136.7 ps, hold +19.8 / +11.5 / +3.1 ps; shift: setup met, hold +11.1 / +15.4 / +8.5 ps (SS / TT / FF); every boundary net read with both wires; all 40 chains shift (run 16) | `make checks`, runs/close_swaps.rst |
 
 ## RTL freeze
 
@@ -72,28 +74,24 @@ These have been made since:
   `fclk` reset's clear of the request toggle aborts no command, since `mrst_n` followed by `ahb_hresetn` with
   nothing pending ended with result 5 (reset_host and reset_ahb, runs/reset_rebuild.rst).
 - aa9257e: a FIFO half acknowledges only once its own reset has ended, since after 3de49dc the four-state
-  reset check (`make xcheck`) read `rsp_valid` unknown for 3,000 cycles after reset. Run 15's layouts are at
-  3de49dc and do not carry this change (runs/reset_rebuild.rst).
+  reset check (`make xcheck`) read `rsp_valid` unknown for 3,000 cycles after reset (runs/reset_rebuild.rst).
+  Run 16's layouts of both levels are at this RTL.
 
 ## Open items
 
 Every open sign-off item, and each miss of the project's own checks (under a key without a colon, such as
 `flat_timing`), is listed in `signoff/pending`. The main ones are these:
 
-- The top misses setup at SS by 6.6 ps on four endpoints (run 15, TNS -10.0 ps): register paths from one inverted
-  bank's result register through the crossbar's hop logic to another's, launched 58 ps later than they are
-  captured. The closing ECO's setup step left +15.2 ps on its placement estimates and -6.4 ps on the extracted
-  wires, and the later steps did not gain it back (runs/reset_rebuild.rst).
-- Flat timing fails the `mclk` skew limit: the flat window is 409.3 to 522.2 ps at SS (112.9 ps, against 100 ps).
-  The balance step could not move the latest top registers earlier without losing setup into them.
-- This commit's RTL is newer than run 15's layouts by aa9257e (the FIFO halves acknowledge only after their own
-  reset), so both levels must be laid out and signed off again. Run 15's partition sign-off passed at 3de49dc.
-- The closing ECO's 12 ps boundary hold margin (`flow/ashlar_ipt/close_settings.tcl`) was set for a gap between
-  flat timing and the partition's views that flat timing, now reading every boundary net stitched across both
-  levels, does not show out of the partitions (flat reads that hold 1.1 ps better than the views at FF on run
-  14b). Run 15 was closed with it, and the setting and its comment are unchanged. Into the partitions, flat timing
-  reads hold 5.9 ps worse than the views on average at FF (up to 33 ps, on pins with slack to spare; the worst
-  pin agrees within 0.1 ps), which was not traced.
+- The top's setup margin at SS is thin: +3.0 ps in sign-off and in flat timing, which is the touch-up's own margin.
+  Its closing setup step read +15.0 ps on placement estimates and -14.8 ps once its changes were rerouted, and
+  its skew step kept a move on an SRAM clock that took the worst path from -14.8 to -17.6 ps; the touch-up's 17
+  threshold swaps closed what was left (runs/close_swaps.rst). Neither the estimate gap nor the skew step's
+  acceptance of that move was looked into further.
+- Flat timing reads hold into the partitions 5.9 ps worse than the partitions' views on average at FF (up to
+  33 ps, on pins with slack to spare; the worst pin agrees within 0.1 ps, run 14b), which was not traced. The
+  closing ECO keeps 12 ps of extra hold margin on those paths and none on the paths out of the partitions.
+- The partition bench's victim-hit check counts lookups that reach the table (`PROBES`). It does not time the
+  repeated lookups against the victim-hit latency.
 - The host links' hold budgets into a partition and setup budgets out of it are counted from the partition's
   `pclk` pin when the partition is read as a view, since sign-off takes a port delay on a view as written
   against the pin. That is stricter than flat timing by the partition's insertion (89 ps at SS).
@@ -104,18 +102,17 @@ Every open sign-off item, and each miss of the project's own checks (under a key
   `write_timing_model`. `flow/scripts/finish.tcl` still holds its former liberty step, which no rule calls now.
 - The top's repairs are bounded (100 setup passes an endpoint, 1,500 hold iterations at SS and FF), because a
   pass at this level takes seconds even at one corner. Hold repair after the tree ends each time with RSZ-0064.
-- The top's build does not repeat byte for byte (runs/top_close.rst). Run 15 was built by `make ipt-place` and
-  `make ipt-handoff`, not by one `make signoff`; its stage results are listed in runs/build_digest.txt.
-- Mutant survivors without a killing test: the top's 101 and the partition's 6, 30, 92, 96, 102 and 106.
-  For all but the partition's 30 the reasoning in runs/top_grid_eco.rst and runs/reset_rebuild.rst finds no
-  observable difference. The partition's 30 holds the tracker's `selected_busy` at 0, which blocks every fill of
-  the victim cache from a response; why the bench does not see it was not looked into.
+- The top's build does not repeat byte for byte (runs/top_close.rst). Run 16 was built by `make port-handoff`,
+  `make ipt-place`, three makes of the top's later stages and a second `make ipt-handoff` after the touch-up's
+  slew repair was added, not by one `make signoff`; its stage results are listed in runs/build_digest.txt.
+- Mutant survivors without a killing test: the top's 101 and the partition's 6, 92, 96, 102 and 106. The
+  reasoning in runs/top_grid_eco.rst and runs/reset_rebuild.rst finds no observable difference for any of them.
 - The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions' n-wells, inside blocks
   that the check traces only to their pins. It stays open as a 'tool:' row in `signoff/pending`, and the
   partition's own sign-off run, which passes its wells, stands in for it.
 - The GDS holds only the outline of each fakeram SRAM, since the kit has no layout for them and their LEF pins
   stand 24 nm from their own supply bars, under the 40 nm of M4.S.2. Sign-off takes their pins from the LEF.
-- The top's own logic is 53,504 cells at synthesis as sign-off counts them (run 15) against the estimate of
+- The top's own logic is 53,504 cells at synthesis as sign-off counts them (run 16) against the estimate of
   18,000 and the size bar of 54,000. The enabled queue and skid registers cost a hold mux for each bit in a kit
   without enable flops. Clock gates cover the anchor queues, the input queues' entries, the update engine and
   the command synchronizer, and keep the count under the size bar.
@@ -164,7 +161,7 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | `make ipt-scan-map` | the map of all 40 scan chains with their flops in shift order, traced on the final databases of both levels and held to the stitch logs (`scripts/scan_chain_map.tcl`); part of `ipt-handoff` |
 | `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, and the targets script on both final databases |
 | `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst) |
-| `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 15's |
+| `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 16's |
 
 The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separate OpenROAD session, because
 extraction rewrites every net's wiring and drops the router's patches, and then repairs, reroutes only the
@@ -174,8 +171,10 @@ repairs setup once more on the extracted wires, with buffering, which the functi
 those changes at once. On the extracted result it then closes setup at clock gates and SRAMs by feeding their own
 clock buffers later, balances the clock trees of both levels into the flat skew window by threshold swaps
 (`eco_balance.tcl`), repeats the shift-mode hold repair, repairs functional hold, and reroutes only the changed
-nets. A touch-up (`eco_touch.tcl`) then repairs hold once
-more on the extracted wires of that result.
+nets. A touch-up (`eco_touch.tcl`) then repairs slew, and hold where it is short of its margin, on the extracted
+wires of that result, reroutes what it changed, and swaps the cells of every path still short of setup to SLVT,
+which keeps every wire. Cells swapped to another threshold flavour are held in place whenever changed cells are
+legalized, so that their wires stay.
 
 ## Layout of the repository
 
