@@ -1,5 +1,5 @@
 Run 16: both levels at aa9257e, threshold swaps in the top's closing ECO
-=======================================================================
+========================================================================
 
 Both levels were laid out again at the RTL of aa9257e, the FIFO halves' acknowledgement after their
 own reset, with four changes to the top's closing ECO and one new bench check. Three of the ECO
