@@ -49,22 +49,20 @@ source /opt/signoff/sdc.tcl
 # Host links
 # Flat, the partitions' pclk registers are the only sinks of pclk, and at_mean_arrival finds
 # them. Through its timing view a partition hides them, so the budgets count from its pclk pin,
-# and the mean insertion behind that pin comes from the table written with the view. The input
-# setup and output hold budgets then count from the registers' mean arrival, as flat. Input hold
-# and output setup stay counted from the pin, which is earlier and so stricter, because sign-off
-# takes a port delay as written against the pin of a view.
+# and the mean insertion behind that pin comes from the table written with the view, in the
+# folder of the Liberty file that was read, whichever run reads it. The input setup and output
+# hold budgets then count from the registers' mean arrival, as flat. Input hold and output setup
+# stay counted from the pin, which is earlier and so stricter, because sign-off takes a port
+# delay as written against the pin of a view.
 proc partition_insertion {pin} {
-  set views build/ashlar_port/views
-  if {[info exists ::env(PORT_VIEWS)]} {
-    set views $::env(PORT_VIEWS)
-  }
   set slew [get_property $pin slew_max_rise]
   set largest 0.0
   foreach cell [get_lib_cells */ashlar_port] {
     if {![regexp {^ashlar_port_(\w+)/} [get_full_name $cell] -> corner]} {
       error "no corner in the name of the partition's view [get_full_name $cell]"
     }
-    source [file join $views ashlar_port_${corner}_insertion.tcl]
+    set view [get_property [get_libs ashlar_port_$corner] filename]
+    source [file join [file dirname $view] ashlar_port_${corner}_insertion.tcl]
     set table [dict get $::clock_insertion ashlar_port $corner pclk]
     set insertion [lindex $table end]
     for {set index 2} {$index < [llength $table]} {incr index 2} {
