@@ -16,10 +16,10 @@ include flow/finish.mk
 include flow/ashlar_ipt/finish.mk
 include flow/checks.mk
 
-.PHONY: ci lint model-test function function-port function-ipt mutants mutants-port mutants-ipt xcheck flow-ci port-targets port-early ipt-early-synth model
+.PHONY: ci lint model-test sdc-insertion function function-port function-ipt mutants mutants-port mutants-ipt xcheck flow-ci port-targets port-early ipt-early-synth model
 
 # checks run on every landing; the bench, mutants and the flow run side by side
-ci: lint model-test xcheck
+ci: lint model-test sdc-insertion xcheck
 	$(MAKE) -j 5 --output-sync=target mutants-ipt mutants-port function-port function-ipt coverage flow-ci
 
 # lint the whole design
@@ -35,6 +35,14 @@ lint:
 # reference model self-test
 model-test:
 	$(PYTHON) model/ashlar_model.py --self-test
+
+# the top's lookup of a partition view's insertion table, on a one-cell view (tests/sdc/partition_insertion.tcl)
+sdc-insertion:
+	mkdir -p build/ci
+	sta -no_splash -exit tests/sdc/partition_insertion.tcl > build/ci/sdc_insertion.log 2>&1 || \
+	  { cat build/ci/sdc_insertion.log; exit 1; }
+	@grep -q "^sdc insertion: passed" build/ci/sdc_insertion.log || { cat build/ci/sdc_insertion.log; exit 1; }
+	@grep "^sdc insertion" build/ci/sdc_insertion.log
 
 # sign-off function checks at both levels
 function: function-port function-ipt

@@ -131,6 +131,9 @@ The test command is `make ci`, which `.ci/run` calls after checking the tools. I
 
 - `make lint`, a Verilator lint of the whole design.
 - `make model-test`, the reference model's self-test.
+- `make sdc-insertion`, which holds the top SDC's lookup of a partition view's clock insertion to the table
+  written beside the Liberty file that was read, on a one-cell view in sta (`tests/sdc/partition_insertion.tcl`);
+  with a decoy table in the folder that `PORT_VIEWS` names, the lookup of commit 799f23e misses all five items.
 - `make function`, which is `signoff run --only lock,design,bench` at both levels.
 - `make xcheck`, the four-state reset simulation of the RTL in Icarus.
 - `make coverage`, which is `signoff run --only coverage` at both levels.
@@ -183,6 +186,7 @@ legalized, so that their wires stay.
 | rtl/common, rtl/port, rtl/core, rtl/top | RTL: shared wrappers, the port partition, probe pipeline and update engine, top shell |
 | tests/models | behavioural models of the two SRAM macros, used in simulation in place of the kit's |
 | tests/xcheck | four-state reset bench |
+| tests/sdc | check of the top SDC's partition insertion lookup |
 | tb | self-checking testbench |
 | model | Python reference model and Murphi protocol models |
 | constraints | SDC by level and mode, and the flow's variants |
