@@ -357,6 +357,16 @@ give.
      - 0 (router), drc passes
      - 9,853
      - ``close_swaps.rst``
+   * - Run 17, ``make signoff`` from an empty build at 253a150
+     - ``ashlar_port``, ``ashlar_ipt``
+     - partition sign-off (SIGNOFF PASS, byte for byte run 16); top stopped in its closing ECO, not signed off
+     - -0.017 (top, after its functional ECO)
+     - -
+     - +0.005 (top, after its functional ECO)
+     - 0
+     - 0 (router)
+     - -
+     - ``make_signoff.rst``
 
 The layout pictures are run 16's: ``ashlar_port_place.png`` and ``ashlar_port_route.png`` (the partition placed
 and routed), ``ashlar_ipt_place.png`` (the top placed, with the strips between the partitions and the die edge

@@ -105,6 +105,11 @@ Every open sign-off item, and each miss of the project's own checks (under a key
 - The top's build does not repeat byte for byte (runs/top_close.rst). Run 16 was built by `make port-handoff`,
   `make ipt-place`, three makes of the top's later stages and a second `make ipt-handoff` after the touch-up's
   slew repair was added, not by one `make signoff`; its stage results are listed in runs/build_digest.txt.
+- `make signoff` has not been seen to run to its end at the current constraints. From an empty build at 253a150
+  (run 17, runs/make_signoff.rst) it passed the partition's sign-off, with every partition result byte for byte
+  run 16's, and was stopped after 5.2 hours in the top's closing ECO. The top's own sign-off under `make`, whose
+  SDC reads the partition views' insertion tables, was not reached; the same SDC was read in that environment on
+  run 17's clock-tree database, and `make sdc-insertion` holds the lookup in CI.
 - Mutant survivors without a killing test: the top's 101 and the partition's 6, 92, 96, 102 and 106. The
   reasoning in runs/top_grid_eco.rst and runs/reset_rebuild.rst finds no observable difference for any of them.
 - The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions' n-wells, inside blocks
@@ -163,7 +168,7 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | `make ipt-liberty` | the top's Liberty timing model for SS, TT and FF, from the final database and its parasitics, each corner in a session of its own; part of `ipt-handoff` |
 | `make ipt-scan-map` | the map of all 40 scan chains with their flops in shift order, traced on the final databases of both levels and held to the stitch logs (`scripts/scan_chain_map.tcl`); part of `ipt-handoff` |
 | `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, and the targets script on both final databases |
-| `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst) |
+| `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst); run 17 was stopped after 5.2 hours in the top's closing ECO (runs/make_signoff.rst) |
 | `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 16's |
 
 The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separate OpenROAD session, because
