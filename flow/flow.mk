@@ -93,6 +93,7 @@ $(PORT_BUILD)/ashlar_port.lef: $(PORT_BUILD)/views.sha | $(PORT_BUILD)/$(PORT_VI
 	    VIEW_STAGE=$(PORT_VIEW_STAGE) $(FLOW_RUN) ashlar_port views_$$corner \
 	    openroad -no_init -exit flow/scripts/views.tcl || { rm -f $@; exit 1; }; \
 	done
+$(foreach corner,SS TT FF,$(PORT_BUILD)/ashlar_port_$(corner).lib): $(PORT_BUILD)/ashlar_port.lef ;
 port-views: $(PORT_BUILD)/ashlar_port.lef
 
 # The top level's stages are in flow/ashlar_ipt/ashlar_ipt.mk, which is included after this file.

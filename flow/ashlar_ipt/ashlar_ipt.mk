@@ -3,7 +3,9 @@
 # The partition's abstract and timing views, from its own build unless given
 PORT_VIEWS ?= $(PORT_BUILD)
 export PORT_VIEWS
-TOP_PORT_VIEWS = $(PORT_VIEWS)/ashlar_port.lef $(wildcard $(PORT_VIEWS)/ashlar_port_*.lib)
+# Named in full: a wildcard is expanded when make reads this file, before a build from empty
+# has written the views, so a second make would find them and redo every stage of the top.
+TOP_PORT_VIEWS = $(PORT_VIEWS)/ashlar_port.lef $(foreach corner,FF SS TT,$(PORT_VIEWS)/ashlar_port_$(corner).lib)
 TOP_FLOW := flow/ashlar_ipt
 
 .PHONY: ipt-synth ipt-floorplan ipt-pdn ipt-place ipt-early
