@@ -22,7 +22,7 @@ FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),fla
 
 .PHONY: checks scan-shift scan-shift-port scan-shift-ipt flat-timing $(FLAT_RUNS) targets-port targets-ipt
 
-checks: scan-shift flat-timing targets-port targets-ipt
+checks: scan-shift flat-timing boundary-spread targets-port targets-ipt
 
 # Shift a pattern through every chain, the partition alone and the top with all 40 chains
 scan-shift: scan-shift-port scan-shift-ipt
@@ -50,6 +50,25 @@ $(FLAT_RUNS): flat-timing-%:
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat_timing/$*.log 2>&1 || \
 	  { grep -E '^(PASS|FAIL|INFO|flat_timing:)' $(CHECK_OUT)/flat_timing/$*.log; exit 1; }
 	grep -E '^(PASS|FAIL|INFO|flat_timing:)' $(CHECK_OUT)/flat_timing/$*.log
+
+# Hold through each partition pin, read through the partition's timing views and read flat
+# The views' reading is taken in a session of its own at each corner, and compared with flat
+# timing's boundary_pins.rpt of the same corner (scripts/boundary_spread.py).
+SPREAD_RUNS := $(foreach corner,SS FF,boundary-spread-$(corner))
+.PHONY: boundary-spread $(SPREAD_RUNS)
+boundary-spread: $(SPREAD_RUNS)
+
+$(SPREAD_RUNS): boundary-spread-%: flat-timing-func-%
+	mkdir -p $(CHECK_OUT)/boundary_spread
+	CORNER=$* TOP_NETLIST=$(CHECK_TOP_NETLIST) PORT_VIEW=$(PORT_VIEW_DIR)/ashlar_port_$*.lib \
+	  TOP_SPEF=$(subst %CORNER%,$*,$(CHECK_TOP_SPEF)) OUT=$(CHECK_OUT)/boundary_spread/views_$*.rpt \
+	  FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/view_boundary.tcl \
+	  > $(CHECK_OUT)/boundary_spread/views_$*.log 2>&1 || \
+	  { grep -E '^(FAIL|view_boundary:)' $(CHECK_OUT)/boundary_spread/views_$*.log; exit 1; }
+	python3 scripts/boundary_spread.py $(CHECK_OUT)/boundary_spread/views_$*.rpt \
+	  $(CHECK_OUT)/flat_timing/func_$*/boundary_pins.rpt func.$* $(PORT_VIEW_DIR)/ashlar_port_$*.lib \
+	  > $(CHECK_OUT)/boundary_spread/func_$*.txt || { cat $(CHECK_OUT)/boundary_spread/func_$*.txt; exit 1; }
+	cat $(CHECK_OUT)/boundary_spread/func_$*.txt
 
 # Targets that sign-off does not judge, on each level's final database
 targets-port:

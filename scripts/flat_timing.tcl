@@ -280,6 +280,10 @@ foreach {check path_delay} {setup max hold min} {
   }
 }
 
+# Worst slack through each partition pin, for scripts/boundary_spread.py
+source [file join $repository scripts boundary_pins.tcl]
+boundary_pin_slacks $out/boundary_pins.rpt $partitions {mclk pclk VDD VSS}
+
 # Clock insertion and skew at the registers
 # Arrivals are taken without the OCV derates, which the slack above includes, so that the
 # figures describe the trees alone. SRAM clock pins are left out, since only registers count.
