@@ -240,5 +240,17 @@ clock-pin and data-pin slew and include the on-chip variation derates of the
 sign-off constraints (0.95 early, 1.05 late), so that you apply your own derates
 to the arcs only. Inputs carry their range of pin capacitance.
 
+The partition's check tables index the data pin's slew up to 80 ps, and a timer
+extrapolates beyond the last index. Where your level drives a partition input
+with a slower edge, hold into the partition read through its view can be
+optimistic. On the final databases of run 17, the top drives 305 of the 784
+partition inputs with more than 80 ps at SS, up to 646 ps on ``inv_hash``. At
+those pins the views read up to 79.5 ps more hold slack at SS and 37.8 ps at FF
+than flat timing of both levels. At inputs whose slew lies inside the tables the
+two agree within 0.3 ps, and the worst pin within 0.1 ps. Keep the slew at the
+partition's inputs within 80 ps, or keep that margin on hold into the partition.
+The views set no ``max_transition`` on their pins, so a timer does not flag the
+slower edges. ``make boundary-spread`` repeats the comparison.
+
 Figures in the Liberty models that depend on SRAM timing rest on the macros'
 typical view and are estimates.

@@ -526,9 +526,10 @@ as its flops' own outgoing paths allow, and none of its flops may then be clocke
 after the latest flop of the tree. An SRAM may leave up to 30 ps of hold at its
 pins to the hold repair that follows. That repair runs at SS and FF, with 12 ps
 more margin on the paths into the partitions, because flat timing of both levels
-reads hold into a partition worse than the partition's view (5.9 ps on average at
-FF). Out of the partitions flat timing reads hold no worse, and those paths get no
-extra margin. Only the nets of changed cells are rerouted, and a cell swapped to
+reads hold into a partition worse than the partition's view where the top drives
+an input with a slower edge than the view's check tables index (5.9 ps on average
+at FF in run 14b). Out of the partitions flat timing reads hold at most 3.2 ps
+worse (run 17), and those paths get no extra margin. Only the nets of changed cells are rerouted, and a cell swapped to
 another threshold flavour is held in place while the changed cells are legalized,
 so that its wires stay.
 

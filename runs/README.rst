@@ -368,9 +368,10 @@ give.
      - -
      - ``make_signoff.rst``
 
-The layout pictures are run 16's: ``ashlar_port_place.png`` and ``ashlar_port_route.png`` (the partition placed
-and routed), ``ashlar_ipt_place.png`` (the top placed, with the strips between the partitions and the die edge
-blocked) and ``ashlar_ipt_route.png`` (the final top, after its closing ECO).
+The layout pictures: ``ashlar_port_place.png`` and ``ashlar_port_route.png`` (the partition placed and routed,
+runs 16 and 17 alike), ``ashlar_ipt_place.png`` (the top placed, with the strips between the partitions and the
+die edge blocked, runs 16 and 17 alike) and ``ashlar_ipt_route.png`` (the final top of run 17, after its closing
+ECO).
 ``ashlar_ipt_congestion.png`` is the global-routing congestion of the top's clock-tree database of
 ``top_channels.rst``. ``signoff.csv`` holds the figures of the recorded sign-off runs, both of run 16, and is
 written by ``signoff run --record``.

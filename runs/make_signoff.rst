@@ -1,5 +1,5 @@
-Run 17: the top's insertion tables under make, and make signoff from an empty build
-===================================================================================
+Run 17: the top's insertion tables under make, and make signoff from an empty build and resumed
+===============================================================================================
 
 The top's functional SDC adds, to the host-link budgets of a partition that is read as a timing view,
 the partition's mean ``pclk`` insertion, from a table written beside each Liberty view
@@ -69,3 +69,72 @@ ran ``make signoff`` to its end in 5.5 and 5.2 hours. This one had reached the c
 5.2 hours (the top's placement took 31 minutes beside the partition's sign-off, routing 60 and the
 functional ECO 94), and the closing ECO, the final stages and the top's sign-off (63 minutes in
 run 16) remained.
+
+make signoff resumed on run 17's build
+--------------------------------------
+
+``make signoff`` was started again in the project's folder on 2026-12-28 at 03:48, on run 17's build,
+with the flow files of 253a150 (the later commits change the Makefile's test targets, the tests and the
+documents only). It began the top's synthesis anew and was stopped a minute later: the wildcard that
+named the partition's placement views among the top's synthesis inputs had been expanded before a build
+from empty wrote them, so run 17's stamps listed the LEF alone and a second ``make`` found the views and
+stamped them. 1cbfc91 names the views in full, so that a build from empty and a resumed build stamp the
+same inputs. The interrupted make had rewritten four stamps; their run 17 content was rebuilt from the
+stamps that hash them (``cts.sha`` holds the hash of ``place.sha``, and it matched), their dates set back,
+and ``make signoff TOP_PORT_VIEWS=build/ashlar_port/ashlar_port.lef`` started at 03:51, with the LEF alone
+as run 17's stamps had it. Every stage up to the functional ECO stood, and make went on from the closing
+ECO's setup step, with the default thread counts and nothing else beside it but the readings below and one
+run of ``.ci/run`` (on 7022321; it passed).
+
+- The partition's sign-off ran again and ended ``SIGNOFF PASS ashlar_port: 26 passed``, with the figures of
+  runs 16 and 17 (``runs/signoff.csv`` unchanged for it).
+- Closing ECO at the top (log lines ``close:`` and ``touch:``): setup repair on the extracted wires from
+  -16.7 to +14.9 ps on placement estimates (39 minutes with its reroute); skew moves -9.2 to -8.6 ps; the
+  balance step put the flat ``mclk`` window at 415.7 to 501.1 ps (85.4 ps) with 12 threshold swaps; shift
+  hold -4.0 to +10.0 ps; functional hold -20.5 to +5.0 ps with 155 cells; 581 nets rerouted in 34 minutes
+  with no router violation, setup -6.6 ps and hold -0.4 ps on the extracted wires. The touch-up repaired hold
+  to +5.1 ps (15 cells, 65 nets rerouted, no violation) and swapped 17 cells to SLVT, ending at setup
+  +2.0 ps and hold +5.1 ps.
+- The final top holds 70,153 cells of its own in 9,853.2 um2, 27.8% of its rows, SLVT 15.4% of cells.
+
+Hold through the partition pins, views against flat timing
+----------------------------------------------------------
+
+``make checks`` in this run ran ``make boundary-spread`` (7022321) on the final
+databases: flat timing of both levels writes the worst slack through every partition pin
+(``boundary_pins.rpt``), ``scripts/view_boundary.tcl`` writes the same for the top read through the
+partition's views, as sign-off reads it, and ``scripts/boundary_spread.py`` compares them. Over the 784
+inputs and 568 outputs of the eight partitions with a hold path (flat minus views, negative where flat
+timing reads less slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - SS
+     - FF
+   * - Into a partition, least
+     - -79.5 ps at ``u_port7/inv_hash[2]`` (slew 646 ps at the pin); 422 pins read worse flat
+     - -37.8 ps at ``u_port7/inv_hash[3]`` (slew 618 ps); 419 pins
+   * - Into a partition, inputs with at most 80 ps of slew
+     - 479 pins, least -0.3 ps; 305 pins at a larger slew
+     - 577 pins, least -0.3 ps; 207 pins at a larger slew
+   * - Worst input, flat against views
+     - 122.1 / 122.2 ps at ``u_port1/lrsp_writable``
+     - 40.4 / 40.4 ps at ``u_port7/lrsp_block[3]``
+   * - Out of a partition, least
+     - -3.2 ps at ``u_port4/scan_out[1]``; 27 pins
+     - -1.7 ps at ``u_port4/scan_out[1]``; 8 pins
+
+The means over all inputs (+25.7 ps at SS, +17.1 ps at FF) are flat timing's gain on the host links,
+whose hold budgets the views count from the partition's ``pclk`` pin.
+
+The spread into the partitions lies at the inputs whose slew exceeds the views' check tables, which
+index the data pin's slew at 0, 20, 40 and 80 ps: OpenSTA extrapolates there from the last two columns.
+On run 17's functional-ECO database, ``u_port1/core_ready`` at SS read 439.1 ps through the view and
+398.1 ps flat. Its top-level net reaches the partition with 372 ps of slew. The view's hold check there,
+extrapolated, is 3.2 ps; flat timing has 199.6 ps of clock from the pin to ``core_ready_held``, 162.9 ps of
+data from the pin to its D pin and 7.9 ps of library hold, which make 44.6 ps, 41 ps more. Inside the
+tables the model itself agrees with the partition: a plain ``write_timing_model`` of the partition alone at
+SS, at 20 ps of slew and without derates, put each of its 202 hold checks 8.0 ps, the clock uncertainty
+that the top adds again, below the hold that a timing session of the same partition reads at that input.

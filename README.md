@@ -49,14 +49,14 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Partition clock trees | flat mclk 595 ps / 100 ps, pclk 350 ps / 80 ps | inside the partition, as sign-off reads them at SS: mclk 194 ps, pclk 97 ps mean insertion at the port registers, within 7.1 ps of the mean (run 16) | runs/close_swaps.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, equiv, rtl, gatesim, slack, clocks, power and ir; power 3.62 mW on the workload (run 16) | runs/close_swaps.rst |
 | Scan chains | 4 per partition, 8 at top, within 10% | 1,120 to 1,121 per partition chain, 1,277 to 1,278 per top chain; the shift simulation passes all 40 chains on the final netlists (run 16) | `make scan-shift` |
-| Top placed setup at SS | WNS no worse than -50 ps | -18 ps (30 endpoints), run 16 | runs/close_swaps.rst |
-| Top after the clock tree | setup and hold met | not met, as in every build before its ECOs: -53 ps at SS (504 endpoints), hold -81 ps inside `mclk` and -45 ps into the partitions (run 16) | runs/close_swaps.rst |
-| Top at global route | setup and hold met | not met, as in every build before its ECOs: no overflow, setup -32 ps at SS, hold -40 ps at FF (run 16) | runs/close_swaps.rst |
-| Top routed, after the ECO | setup and hold met on extracted parasitics | met: 0 router violations; setup -59.0 ps on the extracted wires, -28.4 ps after the functional ECO, -6.6 ps after the closing ECO's reroute, +3.0 ps at SS after the touch-up's threshold swaps; hold +5.2 ps at FF (run 16) | runs/close_swaps.rst |
-| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 6.35% of cell area in 8,573 buffers, SLVT 15.3% of 70,140 cells, channels 11.556 to 11.792 um (run 16) | `make targets-ipt` |
-| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | met: mclk 415.9 to 501.8 ps, skew 85.9 ps; fclk 454.2 to 472.6 ps, skew 18.4 ps; pclk at most 151.9 ps, skew 20.1 ps at most (flat timing, run 16) | runs/close_swaps.rst |
+| Top placed setup at SS | WNS no worse than -50 ps | -18 ps (30 endpoints), runs 16 and 17 | runs/close_swaps.rst |
+| Top after the clock tree | setup and hold met | not met, as in every build before its ECOs: -53 ps at SS (504 endpoints), hold -81 ps inside `mclk` and -45 ps into the partitions (runs 16 and 17) | runs/close_swaps.rst |
+| Top at global route | setup and hold met | not met, as in every build before its ECOs: no overflow, setup -32 ps at SS, hold -40 ps at FF (runs 16 and 17) | runs/close_swaps.rst |
+| Top routed, after the ECO | setup and hold met on extracted parasitics | met: 0 router violations; setup -59.1 ps on the extracted wires, -16.7 ps after the functional ECO, -6.6 ps after the closing ECO's reroute, +2.0 ps at SS after the touch-up's threshold swaps; hold +5.1 ps at FF (run 17) | runs/make_signoff.rst |
+| Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 6.36% of cell area in 8,585 buffers, SLVT 15.4% of 70,153 cells, channels 11.556 to 11.792 um (run 17) | `make targets-ipt` |
+| Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | met: mclk 415.7 to 501.1 ps, skew 85.4 ps; fclk 454.7 to 473.9 ps, skew 19.2 ps; pclk at most 151.9 ps, skew 20.1 ps at most (flat timing, run 17) | runs/make_signoff.rst |
 | Top sign-off | SIGNOFF PASS | not signed off: `SIGNOFF OPEN ashlar_ipt (not signed off): 28 passed; open: lvs` (run 16); setup +3.0 ps at SS, hold +5.2 ps at FF, IR drop 1.53%, power 134.9 mW; rtl, drc, electrical, equiv, gatesim, bench, mutants and coverage pass; lvs wells is the `tool:` row | runs/close_swaps.rst, runs/signoff.csv |
-| Flat timing and scan shift on the final databases | as specified | met: func setup +3.0 / +98.5 / +136.7 ps, hold +19.8 / +11.5 / +3.1 ps; shift: setup met, hold +11.1 / +15.4 / +8.5 ps (SS / TT / FF); every boundary net read with both wires; all 40 chains shift (run 16) | `make checks`, runs/close_swaps.rst |
+| Flat timing and scan shift on the final databases | as specified | met: func setup +2.0 / +99.0 / +137.1 ps, hold +18.5 / +11.5 / +3.1 ps; shift: setup met, hold +9.0 / +13.4 / +6.3 ps (SS / TT / FF); every boundary net read with both wires; all 40 chains shift (run 17) | `make checks`, runs/make_signoff.rst |
 
 ## RTL freeze
 
@@ -87,16 +87,23 @@ Every open sign-off item, and each miss of the project's own checks (under a key
   its skew step kept a move on an SRAM clock that took the worst path from -14.8 to -17.6 ps; the touch-up's 17
   threshold swaps closed what was left (runs/close_swaps.rst). Neither the estimate gap nor the skew step's
   acceptance of that move was looked into further.
-- Flat timing reads hold into the partitions 5.9 ps worse than the partitions' views on average at FF (up to
-  33 ps, on pins with slack to spare; the worst pin agrees within 0.1 ps, run 14b), which was not traced. The
-  closing ECO keeps 12 ps of extra hold margin on those paths and none on the paths out of the partitions.
+- Hold into a partition read through its views can be optimistic where the top drives a partition input with
+  more than the 80 ps of data slew that the views' check tables index, since OpenSTA extrapolates there. On run
+  17's final databases 305 of 784 partition inputs see more than 80 ps at SS (up to 646 ps on `inv_hash`), and
+  the views read up to 79.5 ps more hold slack than flat timing of both levels at SS and up to 37.8 ps at FF.
+  Inside the tables the two agree within 0.3 ps, and the worst pin within 0.1 ps (`make boundary-spread`,
+  runs/make_signoff.rst). The closing ECO keeps 12 ps of extra hold margin on the paths into the partitions,
+  set from run 14b's comparison. Mending it needs check tables that reach the slews the top drives, or a
+  `max_transition` on the views' inputs so that the top's repair buffers those nets, and another layout of the
+  top.
 - The partition bench's victim-hit check counts lookups that reach the table (`PROBES`). It does not time the
   repeated lookups against the victim-hit latency.
 - The host links' hold budgets into a partition and setup budgets out of it are counted from the partition's
   `pclk` pin when the partition is read as a view, since sign-off takes a port delay on a view as written
   against the pin. That is stricter than flat timing by the partition's insertion (89 ps at SS).
-- The new partition views extrapolate their setup checks beyond 80 ps of data slew, and no view sets
-  `max_transition` on the partition's pins. Their `mclk` clock-tree path is written without derates, and their
+- The partition views extrapolate their setup and hold checks beyond 80 ps of data slew, and no view sets
+  `max_transition` on the partition's pins, so no check sees the 646 ps edges above at the partitions' first
+  gates. Their `mclk` clock-tree path is written without derates, and their
   tables sit 0.7 to 7.4 ps early at the grid points against a fresh timing session. The views written at the
   partition's placement, which only the top's synthesis and placement read, are written by plain
   `write_timing_model`. `flow/scripts/finish.tcl` still holds its former liberty step, which no rule calls now.
@@ -167,7 +174,8 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | `make ipt-cts`, `ipt-route`, `ipt-eco`, `ipt-finish`, `ipt-gds`, `ipt-sources`, `ipt-handoff` | top level from the clock tree on, on the partition's final views; `ipt-sources` holds sign-off's supply feed points (`signoff/ashlar_ipt.sources.toml`, from `scripts/power_sources.py`) to the power grid |
 | `make ipt-liberty` | the top's Liberty timing model for SS, TT and FF, from the final database and its parasitics, each corner in a session of its own; part of `ipt-handoff` |
 | `make ipt-scan-map` | the map of all 40 scan chains with their flops in shift order, traced on the final databases of both levels and held to the stitch logs (`scripts/scan_chain_map.tcl`); part of `ipt-handoff` |
-| `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, and the targets script on both final databases |
+| `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, `make boundary-spread`, and the targets script on both final databases |
+| `make boundary-spread` | hold through every partition pin at SS and FF, read through the partition's views (`scripts/view_boundary.tcl`) against flat timing's reading (`scripts/boundary_spread.py`) |
 | `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst); run 17 was stopped after 5.2 hours in the top's closing ECO (runs/make_signoff.rst) |
 | `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 16's |
 
