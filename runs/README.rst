@@ -357,15 +357,15 @@ give.
      - 0 (router), drc passes
      - 9,853
      - ``close_swaps.rst``
-   * - Run 17, ``make signoff`` from an empty build at 253a150
+   * - Run 17, ``make signoff`` from an empty build at 253a150, resumed from the top's closing ECO
      - ``ashlar_port``, ``ashlar_ipt``
-     - partition sign-off (SIGNOFF PASS, byte for byte run 16); top stopped in its closing ECO, not signed off
-     - -0.017 (top, after its functional ECO)
-     - -
-     - +0.005 (top, after its functional ECO)
+     - partition sign-off (SIGNOFF PASS, byte for byte run 16); top sign-off (every check passes but lvs wells, the tool row; flat mclk skew 85.4 ps)
+     - +0.002
      - 0
-     - 0 (router)
-     - -
+     - +0.005 (func, FF)
+     - 0
+     - 0 (router), drc passes
+     - 9,853
      - ``make_signoff.rst``
 
 The layout pictures: ``ashlar_port_place.png`` and ``ashlar_port_route.png`` (the partition placed and routed,
@@ -373,5 +373,5 @@ runs 16 and 17 alike), ``ashlar_ipt_place.png`` (the top placed, with the strips
 die edge blocked, runs 16 and 17 alike) and ``ashlar_ipt_route.png`` (the final top of run 17, after its closing
 ECO).
 ``ashlar_ipt_congestion.png`` is the global-routing congestion of the top's clock-tree database of
-``top_channels.rst``. ``signoff.csv`` holds the figures of the recorded sign-off runs, both of run 16, and is
+``top_channels.rst``. ``signoff.csv`` holds the figures of the recorded sign-off runs, both of run 17, and is
 written by ``signoff run --record``.

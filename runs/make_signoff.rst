@@ -138,3 +138,17 @@ data from the pin to its D pin and 7.9 ps of library hold, which make 44.6 ps, 4
 tables the model itself agrees with the partition: a plain ``write_timing_model`` of the partition alone at
 SS, at 20 ps of slew and without derates, put each of its 202 hold checks 8.0 ps, the clock uncertainty
 that the top adds again, below the hold that a timing session of the same partition reads at that input.
+
+The top's sign-off under make
+-----------------------------
+
+``signoff run signoff/ashlar_ipt.toml -j 6 --record`` ran under ``make signoff`` from 07:08, with
+``PORT_VIEWS`` exported as ``build/ashlar_port``, beside ``make xcheck checks``, and ended at 09:20:
+``SIGNOFF OPEN ashlar_ipt (not signed off): 28 passed; open: lvs``, and make exited 0. Every item that had
+stopped on the missing insertion table passes: crossings, parasitics, slack (36 items), clocks, electrical,
+sdc (30), constrained, exceptions, corners, power and ir. Setup +2.0 ps at SS, hold +5.1 ps at FF, 134.9 mW,
+IR drop 1.53%; drc passes on 278 windows, and lvs wells reports the 1,344 partition n-wells of its
+``tool:`` row, unchanged with signoff 1.6d. ``runs/signoff.csv`` holds these figures. ``make checks`` passed:
+flat timing met in both modes at every corner (func setup +2.0 / +99.0 / +137.1 ps, hold +18.5 / +11.5 /
++3.1 ps at SS / TT / FF), all 40 chains shift, and both levels' targets pass. The resumed make took
+5.5 hours (03:51 to 09:20).

@@ -55,7 +55,7 @@ Figures come from the runs named in the last column (records in runs/), on the c
 | Top routed, after the ECO | setup and hold met on extracted parasitics | met: 0 router violations; setup -59.1 ps on the extracted wires, -16.7 ps after the functional ECO, -6.6 ps after the closing ECO's reroute, +2.0 ps at SS after the touch-up's threshold swaps; hold +5.1 ps at FF (run 17) | runs/make_signoff.rst |
 | Top targets on the final database | hold buffers 10%, SLVT 28%, channels 12 um, chains, pins, orientation, layers | all ten items pass: hold buffers 6.36% of cell area in 8,585 buffers, SLVT 15.4% of 70,153 cells, channels 11.556 to 11.792 um (run 17) | `make targets-ipt` |
 | Top clock insertion at SS | flat mclk and fclk at most 595 ps, skew 100 ps | met: mclk 415.7 to 501.1 ps, skew 85.4 ps; fclk 454.7 to 473.9 ps, skew 19.2 ps; pclk at most 151.9 ps, skew 20.1 ps at most (flat timing, run 17) | runs/make_signoff.rst |
-| Top sign-off | SIGNOFF PASS | not signed off: `SIGNOFF OPEN ashlar_ipt (not signed off): 28 passed; open: lvs` (run 16); setup +3.0 ps at SS, hold +5.2 ps at FF, IR drop 1.53%, power 134.9 mW; rtl, drc, electrical, equiv, gatesim, bench, mutants and coverage pass; lvs wells is the `tool:` row | runs/close_swaps.rst, runs/signoff.csv |
+| Top sign-off | SIGNOFF PASS | not signed off: `SIGNOFF OPEN ashlar_ipt (not signed off): 28 passed; open: lvs` (run 17, under `make signoff`); setup +2.0 ps at SS, hold +5.1 ps at FF, IR drop 1.53%, power 134.9 mW; rtl, drc, electrical, equiv, gatesim, bench, mutants and coverage pass; lvs wells is the `tool:` row | runs/make_signoff.rst, runs/signoff.csv |
 | Flat timing and scan shift on the final databases | as specified | met: func setup +2.0 / +99.0 / +137.1 ps, hold +18.5 / +11.5 / +3.1 ps; shift: setup met, hold +9.0 / +13.4 / +6.3 ps (SS / TT / FF); every boundary net read with both wires; all 40 chains shift (run 17) | `make checks`, runs/make_signoff.rst |
 
 ## RTL freeze
@@ -112,11 +112,11 @@ Every open sign-off item, and each miss of the project's own checks (under a key
 - The top's build does not repeat byte for byte (runs/top_close.rst). Run 16 was built by `make port-handoff`,
   `make ipt-place`, three makes of the top's later stages and a second `make ipt-handoff` after the touch-up's
   slew repair was added, not by one `make signoff`; its stage results are listed in runs/build_digest.txt.
-- `make signoff` has not been seen to run to its end at the current constraints. From an empty build at 253a150
-  (run 17, runs/make_signoff.rst) it passed the partition's sign-off, with every partition result byte for byte
-  run 16's, and was stopped after 5.2 hours in the top's closing ECO. The top's own sign-off under `make`, whose
-  SDC reads the partition views' insertion tables, was not reached; the same SDC was read in that environment on
-  run 17's clock-tree database, and `make sdc-insertion` holds the lookup in CI.
+- `make signoff` has run to its end at the current flow only in two parts on one build (run 17,
+  runs/make_signoff.rst): from an empty build at 253a150 up to the top's functional ECO in 5.2 hours, then, after
+  a stop, resumed by `make signoff` from the top's closing ECO to both sign-offs and `make checks` in 5.5 hours.
+  The top's sign-off under `make` passed every check but the lvs wells `tool:` row. No single run from empty has
+  ended at the current constraints; the two parts took 10.7 hours together here.
 - Mutant survivors without a killing test: the top's 101 and the partition's 6, 92, 96, 102 and 106. The
   reasoning in runs/top_grid_eco.rst and runs/reset_rebuild.rst finds no observable difference for any of them.
 - The lvs wells item reports 1,344 n-wells without a tap: exactly the eight partitions' n-wells, inside blocks
@@ -176,7 +176,7 @@ The flow runs ORFS synthesis at SS and then the project's own OpenROAD stages, e
 | `make ipt-scan-map` | the map of all 40 scan chains with their flops in shift order, traced on the final databases of both levels and held to the stitch logs (`scripts/scan_chain_map.tcl`); part of `ipt-handoff` |
 | `make checks` | scan-shift simulation of all 40 chains, flat timing of both levels per mode and corner, `make boundary-spread`, and the targets script on both final databases |
 | `make boundary-spread` | hold through every partition pin at SS and FF, read through the partition's views (`scripts/view_boundary.tcl`) against flat timing's reading (`scripts/boundary_spread.py`) |
-| `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst); run 17 was stopped after 5.2 hours in the top's closing ECO (runs/make_signoff.rst) |
+| `make signoff` | both levels from the RTL to GDS and `signoff run --record` on each, the partition's sign-off beside the top's build and the top's beside `make xcheck checks`; 5.5 hours on 15 cores in run 12, 5.2 hours in run 13 (runs/top_close.rst); run 17 took 5.2 hours up to the top's functional ECO and 5.5 more, resumed, to its end (runs/make_signoff.rst) |
 | `sh scripts/build_digest.sh` | a SHA-256 for every stage result of both levels, GDS aside (its structures carry their date), to compare two builds; runs/build_digest.txt holds run 16's |
 
 The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database in a separate OpenROAD session, because
